@@ -1,0 +1,220 @@
+.. ------------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and access rules of csf
+.. ------------------------------------------------------------------------------
+
+========================
+Pulsatilla-CSF interface
+========================
+
+1 Ports
+=======
+
+The ports of ``csf`` are grouped by edge and interface. Every port is
+single-ended CMOS. The table gives each port with its width, direction and
+clock.
+
+==================  =====  =====  ==========  ========================================
+Port                Width  Dir    Clock       Function
+==================  =====  =====  ==========  ========================================
+``clk_core``        1      in                 core clock, 1.0 GHz
+``rst_core_n``      1      in     async       core reset, active low
+``rst_reg_n``       1      in     async       register port reset, active low
+``test_mode``       1      in     static      0 in function, 1 in scan
+``scan_en``         1      in     clk_core    scan shift enable
+``scan_in``         8      in     clk_core    scan chain inputs
+``scan_out``        8      out    clk_core    scan chain outputs
+``in_valid``        1      in     clk_core    input sample valid
+``in_i``            14     in     clk_core    input I, two's complement
+``in_q``            14     in     clk_core    input Q, two's complement
+``out_valid``       1      out    clk_core    output sample valid
+``out_i``           16     out    clk_core    output I, two's complement
+``out_q``           16     out    clk_core    output Q, two's complement
+``out_set``         4      out    clk_core    set that produced the output
+``s_axi_awvalid``   1      in     clk_reg     write address valid
+``s_axi_awready``   1      out    clk_reg     write address ready
+``s_axi_awaddr``    13     in     clk_reg     write byte address
+``s_axi_wvalid``    1      in     clk_reg     write data valid
+``s_axi_wready``    1      out    clk_reg     write data ready
+``s_axi_wdata``     32     in     clk_reg     write data
+``s_axi_wstrb``     4      in     clk_reg     write byte strobes
+``s_axi_bvalid``    1      out    clk_reg     write response valid
+``s_axi_bready``    1      in     clk_reg     write response ready
+``s_axi_bresp``     2      out    clk_reg     write response (0 OKAY, 2 SLVERR)
+``s_axi_arvalid``   1      in     clk_reg     read address valid
+``s_axi_arready``   1      out    clk_reg     read address ready
+``s_axi_araddr``    13     in     clk_reg     read byte address
+``s_axi_rvalid``    1      out    clk_reg     read data valid
+``s_axi_rready``    1      in     clk_reg     read data ready
+``s_axi_rdata``     32     out    clk_reg     read data
+``s_axi_rresp``     2      out    clk_reg     read response (0 OKAY, 2 SLVERR)
+``reg_clk_phase``   1      out    clk_reg     toggles at every register clock edge
+``gl_switch_req``   1      out    clk_core    filter change request to the gain loop
+``gl_switch_ack``   1      in     clk_core    gain loop's acknowledge of the change
+``gl_gain_req``     1      in     clk_core    gain step request from the gain loop
+``gl_gain_ack``     1      out    clk_core    class frozen for the gain step
+``sym_strobe``      1      in     clk_core    symbol boundary, acted on at its rising edge
+==================  =====  =====  ==========  ========================================
+
+The west ports carry the samples, the east ports the output, the north ports
+the AXI port, ``reg_clk_phase``, the gain-loop flags and the strobe, and the
+south ports the clock, resets and scan. The timing budgets are listed in the
+integration notes.
+
+2 Sample ports
+==============
+
+A sample is taken in every cycle in which ``in_valid`` is high. ``in_valid``
+may be high in at most one cycle of any four. Samples are dropped while the
+core reset lasts.
+
+``out_valid`` is high for exactly one cycle for each output sample, and
+``out_i``, ``out_q`` and ``out_set`` are valid in that cycle. In other cycles
+they hold their last values, and they are 0 after a core reset. While a
+crossfade runs, ``out_set`` gives the active set for weights below 128 and
+the incoming set from weight 128 on. ``out_valid`` stays low until the first
+set has started, and falls within the pipeline's latency once the input
+stops.
+
+3 Gain-loop ports
+=================
+
+The two handshakes are four-phase, and each side holds its level until the
+other side answers. The sequences are given in the specification, section 5.
+``gl_gain_ack`` follows ``gl_gain_req`` one cycle later, in every state. A
+rising edge of ``sym_strobe`` is a symbol boundary. A strobe that comes when no
+switch waits for one changes nothing.
+
+4 Register port
+===============
+
+4.1 Transfers
+-------------
+
+The port is an AXI4-Lite slave with 32-bit data and a 13-bit byte address,
+on clk_reg. It holds at most one write and one read at a time.
+
+* A write is accepted in the cycle in which ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` are both high and the port raises ``s_axi_awready`` and
+  ``s_axi_wready`` together. The master may raise either valid first.
+* A read is accepted when ``s_axi_arvalid`` and ``s_axi_arready`` are high.
+* A register access responds in the next register clock cycle at the
+  earliest. A coefficient access responds once the macro access has been made
+  (both copies for a write).
+* An address with bits 1:0 not zero, or outside the map, gets SLVERR. A read
+  then returns 0, and a write changes nothing.
+* Byte strobes apply to the registers. A coefficient write needs all four
+  strobes, or it gets SLVERR and changes nothing.
+* A write to a read-only register is ignored and gets OKAY.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Addresses are byte addresses. Fields not
+named read as 0.
+
+=======  ================  ======  ===========  ===========================================
+Offset   Name              Access  Reset        Fields
+=======  ================  ======  ===========  ===========================================
+0x000    ID                RO      0x43534601   block identifier
+0x004    CTRL              RW      0x00000400   [0] ENABLE, [1] CLASS_OVERRIDE,
+                                                [7:4] CLASS_VALUE, [11:8] XFADE_SHIFT
+0x008    STATUS            RO/W1C  0x00000000   see 4.3
+0x00C    STROBE_TIMEOUT    RW      0x000186A0   [23:0] cycles of clk_core after the
+                                                acknowledge
+0x010    DET_CFG           RW      0x00000008   [3:0] WINDOW, [5:4] RATIO code
+0x014    SET_OWNER         RO      0x0000FFFF   [15:0] 1 where the register port owns
+                                                the set
+0x018    SET_REQUEST       RW1S    0x00000000   [15:0] write 1 to request a set; reads
+                                                the requests still pending
+0x01C    SET_RELEASE       WO      0x00000000   [15:0] write 1 to release a set to the
+                                                datapath; reads 0
+0x020    UPPER_T1          RW      0x1FFFFFFF   [28:0] upper detector threshold 1
+0x024    UPPER_T2          RW      0x1FFFFFFF   [28:0] upper detector threshold 2
+0x028    UPPER_HYST        RW      0x00000000   [28:0] upper detector hysteresis
+0x02C    LOWER_T1          RW      0x1FFFFFFF   [28:0] lower detector threshold 1
+0x030    LOWER_T2          RW      0x1FFFFFFF   [28:0] lower detector threshold 2
+0x034    LOWER_HYST        RW      0x00000000   [28:0] lower detector hysteresis
+0x040    CLASS_MAP0        RW      0x00000000   [4c+3:4c] set for class c, c = 0 to 7
+0x044    CLASS_MAP1        RW      0x00000000   [4c-29:4c-32] set for class c, c = 8 to 15
+0x080    DESC0 .. DESC15   RW      0x00000000   [1:0] RATIO code, [8] VALID; one word per
+                                                set at 0x080 + 4 x set
+0x1000   COEF              RW      undefined    coefficient words, see 4.4
+=======  ================  ======  ===========  ===========================================
+
+The ratio code is 0, 1, 2 or 3 for a ratio of 1, 2, 4 or 8. ``SET_OWNER``,
+``SET_REQUEST`` and ``STATUS`` read the core domain, and a descriptor write
+checks ownership there.
+
+4.3 Status
+----------
+
+``STATUS`` shows the controller's state. Its fields are as follows.
+
+=======  ===============  ==================================================
+Bits     Name             Meaning
+=======  ===============  ==================================================
+3:0      ACTIVE_SET       set of the active path
+4        ACTIVE_VALID     a set is active and the output runs
+11:8     INCOMING_SET     set loaded into the incoming path
+12       INCOMING_LOADED  a switch is in progress
+13       HISTORY_FULL     the incoming path's history is full
+14       SWITCH_REQ       level of ``gl_switch_req``
+15       GAIN_FROZEN      level of ``gl_gain_ack``
+16       TIMEOUT          a strobe timeout has occurred; write 1 to clear
+23:20    CLASS            class in use
+25:24    UPPER_LEVEL      upper detector level
+27:26    LOWER_LEVEL      lower detector level
+=======  ===============  ==================================================
+
+4.4 Coefficient window
+----------------------
+
+The coefficient window spans 0x1000 to 0x1FFF. Address bits 11:10 give the
+column, bits 9:6 the set and bits 5:2 the word (0 to 15) within the set. A
+column beyond ``COLUMNS`` - 1 gets SLVERR. The word layout is given in the
+specification, section 3.3.
+
+5 Requests that meet
+====================
+
+The outcome is fixed wherever two requests meet on one address or resource,
+as the table states.
+
+================================================  ===============================================
+Case                                              Outcome
+================================================  ===============================================
+AXI read and write accepted in one cycle on one   The read returns the value from before the
+register                                          write.
+Coefficient write against the datapath's read     The datapath reads first. The write waits for
+of the same macro                                 a free cycle of each path and never stalls the
+                                                  datapath. The two never touch the same set,
+                                                  since the datapath uses only its own sets.
+Ownership request for the active set or the set   Pending (``SET_REQUEST`` reads 1) until the
+loaded into the incoming path                     datapath stops using the set, then granted. A
+                                                  set with a pending request is never chosen as
+                                                  a new target, and a switch to it whose request
+                                                  has not yet risen ends.
+Request and release of one set                    A release cancels a pending request. A release
+                                                  of a set that the register port does not own
+                                                  is otherwise ignored.
+``gl_switch_ack``, ``gl_gain_req`` and            The strobe is taken for the waiting switch,
+``sym_strobe`` together                           whose target is already fixed. The class
+                                                  freezes and ``gl_gain_ack`` rises in the next
+                                                  cycle. A strobe in the same cycle as the
+                                                  acknowledge is taken.
+Class table write during a switch                 Before the request rises, the target is
+                                                  evaluated again (the switch restarts or ends).
+                                                  After, this switch is unaffected and the new
+                                                  target is evaluated once it ends.
+Core reset in the middle of an accepted access    The access is held, repeated after the reset
+                                                  (both copies for a coefficient write) and then
+                                                  answered.
+Register reset in the middle of an access         The access is dropped without a response. The
+                                                  master must treat the register reset as the
+                                                  end of the transfer.
+Access in the first cycle after either reset      Held off (ready low) until the block's own
+ends                                              reset has ended, then accepted and completed
+                                                  normally.
+Strobe timeout and strobe in one cycle            The strobe is taken.
+================================================  ===============================================
