@@ -100,7 +100,9 @@ h[k] = h[N-1-k], and produces its output m when s[2m+1] arrives::
     acc[m] = sum over k = 0..N/2-1 of h[k] * ( s[2m+1-k] + s[2m+1-(N-1-k)] )
     y[m]   = sat( floor( (acc[m] + 8192) / 16384 ), 16 )
 
-The coefficients are signed 16-bit (Q1.15). The pre-add is 15 bits, each
+The coefficients are signed 16-bit (Q1.15). A set whose taps sum to 32768
+has a DC gain of 2, which maps the 14-bit input onto the 16-bit output with
+one bit of headroom. The pre-add is 15 bits, each
 product 31 bits, each column's accumulator 36 bits and the path's sum 38 bits,
 so no intermediate value can overflow. I and Q use the same coefficients.
 
@@ -137,8 +139,9 @@ moves the upper adjacent band to 0 Hz and the lower detector the lower one::
 
     upper:  u[n] = s[n] * (-j)^n        lower:  u[n] = s[n] * (+j)^n
 
-A short filter then decimates by two, producing output m when u[2m+1]
-arrives::
+Here n is the stream's own sample index since the core reset. The shift of
+-8192 gives +8192, so u is 15 bits wide and is not saturated. A short filter
+then decimates by two, producing output m when u[2m+1] arrives::
 
     v[m] = floor( (u[2m+1] + 3 u[2m] + 3 u[2m-1] + u[2m-2]) / 8 )
 
@@ -152,6 +155,11 @@ its hysteresis H::
     up   = 2 if E >= T2, else 1 if E >= T1, else 0
     down = 2 if E + H >= T2, else 1 if E + H >= T1, else 0
     L    = up if up > L, else down if down < L, else L
+
+The sum E + H is formed at full width. The levels are 0 after a core
+reset. ``DET_CFG`` is meant to be written before samples arrive after a core
+reset. If it changes while samples arrive, the window count starts again at
+the next detector output and the levels keep their values.
 
 The class is ``4 * L_upper + L_lower``. ``CTRL.CLASS_OVERRIDE`` replaces it
 with ``CTRL.CLASS_VALUE``.
@@ -242,8 +250,8 @@ path therefore holds a full copy of all 16 sets.
 -----------------
 
 Each of the 16 sets is owned either by the register port or by the datapath,
-following the shared-memory ownership rule of *Heterogeneous dual-core
-DSP/ARM microcontroller*, section 2.3. Software requests a set, writes its
+following the shared-memory ownership rule of *Design and implementation of a
+heterogeneous dual-core microcontroller based on DSP and ARM*, section 2.3. Software requests a set, writes its
 coefficients and descriptor, and releases it to the datapath. A write of a
 coefficient or descriptor of a set that the register port does not own is
 refused with SLVERR and changes nothing. The datapath never selects a set
@@ -275,8 +283,8 @@ the other side answers.
 The controller maps the present class through the 16-entry class table to a
 target set. A switch starts whenever the block is enabled
 (``CTRL.ENABLE``), no switch is in progress, ``gl_switch_ack`` is low, and
-the target differs from the active set, is owned by the datapath and has a
-valid descriptor. A change of class or of the table can therefore start a
+the target differs from the active set, is owned by the datapath, has no
+pending ownership request and has a valid descriptor. A change of class or of the table can therefore start a
 switch, and software frees the active set by mapping its class elsewhere.
 
 5.4 Switch sequence
