@@ -94,13 +94,17 @@ switch waits for one changes nothing.
 The port is an AXI4-Lite slave with 32-bit data and a 13-bit byte address,
 on clk_reg. It holds at most one write and one read at a time.
 
-* A write is accepted in the cycle in which ``s_axi_awvalid`` and
-  ``s_axi_wvalid`` are both high and the port raises ``s_axi_awready`` and
-  ``s_axi_wready`` together. The master may raise either valid first.
-* A read is accepted when ``s_axi_arvalid`` and ``s_axi_arready`` are high.
-* A register access responds in the next register clock cycle at the
-  earliest. A coefficient access responds once the macro access has been made
-  (both copies for a write).
+* A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+  high. The port raises ``s_axi_awready`` and ``s_axi_wready`` together for
+  one cycle, one register clock cycle after it sees both valids. The master
+  may raise either valid first.
+* A read is accepted in the same way, with ``s_axi_arready`` high for one
+  cycle one register clock cycle after ``s_axi_arvalid``.
+* A register access responds one register clock cycle after it is accepted.
+  A write of ``SET_REQUEST``, ``SET_RELEASE`` or ``STATUS`` responds one cycle
+  later, once the core domain has taken it. A coefficient access responds
+  once the macro access has been made (both copies for a write).
+* While the core reset lasts, no access is accepted, whatever its address.
 * An address with bits 1:0 not zero, or outside the map, gets SLVERR. A read
   then returns 0, and a write changes nothing.
 * Byte strobes apply to the registers. A coefficient write needs all four
@@ -158,7 +162,8 @@ Bits     Name             Meaning
 4        ACTIVE_VALID     a set is active and the output runs
 11:8     INCOMING_SET     set loaded into the incoming path
 12       INCOMING_LOADED  a switch is in progress
-13       HISTORY_FULL     the incoming path's history is full
+13       HISTORY_FULL     the incoming path's history is full (0 when no
+                          switch is in progress)
 14       SWITCH_REQ       level of ``gl_switch_req``
 15       GAIN_FROZEN      level of ``gl_gain_ack``
 16       TIMEOUT          a strobe timeout has occurred; write 1 to clear
@@ -185,7 +190,8 @@ as the table states.
 Case                                              Outcome
 ================================================  ===============================================
 AXI read and write accepted in one cycle on one   The read returns the value from before the
-register                                          write.
+register                                          write. The same holds for one coefficient
+                                                  word.
 Coefficient write against the datapath's read     The datapath reads first. The write waits for
 of the same macro                                 a free cycle of each path and never stalls the
                                                   datapath. The two never touch the same set,
@@ -216,5 +222,17 @@ Register reset in the middle of an access         The access is dropped without 
 Access in the first cycle after either reset      Held off (ready low) until the block's own
 ends                                              reset has ended, then accepted and completed
                                                   normally.
-Strobe timeout and strobe in one cycle            The strobe is taken.
+Strobe timeout and strobe in one cycle            The strobe is taken. A strobe is taken from
+                                                  the cycle in which the acknowledge is seen up
+                                                  to ``STROBE_TIMEOUT`` cycles later. A value of
+                                                  0 acts as 1. After a timeout the incoming path
+                                                  stays loaded, and the request rises again once
+                                                  ``gl_switch_ack`` is low if the target is still
+                                                  eligible.
+``STATUS.TIMEOUT`` set and cleared in one cycle   The timeout wins and the bit stays set. A core
+                                                  reset clears the bit, and a register reset
+                                                  does not.
+Ratio-change cut with an output of each path in   The active path's output is dropped and the
+one cycle                                         incoming path's output is the first of the
+                                                  new set.
 ================================================  ===============================================

@@ -1,0 +1,196 @@
+.. ------------------------------------------------------------------------------
+.. flow.rst
+.. Floorplan, grid, scan and clock plan of csf
+.. ------------------------------------------------------------------------------
+
+=====================================
+Pulsatilla-CSF floorplan and flow
+=====================================
+
+1 Outline
+=========
+
+The block is a 3:2 rectangle whose core holds the standard cells and the 24
+SRAMs of the first synthesis at 54% utilization, as the specification
+(section 7) requires. The floorplan step computes the core from the
+synthesized netlist and writes the figures to ``build/csf/2_floorplan/outline.txt``.
+At RTL freeze these figures are typed into ``core_width`` and ``core_height``
+of ``flow/settings.tcl``, and the outline no longer follows the netlist.
+
+The core follows from the cell and macro areas of the LEF views::
+
+    A = (A_cells + A_macros) / 0.54
+    H = sqrt(A / 1.5), rounded to an odd multiple of 1.08 um (4 rows)
+    W = A / H, rounded to a multiple of 1.08 um (20 sites)
+
+The odd multiple puts the core's north edge on the M4 track grid, so that the
+pins of the macros flush with it lie on tracks, as those of the flipped macros
+on the south edge do. The table gives the figures of the present netlist
+(``COLUMNS`` = 4).
+
+=============================  ==============
+Quantity                       Value
+=============================  ==============
+Standard cells (synthesis)     5,864.0 um2
+Macros (24 SRAMs)              4,443.3 um2
+Core area                      19,105 um2
+Core, W x H                    168.48 x 113.40 um
+Utilization at the start       54.0%
+Die margin around the core     1.08 um
+Die, W x H                     170.64 x 115.56 um
+=============================  ==============
+
+2 Macro clusters
+================
+
+Each tap column of each path is a cluster of its coefficient macro
+(``fakeram7_256x32``, 8.36 x 42.0 um) and its stacked front and mirror history
+macros (``fakeregfile_32x46``, 6.08 x 16.8 um each). The SRAM pins lie on M4
+along one edge, so the macros of a cluster face that edge into a channel
+between them, where the read registers and the pre-adders stand. Path 0's
+clusters are flush with the north edge of the core and path 1's with the south
+edge, and both rows run from column 0 in the west to column 3 in the east. The
+script finds the macros by master name and by instance name
+(``u_pathP.g_column[C].u_column.u_KIND_ram.u_macro``).
+
+The south row is the north row turned by 180 degrees, so that its
+coefficient macro stands west of the channel. The table gives the
+orientation of each macro. No macro is rotated by 90 degrees, because the M4
+pins must stay horizontal.
+
+=====  =========================  ===================  ===========
+Row    Macro                      Side of the channel  Orientation
+=====  =========================  ===================  ===========
+North  front over mirror history  west                 FN
+North  coefficient                east                 N
+South  coefficient                west                 S
+South  mirror over front history  east                 FS
+=====  =========================  ===================  ===========
+
+The widths of the zones follow from the cluster width, as the table shows.
+The clusters of one row abut back to back, so that no narrow channel is left
+between them.
+
+=============================  =====================================  ==========
+Quantity                       Derivation                             Value
+=============================  =====================================  ==========
+Channel                        14 um of rows + 2 x 1.08 um halo       16.20 um
+Cluster width                  6.08 + 16.20 + 8.36                    30.64 um
+Macro rows                     4 x 30.64 (+ 5.40 south gap)           122.56 um
+East zone                      crossfade and output registers         15.12 um
+West zone                      168.48 - 15.12 - 5.40 - 122.56         25.38 um
+Band between the rows          113.40 - 2 x 42.0                      29.40 um
+=============================  =====================================  ==========
+
+The west zone holds the register port, the controller, the cascade and the
+detectors, and the east zone the crossfade and the output registers. The
+multipliers and accumulators of a column fill its channel and the band beside
+it.
+
+3 Keep-outs and taps
+====================
+
+A gap of 5.40 um between columns 1 and 2 of the south row carries the clock
+and the south pins to the clock root. It is closed to cells, as is any other
+channel under 14 um beside a macro, because its rows would get no tap. The
+rows are cut at these keep-outs as at the macros, with a halo of 1.08 um
+beside and 0.54 um above and below each macro. ``TAPCELL_ASAP7_75t_R`` stands
+at both ends of every row and every 25 um along it, and row pieces under
+11.84 um are dropped.
+
+4 Pins
+======
+
+Every port lies on the edge of its interface, as the table gives. The
+horizontal edges take M5 pins and the vertical edges M4 pins, at least two
+tracks apart.
+
+=====  ==================================================  =====  ===========================
+Edge   Ports                                               Layer  Span
+=====  ==================================================  =====  ===========================
+West   ``in_valid``, ``in_i``, ``in_q``                    M4     whole edge
+East   ``out_valid``, ``out_i``, ``out_q``, ``out_set``    M4     whole edge
+North  ``s_axi_*``, ``reg_clk_phase``, ``gl_*``,           M5     over the west zone
+       ``sym_strobe``
+South  ``clk_core``                                        M5     middle of the south gap
+South  ``rst_core_n``, ``rst_reg_n``, ``test_mode``,       M5     within the south gap
+       ``scan_en``, ``scan_in``, ``scan_out``
+=====  ==================================================  =====  ===========================
+
+5 Power grid
+============
+
+The grid carries VDD and VSS from M1 to M9, with the block's supply pins on
+M9. Signals route on M2 to M7, and M8 and M9 carry power alone. The table
+gives each layer of the grid.
+
+=====  ============  =====  =======  =====  =======================
+Layer  Kind          Width  Spacing  Pitch  Connection
+=====  ============  =====  =======  =====  =======================
+M1     rails         0.018                  cell rows
+M2     rails         0.018                  M1
+M5     straps        0.120  0.072    5.40   M2, M6
+M5     macro straps  0.120  0.072    2.16   SRAM M4 supply bars, M6
+M6     straps        0.288  0.096    5.40   M7, cut pitch 0.078 um
+M7     straps        0.544  0.480    10.80  M8
+M8     mesh          1.600  1.600    6.40   M9, cut pitch 0.114 um
+M9     mesh          1.600  1.600    6.40   supply pins
+=====  ============  =====  =======  =====  =======================
+
+The cut pitches keep the via spacing of the ASAP7 rules between M6 and M7 and
+between M8 and M9. The platform gives M8 and M9 no resistance, so the flow
+sets 8.4e-3 and 8.9e-3 ohm/um for its own drop analysis.
+
+6 Scan
+======
+
+After the floorplan, every flop except the four flops of the two reset
+synchronizers is replaced by its SDFH twin of the same drive and threshold
+voltage, under its own name. The SDFH cells have a QN output only, so every
+stage of a chain inverts. After the first global placement the scan flops are
+cut into eight strips of equal count from west to east. Each chain runs north
+through the west half of its strip and back south through the east half, so
+that both ends lie near the scan pins in the south gap. The chains differ in
+length by one flop at most, and no chain ends on a flop of
+``u_clock_reset``. ``scan_en`` reaches the SE pins through a buffer tree that
+the design repair builds. The chain order is written to
+``build/csf/3_scan_stitch/scan_chains.tsv`` for the shift simulation.
+
+7 Clock plan
+============
+
+``clk_core`` enters in the middle of the south gap. The five root gates of
+``u_clock_reset`` (both paths, cascade, crossfade and the register clock) are
+fixed in one row of the band just north of the gap before global placement,
+so that the clock root and its gates lie within a few micrometres. The clock
+tree step is expected to:
+
+* build one tree below each gate and one for the ungated branch, on M4 to M7;
+* hang the SRAM clock pins on the tree earlier than the flops, by 40 ps for
+  a 32x46 macro and 70 ps for a 256x32 macro;
+* hold the skew to 80 ps and the insertion to 350 ps (clk_core) and 420 ps
+  (clk_reg);
+* set ``::clock_tree_built`` to 1 and read the constraints again before the
+  timing repair, so that the port budgets count from the mean clock arrival.
+
+8 Checks
+========
+
+``make check-floorplan`` reads the placed DEF and prints one line for each
+check, as the table lists. It fails on any miss.
+
+==============  ==================================================================
+Check           Rule
+==============  ==================================================================
+utilization     outline at 54% of the first synthesis (or as frozen), placed
+                cells and macros at 70% of the core or less
+orientation     every macro N, S, FN or FS
+clusters        flush with their edge, stacked history macros, channel of 14 um
+                or more with the pins facing it, columns in order from west to east
+keep-outs       no cell in a keep-out, every channel under 14 um closed,
+                ``clk_core`` over the south gap
+pins            every port on its edge
+scan            eight chains, lengths within one flop, no chain ending in
+                ``u_clock_reset``, every flop but the synchronizers on a chain
+layers          signals on M2 to M7, no pin or signal wire above M7
+==============  ==================================================================

@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of csf by stage
+# ------------------------------------------------------------------------------
+
+set design      csf
+set build_dir   build/csf
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir     $platform/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs  [list $platform/lef/fakeram7_256x32.lef \
+                      $platform/lef/fakeregfile_32x46.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend slow_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_32x46.lib
+
+set func_sdc    flow/csf_func.sdc
+
+# Cells kept out of the layout, as in synthesis. The small and delay cells
+# congest the ASAP7 rows, and every flop must stay a scan flop.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline follows from the synthesized area until RTL freeze. To freeze it,
+# set the core size here in micrometres.
+set core_utilization   0.54
+set core_aspect        1.5
+set core_width         {}
+set core_height        {}
+set core_margin        1.08
+
+set site               asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
+
+# Macro clusters, west to east by column
+set cluster_channel    16.20
+set south_gap          5.40
+set east_zone          15.12
+set macro_halo_x       1.08
+set macro_halo_y       0.54
+set narrow_channel     14.0
+
+# Instance names of the macros, found by master and hierarchical name
+# The database keeps the bus brackets of generate blocks escaped.
+set macro_pattern      {^u_path([01])\.g_column\\?\[([0-9]+)\\?\]\.u_column\.u_(coef|front|mirror)_ram\.u_macro$}
+set coef_master        fakeram7_256x32
+set history_master     fakeregfile_32x46
+
+# Pin sides
+set west_pins          {in_valid in_i* in_q*}
+set east_pins          {out_valid out_i* out_q* out_set*}
+set north_pins         {s_axi_* reg_clk_phase gl_* sym_strobe}
+set south_pins         {clk_core rst_core_n rst_reg_n test_mode scan_*}
+set pin_layer_h        M4
+set pin_layer_v        M5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25.0
+
+# Layer      width   spacing  pitch   offset
+set grid_m5   {0.120  0.072    5.40    0.300}
+set grid_m6   {0.288  0.096    5.40    0.513}
+set grid_m7   {0.544  0.480   10.80    2.000}
+set grid_m8   {1.600  1.600    6.40    1.000}
+set grid_m9   {1.600  1.600    6.40    1.000}
+set grid_mac  {0.120  0.072    2.16    0.600}
+
+# Via cut pitches that keep the ASAP7 deck's via spacing
+set cut_pitch_m6_m7    0.078
+set cut_pitch_m8_m9    0.114
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_pattern       {^u_clock_reset\.u_sync_}
+set chain_end_pattern  {^u_clock_reset\.}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.66
+set placed_util_max    0.70
+
+# ------------------------------------------------------------------------------
+# Common steps
+# ------------------------------------------------------------------------------
+
+proc read_views {} {
+    foreach lib $::slow_libs { read_liberty $lib }
+    set_dont_use $::dont_use_cells
+}
+
+proc read_design_db {file} {
+    read_views
+    read_db $file
+}
+
+# The platform gives M8 and M9 no resistance. The extraction rules' values are
+# set so that a drop analysis of the grid can run.
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_func_sdc {} {
+    set ::clock_tree_built 0
+    read_sdc $::func_sdc
+}

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------------------
+# csf.toml
+# Sign-off configuration of the csf block
+# ------------------------------------------------------------------------------
+
+include = "signoff/csf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/csf/1_synth/csf.v"
+def   = "build/csf/4_place/csf.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/csf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/csf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the locked modes
+# ------------------------------------------------------------------------------
+
+# The scan ports keep their shift budget in the functional mode, where they are
+# idle.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# The functional ports keep their budgets in the shift mode, against the shift
+# clock.
+[[timing.port]]
+name     = ["in_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.4]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["s_axi_*", "reg_clk_phase"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["gl_*", "sym_strobe"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clock, resets and the static test input
+[[timing.port]]
+name   = ["clk_core", "rst_core_n", "rst_reg_n", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+# The kit's model of the register file has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
