@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# eqcheck.sh
+# Placed netlist against the RTL, scan held off
+# ------------------------------------------------------------------------------
+
+set -euo pipefail
+
+build=$1
+columns=$2
+threads=$3
+wall=$4
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+work=$build/5_eqcheck
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+
+libs=()
+for vt in RVT LVT SLVT; do
+    for group in INVBUF SIMPLE AO OA; do
+        libs+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)")
+    done
+    libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+libs+=("$lib_dir/fakeram7_256x32.lib" "$lib_dir/fakeregfile_32x46.lib")
+
+# Reference without the scan outputs, which the RTL ties low
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+gatesyn ref --top csf -G COLUMNS="$columns" --threads "$threads" "${lib_args[@]}" \
+    --remove-port scan_out --findings "$work/in/findings.txt" \
+    -o "$work/in/ref.v" $(ls rtl/*.sv | sort)
+
+# The netlist loses its scan outputs too, which stay as inner wires.
+perl -0pe 's/,\s*scan_out\)/)/; s/^\s*scan_out,\s*\n//m; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
+    "$build/4_place/csf.v" > "$work/in/placed.v"
+cp -r "$build/1_synth/stages" "$work/in/stages"
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/placed.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: 'csf'"
+    echo "verilog_design2_top: 'csf'"
+    printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk_core']"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
+    echo "hints: ['in/stages']"
+    echo "threads: $threads"
+    echo "budget_wall_s: $wall"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml

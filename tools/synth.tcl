@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# synth.tcl
+# Synthesis of csf for the slow corner
+# ------------------------------------------------------------------------------
+
+lassign $argv out_dir columns threads
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The first file sets the units (ps, fF), so a cell library leads and the
+# macros, whose views are in ns and pF, come last.
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeregfile_32x46.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+flow_source $platform/setRC.tcl
+
+# Cells that congest the rows
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Every flop must have an SDFH twin for the scan swap after the floorplan, so
+# flops with a Q output or a falling edge, latches and the scan flops
+# themselves are barred. DFFASRHQNx1 stays for the reset synchronizers.
+set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set sources [lsort [glob rtl/*.sv]]
+read_rtl -top csf -parameter COLUMNS=$columns {*}$sources
+
+# Registers are kept one to one with the RTL and store the RTL's polarity, so
+# that the sign-off register check and the equivalence check can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_thread_count $threads
+read_sdc -read_dir /opt/signoff flow/csf_func.sdc
+
+# Gates that the RTL keeps open would otherwise be folded into the clock net.
+set_dont_touch [get_cells -hierarchical *u_gate_*u_cell]
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/csf.v
+write_register_record $out_dir/registers.tsv
+
+report_results                  > $out_dir/results.rpt
+report_cell_usage -flat         > $out_dir/cells.rpt
+report_design_area              > $out_dir/area.rpt
+report_estimate -path_count 4   > $out_dir/estimate.rpt
+report_checks -path_count 20    > $out_dir/timing.rpt
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+set count(cells) 0
+set count(slvt)  0
+set count(flops) 0
+set area(cells)  0.0
+set area(macros) 0.0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro]} {
+        set area(macros) [expr {$area(macros) + [get_property $cell area]}]
+        continue
+    }
+    incr count(cells)
+    set area(cells) [expr {$area(cells) + [get_property $cell area]}]
+    if {[string match *_SL $master]} { incr count(slvt) }
+    if {[string match DFF* $master]} { incr count(flops) }
+}
+set summary [open $out_dir/summary.txt w]
+puts $summary [format "%-24s %10d" standard_cells   $count(cells)]
+puts $summary [format "%-24s %10d" flops            $count(flops)]
+puts $summary [format "%-24s %10d" slvt_cells       $count(slvt)]
+puts $summary [format "%-24s %10.1f" slvt_pct       [expr {100.0 * $count(slvt) / $count(cells)}]]
+puts $summary [format "%-24s %10.1f" cell_area_um2  $area(cells)]
+puts $summary [format "%-24s %10.1f" macro_area_um2 $area(macros)]
+close $summary
