@@ -109,7 +109,8 @@ on clk_reg. It holds at most one write and one read at a time.
   then returns 0, and a write changes nothing.
 * Byte strobes apply to the registers. A coefficient write needs all four
   strobes, or it gets SLVERR and changes nothing.
-* A write to a read-only register is ignored and gets OKAY.
+* A write to a read-only register is ignored and gets OKAY. A register
+  write with no byte strobe set changes nothing and gets OKAY.
 
 4.2 Register map
 ----------------
@@ -161,7 +162,7 @@ Bits     Name             Meaning
 3:0      ACTIVE_SET       set of the active path
 4        ACTIVE_VALID     a set is active and the output runs
 11:8     INCOMING_SET     set loaded into the incoming path
-12       INCOMING_LOADED  a switch is in progress
+12       INCOMING_LOADED  a switch or the first start is in progress
 13       HISTORY_FULL     the incoming path's history is full (0 when no
                           switch is in progress)
 14       SWITCH_REQ       level of ``gl_switch_req``

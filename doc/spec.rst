@@ -127,6 +127,7 @@ weight w = (j+1) * 2^(8-F)::
 
     out = a + floor( (b - a) * w / 256 )
 
+F is taken at the first output of the ramp and holds for the whole ramp.
 The last output of the ramp has w = 256 and equals b. The result always lies
 between a and b, so it needs no saturation. I and Q use the same weight.
 
@@ -339,9 +340,14 @@ R        Cascade delay     Path delay        Total
 8        35                1020              1055
 =======  ================  ================  ===========
 
-The latency step of a cut from ratio Ra to Rb is the total of Rb less the
-total of Ra (for example +1023.5 periods from 1 to 8, or 4.16 us). The
-pipeline's own cycles are equal for both paths and cancel.
+The pipeline adds its own cycles, which grow with the schedule length P.
+From the input sample that completes an output to ``out_valid`` they are 27,
+40, 61 and 66 core cycles at ratios 1, 2, 4 and 8 (as simulated at
+``COLUMNS`` = 4). The latency step of a cut from ratio Ra to Rb is the total
+of Rb less the total of Ra, plus the difference of the pipeline cycles. From
+ratio 1 to 8 it is +1023.5 sample periods and 39 core cycles, or 4.20 us.
+Both paths at one ratio have the same pipeline, so a crossfade sees no
+step.
 
 6 Clocks, resets and modes
 ==========================
