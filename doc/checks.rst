@@ -1,0 +1,147 @@
+.. ------------------------------------------------------------------------------
+.. checks.rst
+.. Own checks of the csf targets
+.. ------------------------------------------------------------------------------
+
+=============================
+Pulsatilla-CSF own checks
+=============================
+
+1 Checks
+========
+
+The sign-off command measures timing, the layout, power and the drop, but not
+every target of the specification. The scripts in ``checks/`` measure the
+rest on the outputs of the flow, and ``make checks`` runs all of them. Each
+check prints one line for each figure, in the form
+``FIGURE skew_slow_ps 24.6 limit 80 PASS (...)``, and exits with a non-zero
+status on a miss. A check also fails when an input is missing, a report
+lacks a section or a line cannot be read. The checks read the flow's outputs
+and never rebuild them, so the layout must be finished first.
+
+The table lists the checks. The input is the finished layout
+(``build/csf/7_finish``) unless stated otherwise. The last column gives the
+bad input on which each check was seen to fail.
+
+=====================  ==============================  =============  ======================  ===============================
+Target                 Figure                          Limit          Input                   Seen to fail on
+=====================  ==============================  =============  ======================  ===============================
+``check-utilization``  cells, taps and macros over     54% +- 1 at    floorplan outline,      an outline copy at 60%
+                       the core, at the start, placed  the start,     placed and routed DEF
+                       and routed                      70% placed
+                                                       and routed
+``check-skew``         spread of the clock arrivals    80 ps          DEF, extracted SPEF,    the placed DEF with propagated
+                       at the core-clock flops and                    slow and fast corner    clocks and no tree (5,577 ps)
+                       the SRAM internal clock points
+``check-insertion``    latest arrival at a flop of     350 ps,        DEF, extracted SPEF,    the same (11,385 ps)
+                       clk_core and of clk_reg, with   420 ps         slow and fast corner
+                       the clock report of the SRAMs
+``check-hold``         area of the hold repair's       under 10%      DEF                     a DEF copy that keeps only the
+                       buffers over the standard-cell                                         hold buffers (100%)
+                       area
+``check-slvt``         SLVT cells over all standard    32%            DEF                     a DEF copy with every RVT cell
+                       cells                                                                  made SLVT (79.7%)
+``check-power``        idle over full-load standard-   15%            netlist, DEF, SPEF,     the load window's activity
+                       cell power                                     workload activity       given as the idle window (100%)
+``check-scan``         chains that fail a shift        0              netlist, chain table    a netlist copy with the SI pin
+                       pattern                                                                of one flop of chain 3 tied
+                                                                                              low (1 chain)
+``check-reset``        cycles in which a control       0              RTL and synthesized     an RTL copy without the reset
+                       output is unknown after reset                  netlist                 of ``s_axi_bvalid`` (768)
+=====================  ==============================  =============  ======================  ===============================
+
+A check of an earlier stage names its files, for example
+``make check-skew FINAL_DEF=build/csf/4_place/csf.def FINAL_SPEF= CHECK_CLOCKS=ideal``.
+Parasitics are then estimated from the placement, and with ideal clocks every
+clock pin arrives at zero, so that skew is the SRAMs' internal latency alone.
+
+2 Layout figures
+================
+
+The start figure of utilization is the floorplan's, which sizes the core from
+the first synthesis, and it must lie within one point of 54%. The placed and
+routed figures count cells, taps and macros over the core, without fill and
+decap cells, and are held to the flow's own ceiling of 70%
+(``placed_util_max`` in the layout settings).
+
+Hold buffers are found by the name that the timing repair gives them (hold
+and a number), and each must be a buffer or delay cell. A layout without any
+fails, because that more likely means that the naming has changed. The SLVT
+share counts the standard cells without taps, fill, decap and macros.
+
+3 Clock arrivals
+================
+
+The skew and insertion checks read the finished DEF and load the slow or the
+fast corner's libraries in a session of their own. The DEF is extracted again
+(``checks/extract.tcl``) with the kit's extraction rules whenever it changes,
+which gives the same SPEF as sign-off's extraction. The SRAMs have a single view, which serves both
+corners. The functional constraints are read with the clock tree built, so
+the clocks are propagated and the 5% derates apply.
+
+The arrival of a clock pin is the late arrival of the rising edge. The
+internal clock point of an SRAM lies behind its pin by the latency that its
+abstract view does not carry, as the table gives. A fakeregfile_32x46 has
+two clock pins, which both count.
+
+===================  ========================
+Macro                Internal clock latency
+===================  ========================
+fakeram7_256x32      70 ps
+fakeregfile_32x46    40 ps
+===================  ========================
+
+Skew is taken over the flops of clk_core, gated branches included, and the
+SRAM internal clock points. The flops of clk_reg are left out of the skew and
+are held to their own insertion limit. The insertion check writes the clock
+report of the hand-off, with the arrival at each SRAM clock pin and at its
+internal point, to ``build/csf/checks/clock_report_slow.txt`` and
+``clock_report_fast.txt``.
+
+4 Idle power
+============
+
+The testbench's workload run is simulated on the final netlist with the
+kit's cell models and no delays. It prints the times of its full-load window
+and of its idle window, in which the input valid is low throughout. Two more
+runs of the same simulation write the activity of each window as SAIF, and
+the idle window is refused unless ``in_valid`` stays low in it.
+
+The netlist starts from random register states, as in sign-off's gate-level
+runs. From an all-unknown start the register clock's toggle flop is unknown
+until the clock stops in reset, so the register file is still unknown when
+the core leaves reset. The controller takes unknown values from it, and the
+testbench then finds unknown outputs of the register port.
+
+The simulator records the activity of a flat netlist by net, and the timer
+takes activity only by pin, so ``checks/saif_pins.py`` moves each net's entry
+onto the output pin that drives it. Power is then computed at the typical
+corner, as in sign-off's power analysis, with the functional constraints and
+the extracted parasitics. The check refuses a window in which fewer than 99%
+of the driver pins are annotated. The SRAMs' own power is left out of both
+figures, and ``build/csf/checks/idle_power.txt`` keeps the result for the
+hand-off.
+
+5 Scan shift
+============
+
+The shift test (``tb/scan_shift_tb.sv``) runs the final netlist with
+``scan_en`` and ``test_mode`` high and the resets released, at the 100 MHz
+shift clock. The chain lengths come from the chain table of the scan stitch.
+Random bits enter every chain for three times the longest chain, and every
+bit that leaves a chain of L flops is compared with the bit that entered L
+cycles before, inverted L times, because the scan flop has only a QN output.
+A chain passes when every bit out matches and at least twice its length was
+compared.
+
+6 Reset
+=======
+
+The reset test (``tb/reset_x_tb.sv``) runs in four states from an unknown
+start, with every input but the clock and the resets held low. It asserts
+both resets for 16 cycles, then the core reset alone and then the register
+reset alone. From 12 cycles after each release, for 256 cycles, none of
+``out_valid``, ``gl_switch_req``, ``gl_gain_ack``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and
+``reg_clk_phase`` may be unknown. The test runs on the RTL and on the
+synthesized netlist.
