@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # Makefile
-# Build of the csf block from RTL to placement
+# Build of the csf block from RTL to sign-off
 # ------------------------------------------------------------------------------
 
 DESIGN     := csf
@@ -13,9 +13,22 @@ include tools/tools.mk
 
 RTL        := $(sort $(wildcard rtl/*.sv))
 COMMON     := flow/settings.tcl flow/csf_func.sdc tools/tools.mk
+LAYOUT_COMMON := $(COMMON) flow/sram_views.tcl flow/reports.tcl
 
-.PHONY: all synth floorplan global_place scan_stitch place check-floorplan \
-        picture equiv early clean FORCE
+# The kit's cell layouts are merged into the routed DEF. The SRAMs have no
+# layout and stay black boxes.
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_32x46.lef
+GDS_CELLS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY  := fakeram7_256x32|fakeregfile_32x46
+GDS_MERGE   = klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+              -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd "empty_cells=$(GDS_EMPTY)" \
+              -rd top=$(DESIGN)
+
+.PHONY: all synth floorplan global_place scan_stitch place cts route finish gds \
+        power-feeds check-floorplan picture layout-picture equiv early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -39,7 +52,12 @@ $(eval $(call stamp,2_floorplan,$(BUILD)/1_synth/inputs.sha256 flow/floorplan.tc
 $(eval $(call stamp,3_global_place,$(BUILD)/2_floorplan/inputs.sha256 flow/global_place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,3_scan_stitch,$(BUILD)/3_global_place/inputs.sha256 flow/scan_stitch.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,4_place,$(BUILD)/3_scan_stitch/inputs.sha256 flow/place.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,5_cts,$(BUILD)/4_place/inputs.sha256 flow/cts.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call stamp,6_route,$(BUILD)/5_cts/inputs.sha256 flow/route.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call stamp,7_finish,$(BUILD)/6_route/inputs.sha256 flow/finish.tcl flow/merge_gds.py \
+    flow/csf_shift.sdc $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,picture,$(BUILD)/4_place/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
+$(eval $(call stamp,layout_picture,$(BUILD)/7_finish/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
 
 # Runs a stage into its log and keeps its time
 define run_stage
@@ -81,6 +99,27 @@ $(BUILD)/4_place/csf.def $(BUILD)/4_place/csf.odb $(BUILD)/4_place/csf.v &: \
 	$(call run_stage,4_place,$(LAYOUT_RUN) flow/place.tcl)
 	@cat $(BUILD)/4_place/timing.txt
 
+cts: $(BUILD)/5_cts/csf.odb
+route: $(BUILD)/6_route/csf.odb
+finish: $(BUILD)/7_finish/csf.def
+gds: $(BUILD)/7_finish/csf.gds
+
+$(BUILD)/5_cts/csf.odb: $(BUILD)/5_cts/inputs.sha256 | $(BUILD)/4_place/csf.odb
+	$(call run_stage,5_cts,$(LAYOUT_RUN) flow/cts.tcl)
+	@head -9 $(BUILD)/5_cts/summary.txt
+
+$(BUILD)/6_route/csf.odb: $(BUILD)/6_route/inputs.sha256 | $(BUILD)/5_cts/csf.odb
+	$(call run_stage,6_route,$(LAYOUT_RUN) flow/route.tcl)
+	@grep -h 'GRT-9010\|GRT-9038\|violations = ' $(BUILD)/6_route/run.log | tail -2
+
+$(BUILD)/7_finish/csf.def $(BUILD)/7_finish/csf.odb $(BUILD)/7_finish/csf.v $(BUILD)/7_finish/csf.gds &: \
+        $(BUILD)/7_finish/inputs.sha256 | $(BUILD)/6_route/csf.odb
+	$(call run_stage,7_finish,$(LAYOUT_RUN) flow/finish.tcl)
+	@echo gds
+	@$(GDS_MERGE) -rd def_file=$(BUILD)/7_finish/csf.def -rd out_file=$(BUILD)/7_finish/csf.gds \
+	    > $(BUILD)/7_finish/gds.log 2>&1 || { tail -20 $(BUILD)/7_finish/gds.log; exit 1; }
+	@head -10 $(BUILD)/7_finish/summary.txt
+
 # ------------------------------------------------------------------------------
 # Checks and views
 # ------------------------------------------------------------------------------
@@ -96,11 +135,40 @@ doc/layout_placed.png: $(BUILD)/picture/inputs.sha256 | $(BUILD)/4_place/csf.def
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/picture/run.log 2>&1
 	convert $(BUILD)/picture/full.png -resize 700x -colors 16 $@
 
+layout-picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/layout_picture/inputs.sha256 | $(BUILD)/7_finish/csf.def
+	PICTURE_DEF=$(BUILD)/7_finish/csf.def PICTURE_PNG=$(BUILD)/layout_picture/full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/layout_picture/run.log 2>&1
+	convert $(BUILD)/layout_picture/full.png -resize 700x -colors 16 $@
+
 equiv: $(BUILD)/4_place/csf.v
 	$(EQUIV_RUN)
 
 early: $(BUILD)/4_place/csf.def
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml --early $<
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The drop analysis feeds each rail at the bumps over the block. The feed
+# points are found on the finished layout's straps.
+power-feeds: signoff/$(DESIGN).power.toml
+
+signoff/$(DESIGN).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl flow/settings.tcl \
+        | $(BUILD)/7_finish/csf.odb
+	$(LAYOUT_RUN) flow/bumps.tcl > $(BUILD)/7_finish/bumps.log 2>&1 || { tail -20 $(BUILD)/7_finish/bumps.log; exit 1; }
+	@tail -1 $(BUILD)/7_finish/bumps.log
+
+signoff: $(BUILD)/7_finish/csf.gds signoff/$(DESIGN).power.toml
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS)
+
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+include checks/checks.mk

@@ -156,25 +156,134 @@ length by one flop at most, and no chain ends on a flop of
 the design repair builds. The chain order is written to
 ``build/csf/3_scan_stitch/scan_chains.tsv`` for the shift simulation.
 
-7 Clock plan
+7 Clock tree
 ============
 
 ``clk_core`` enters in the middle of the south gap. The five root gates of
 ``u_clock_reset`` (both paths, cascade, crossfade and the register clock) are
 fixed in one row of the band just north of the gap before global placement,
-so that the clock root and its gates lie within a few micrometres. The clock
-tree step is expected to:
+so that the clock root and its gates lie within a few micrometres. The tree
+is built below the port in one pass, which balances the gated branches
+against the ungated branch of the detectors, the controller, the port
+registers and the reset logic. Root and tree use ``BUFx12f``, ``BUFx8`` and
+``BUFx4`` in LVT. The tree routes on M4 to M7, so its wires are estimated
+with the resistance and capacitance of M5 rather than the platform's default
+for clock wires, which is nearly three times too resistive.
 
-* build one tree below each gate and one for the ungated branch, on M4 to M7;
-* hang the SRAM clock pins on the tree earlier than the flops, by 40 ps for
-  a 32x46 macro and 70 ps for a 256x32 macro;
-* hold the skew to 80 ps and the insertion to 350 ps (clk_core) and 420 ps
-  (clk_reg);
-* set ``::clock_tree_built`` to 1 and read the constraints again before the
-  timing repair, so that the port budgets count from the mean clock arrival.
+The SRAM clock pins must be reached earlier than the flops by the macros'
+internal clock latency, 70 ps for ``fakeram7_256x32`` and 40 ps for
+``fakeregfile_32x46``, so that the internal clock points line up with the
+flops. The tree builder takes a sink's internal latency from its timing view,
+and the kit's SRAM views carry none. The layout stages therefore read
+run-time copies of the two views under ``build/csf/views``, to which
+``flow/sram_views.tcl`` adds that latency as clock tree path arcs on each
+clock pin. The data arcs are unchanged, and sign-off reads the kit's own
+views.
 
-8 Checks
-========
+The table gives the clock figures of the routed block with extracted
+parasitics at the slow corner, late derate included. The skew covers every
+core-clock flop and the internal clock point of every SRAM.
+
+=====================================  ==============  =======
+Figure                                 Measured        Limit
+=====================================  ==============  =======
+clk_core insertion                     260 to 284 ps   350 ps
+clk_reg insertion                      262 to 268 ps   420 ps
+Skew, flops and SRAM internal points   24.6 ps         80 ps
+Clock-pin slew at typical (sign-off)   31.4 ps         60 ps
+Clock buffers                          334
+=====================================  ==============  =======
+
+The next table gives the arrival at the SRAM clock pins in the same
+analysis. The history macros' ``rclk`` and ``wclk`` pins are given as a
+range over both macros of the stack.
+
+====  ======  ========================  ===============================
+Path  Column  Coefficient ``clk`` (ps)  History ``rclk``, ``wclk`` (ps)
+====  ======  ========================  ===============================
+0     0       201.8                     241.9 to 242.2
+0     1       198.8                     235.9 to 242.1
+0     2       197.0                     236.5 to 237.9
+0     3       199.6                     234.1 to 234.6
+1     0       204.1                     232.9 to 234.2
+1     1       202.2                     228.5 to 230.1
+1     2       197.7                     231.9 to 233.9
+1     3       199.2                     229.3 to 231.0
+====  ======  ========================  ===============================
+
+After the tree, ``::clock_tree_built`` is set to 1 and the constraints are
+read again, so that the port budgets count from the mean arrival of the built
+tree. ``scan_en`` and ``test_mode`` are then freed, because the scan shift
+paths need hold repair too. The repair loads both corners. Setup is repaired
+at SS, and hold at SS and FF, each with a margin of 5 ps. The SRAMs' single
+typical view serves both corners, with the 10% derate of the constraints.
+Because the SRAM pins are clocked early, their inputs mostly meet the 50 ps
+hold time unaided, and only 14 hold buffers stand at SRAM inputs. The table
+gives the result after routing.
+
+=================================  ==========  ==========
+Figure                             Measured    Limit
+=================================  ==========  ==========
+Hold buffers                       425
+Hold buffer area                   0.48%       10%
+SLVT cells                         10.75%      32%
+Cells, without fill and taps       42,169
+=================================  ==========  ==========
+
+8 Routing and finishing
+=======================
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing takes a
+quarter of the tracks of M2 to M7 off its capacity, and stops on overflow,
+so that congestion is judged before any detailed route. The detailed route
+runs with eight threads. The finishing step fills every gap in the rows with
+filler and decap cells of the row's threshold voltage, and writes the
+database, the DEF and the netlist before any extraction, because extraction
+drops the router's patches. The GDS is merged from the DEF and the kit's cell
+layouts with KLayout (``flow/merge_gds.py``). The SRAMs have no layout and
+stay empty cells, which sign-off treats as black boxes. The table gives the
+results of the present netlist.
+
+==========================================  ===================
+Figure                                      Value
+==========================================  ===================
+Global route, edges over adjusted capacity  3, with free tracks
+Detailed route violations                   0
+Signal wire                                 230,439 um
+Vias                                        401,388
+Filler and decap cells                      50,637
+==========================================  ===================
+
+9 Supply feeds
+==============
+
+The block is fed through bumps over its area, a bump of each rail every
+50 um in both directions. The bumps of both rails stand on one lattice of
+25 um, centred on the die, VDD where both lattice indices are even and VSS
+where both are odd. Each bump has a 16 um pad on the M9 straps, and every
+strap of its rail under the pad takes a feed point every 4 um along the pad.
+``flow/bumps.tcl`` finds the straps in the finished database and writes the
+points to ``signoff/csf.power.toml``, which the sign-off configuration
+includes. The table gives the present feeds.
+
+=====  =====  ===========
+Rail   Bumps  Feed points
+=====  =====  ===========
+VDD    9      72
+VSS    8      80
+=====  =====  ===========
+
+At the workload's power, sign-off reads a static drop of 3.87% on VDD and
+4.24% on VSS, over the 3% limit, at the history macros of the south row.
+Sign-off adds the internal power of the SRAM timing views to the
+specification's SRAM power, so the SRAMs draw 115 mW instead of 28 mW. With
+the specification's SRAM power alone the drop is 0.96% and 1.31%. With the
+full SRAM power, the fallback bump pitch of 35 um still reads 3.33% and
+3.49%, and M7 straps at half their pitch read 3.06% and 3.59%, as the drop
+study in ``runs/`` records.
+
+10 Checks
+=========
 
 ``make check-floorplan`` reads the placed DEF and prints one line for each
 check, as the table lists. It fails on any miss.

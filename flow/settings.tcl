@@ -28,7 +28,18 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_32x46.lib
 
+# The SRAMs have a typical view only, which serves both corners.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        lappend fast_libs $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_${date}.lib.gz
+    }
+    lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_32x46.lib
+
 set func_sdc    flow/csf_func.sdc
+set shift_sdc   flow/csf_shift.sdc
 
 # Cells kept out of the layout, as in synthesis. The small and delay cells
 # congest the ASAP7 rows, and every flop must stay a scan flop.
@@ -110,6 +121,40 @@ set place_density      0.66
 set placed_util_max    0.70
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set clock_root_cell    BUFx12f_ASAP7_75t_L
+set clock_cells        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin       5
+set hold_margin        5
+set hold_buffer_pct    10
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_layers       {M2 M7}
+set fill_cells         {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules   $platform/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Supply feeds for the drop analysis
+# ------------------------------------------------------------------------------
+
+set bump_pitch         50.0
+set bump_pad           16.0
+set feed_layer         M9
+set feed_step          4.0
+set power_feed_file    signoff/csf.power.toml
+
+# ------------------------------------------------------------------------------
 # Common steps
 # ------------------------------------------------------------------------------
 
@@ -123,6 +168,20 @@ proc read_design_db {file} {
     read_db $file
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both.
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    set_dont_use $::dont_use_cells
+}
+
+proc read_corner_db {file} {
+    read_corner_views
+    read_db $file
+}
+
 # The platform gives M8 and M9 no resistance. The extraction rules' values are
 # set so that a drop analysis of the grid can run.
 proc set_parasitics {} {
@@ -131,7 +190,13 @@ proc set_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc read_func_sdc {} {
-    set ::clock_tree_built 0
-    read_sdc $::func_sdc
+# A constraint that matches nothing is only a warning to the timer, so the
+# flow stops on it here.
+proc read_func_sdc {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    with_output_to_variable messages { read_sdc $::func_sdc }
+    puts -nonewline $messages
+    if {[regexp -line {^.*not found.*$} $messages unmatched]} {
+        error "$::func_sdc: $unmatched"
+    }
 }

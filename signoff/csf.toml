@@ -3,12 +3,14 @@
 # Sign-off configuration of the csf block
 # ------------------------------------------------------------------------------
 
-include = "signoff/csf.limits.toml"
+# The supply feed points follow the layout and are written by the flow.
+include = ["signoff/csf.limits.toml", "signoff/csf.power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/csf/1_synth/csf.v"
-def   = "build/csf/4_place/csf.def"
+def   = "build/csf/7_finish/csf.def"
+gds   = "build/csf/7_finish/csf.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -93,6 +95,43 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Each reset is asserted asynchronously at the two flops of its synchronizer,
+# released on clk_core, and passed through two further clk_core registers, so
+# that every other register sees it assert and release on a clock edge. The
+# entries hold for the functional mode only, because test_mode bypasses the
+# synchronizers in shift mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_reset.u_sync_core.first_n", "u_clock_reset.u_sync_core.sync_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_reset.core_retime"]
+modes  = ["func"]
+reason = "the synchronizer's asynchronous assertion reaches the first retiming register"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_clock_reset.u_sync_reg.first_n", "u_clock_reset.u_sync_reg.sync_n"]
+modes  = ["func"]
+reason = "register port reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_clock_reset.reg_retime"]
+modes  = ["func"]
+reason = "the synchronizer's asynchronous assertion reaches the first retiming register"
 
 # ------------------------------------------------------------------------------
 # Power
