@@ -12,6 +12,8 @@ LAYOUT_TOOL   := laypnr
 EQUIV_TOOL    := eqcheck
 PICTURE_TOOL  := openroad
 SIGNOFF_TOOL  := signoff
+SIM_TOOL      := poppy
+TOOL_PROGRAMS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(PICTURE_TOOL) $(SIGNOFF_TOOL)
 
 # ------------------------------------------------------------------------------
 # Options
