@@ -28,7 +28,8 @@ GDS_MERGE   = klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout
               -rd top=$(DESIGN)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts route finish gds \
-        power-feeds check-floorplan picture layout-picture equiv early signoff clean FORCE
+        power-feeds check-floorplan picture layout-picture equiv early signoff function \
+        tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,6 +148,20 @@ equiv: $(BUILD)/4_place/csf.v
 
 early: $(BUILD)/4_place/csf.def
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml --early $<
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# Testbench, coverage and mutants on the RTL
+function:
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function
+
+tools-present:
+	@for tool in $(TOOL_PROGRAMS); do \
+	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Sign-off
