@@ -428,8 +428,21 @@ one flop, and end on no synchronizer stage.
 ===========
 
 The outline is a 3:2 rectangle whose area gives 54% utilization of standard
-cells and macros at the first synthesis. It is fixed at RTL freeze from the
-measured area. The floorplan follows the data flow from west to east:
+cells and macros at the first synthesis. It was fixed at RTL freeze from the
+measured area, as the table shows.
+
+======================================  ======================
+Quantity                                Value
+======================================  ======================
+Standard-cell area, first synthesis     5,864 um2 (38,691 cells)
+Macro area (LEF outlines)               4,443 um2 (24 macros)
+Core area at 54%                        19,087 um2
+Core, on the row and track grid         168.48 x 113.40 um (19,106 um2)
+Die, with a 1.08 um margin              170.64 x 115.56 um (19,719 um2)
+Utilization at the start                53.9%
+======================================  ======================
+
+The floorplan follows the data flow from west to east:
 
 * the register port, controller, cascade and detectors fill the west zone;
 * each column of path 0 is a cluster of its coefficient macro and its stacked
