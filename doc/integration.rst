@@ -71,13 +71,14 @@ block's own reset has ended. The table gives the core cycles from the rising
 edge of the reset port to the first cycle in which ``s_axi_arready`` can rise,
 as simulated.
 
-========================  =============
+========================  =============================================
 Reset released            Core cycles
-========================  =============
-``rst_reg_n`` alone       6
-``rst_core_n`` alone      6
-both together             10
-========================  =============
+========================  =============================================
+``rst_reg_n`` alone       6, or 7 when the reset rises on the other
+                          register clock phase
+``rst_core_n`` alone      6, or 5 on the other phase
+both together             10 on either phase
+========================  =============================================
 
 At power-up both resets must be asserted together for at least four core
 cycles, so that the register clock and ``reg_clk_phase`` start from a known

@@ -289,6 +289,7 @@ module csf_tb;
   int          aw_accept_cycle;
   int          ar_accept_cycle;
   int          b_accept_cycle;
+  bit          data_withdrawn;
 
   // Output port
   logic [35:0] held_output;
@@ -466,6 +467,9 @@ module csf_tb;
     ar_hs = s_axi_arvalid && seen_arready === 1'b1;
     r_hs  = s_axi_rready && seen_rvalid === 1'b1;
 
+    // A write whose data valid the master withdrew is no transfer
+    if (data_withdrawn && !w_hs)
+      aw_hs = 1'b0;
     if (aw_hs != w_hs)
       report_error("write address and write data accepted in different cycles");
     if (seen_bvalid === 1'b1 && write_pending == 0)
@@ -1919,15 +1923,46 @@ module csf_tb;
   // Withheld strobe and strobe timeout
   // ---------------------------------------------------------------------------
 
-  task automatic run_timeout();
-    localparam int TIMEOUT = 160;
+  // One switch with the strobe a given number of cycles after the cycle in
+  // which the acknowledge is raised. A switch that times out is served again.
+  task automatic strobe_after_ack(int delay, output bit taken);
     logic [31:0] status;
-    int          ack_cycle;
     int          target;
-    int          outcome [0:4];
     bit          seen;
 
-    watchdog_cycles = 60000;
+    target = (active_set == 0) ? 1 : 0;
+    request_switch(target);
+    wait_request(1'b1, 3000, seen);
+    gl_switch_ack = 1'b1;
+    wait_cycles(delay);
+    strobe_pulse(1);
+    wait_request(1'b0, 400, seen);
+    if (!seen)
+      report_error($sformatf("gl_switch_req still high after a strobe %0d cycles after the acknowledge", delay));
+    read_status(status);
+    taken = !status[ST_TIMEOUT];
+    if (taken) begin
+      plan_request_fall[plan_add(KIND_CROSSFADE, active_set, target, int'(ctrl_value[11:8]), strobe_cycle)] =
+        request_fall_cycle;
+      gl_switch_ack = 1'b0;
+      active_set    = target;
+    end else begin
+      gl_switch_ack = 1'b0;
+      reg_write(ADDR_STATUS, 32'h0001_0000);
+      serve_switch(target, 2, 0, 1);
+    end
+    wait_outputs(4, 200);
+  endtask
+
+  task automatic run_timeout();
+    localparam int TIMEOUT = 160;
+    int          ack_cycle;
+    int          window;
+    int          timeouts [0:3];
+    bit          taken;
+    bit          seen;
+
+    watchdog_cycles = 80000;
     load_case("noise", 1);
     reset_block(20, -1);
     program_sets(16'h0003);
@@ -1937,8 +1972,23 @@ module csf_tb;
     set_shift(1);
     start_first(0, 1'b1);
 
-    // Strobe withheld
+    // First strobe after the core reset, one cycle after the window
     request_switch(1);
+    wait_request(1'b1, 3000, seen);
+    wait_cycles(5);
+    gl_switch_ack = 1'b1;
+    wait_cycles(TIMEOUT + 1);
+    strobe_pulse(1);
+    wait_request(1'b0, 100, seen);
+    if (!seen)
+      report_error("gl_switch_req still high after a strobe one cycle after the window");
+    check_status(32'h0001_401F, 32'h0001_0010, "strobe one cycle after the window with set 0 kept");
+    wait_cycles(3);
+    gl_switch_ack = 1'b0;
+    reg_write(ADDR_STATUS, 32'h0001_0000);
+    check_status(32'h0001_0000, 32'h0, "TIMEOUT cleared after the late strobe");
+
+    // Strobe withheld
     wait_request(1'b1, 3000, seen);
     wait_cycles(5);
     gl_switch_ack = 1'b1;
@@ -1959,44 +2009,27 @@ module csf_tb;
     serve_switch(1, 4, 30, 2);
     wait_outputs(4, 200);
 
-    // Strobe near the timeout, switching back and forth
+    // Strobe near the timeout, switching back and forth. The strobe is taken
+    // up to STROBE_TIMEOUT cycles after the acknowledge is seen.
     for (int offset = -2; offset <= 2; offset++) begin
-      target = (active_set == 0) ? 1 : 0;
-      request_switch(target);
-      wait_request(1'b1, 3000, seen);
-      gl_switch_ack = 1'b1;
-      ack_cycle     = cycle;
-      wait_cycles(TIMEOUT + offset);
-      strobe_pulse(1);
-      wait_request(1'b0, 200, seen);
-      if (!seen)
-        report_error("gl_switch_req still high after a strobe near the timeout");
-      read_status(status);
-      if (status[ST_TIMEOUT]) begin
-        outcome[offset + 2] = 0;
-        gl_switch_ack   = 1'b0;
-        reg_write(ADDR_STATUS, 32'h0001_0000);
-        serve_switch(target, 2, 20, 1);
-      end else begin
-        outcome[offset + 2] = 1;
-        plan_request_fall[plan_add(KIND_CROSSFADE, active_set, target, int'(ctrl_value[11:8]), strobe_cycle)] =
-          request_fall_cycle;
-        gl_switch_ack = 1'b0;
-        active_set    = target;
-      end
-      if (outcome[offset + 2] == 1)
-        $display("csf_tb: strobe %0d cycles after the acknowledge switched", TIMEOUT + offset);
-      else
-        $display("csf_tb: strobe %0d cycles after the acknowledge timed out", TIMEOUT + offset);
-      wait_outputs(4, 200);
+      strobe_after_ack(TIMEOUT + offset, taken);
+      if (taken != (offset <= 0))
+        report_error($sformatf("strobe %0d cycles after the acknowledge %s, STROBE_TIMEOUT is %0d", TIMEOUT + offset,
+                               taken ? "taken" : "timed out", TIMEOUT));
     end
-    if (outcome[0] != 1)
-      report_error("strobe two cycles before the timeout not taken");
-    if (outcome[4] != 0)
-      report_error("strobe two cycles after the timeout taken");
-    for (int k = 1; k <= 4; k++)
-      if (outcome[k] > outcome[k - 1])
-        report_error("strobe taken later than one that timed out");
+
+    // The window edge at other values, 0 acting as 1
+    timeouts = '{0, 1, 2, 37};
+    foreach (timeouts[k]) begin
+      reg_write(ADDR_STROBE_TIMEOUT, timeouts[k]);
+      window = (timeouts[k] == 0) ? 1 : timeouts[k];
+      for (int delay = window; delay <= window + 1; delay++) begin
+        strobe_after_ack(delay, taken);
+        if (taken != (delay == window))
+          report_error($sformatf("strobe %0d cycles after the acknowledge %s, STROBE_TIMEOUT is %0d", delay,
+                                 taken ? "taken" : "timed out", timeouts[k]));
+      end
+    end
     end_epoch();
   endtask
 
@@ -2356,8 +2389,66 @@ module csf_tb;
                                read_back[k], response_name(response[k]), data[k]));
   endtask
 
+  // The read is offered from the release on, so that arready rises in the
+  // first register cycle in which the port may take it. A figure that falls
+  // between two register clock edges allows the edge on either side.
+  task automatic first_read_after_release(int release_cycle, int figure, bit phase_known, string what);
+    int    rise;
+    int    offset;
+    bit    on_edge;
+    string allowed;
+
+    s_axi_araddr  = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    rise          = -1;
+    while (rise < 0 && cycle - release_cycle < 40) begin
+      @(tick);
+      if (seen_arready === 1'b1)
+        rise = cycle;
+    end
+    if (rise < 0) begin
+      report_error($sformatf("%s: arready not raised within 40 cycles of the release", what));
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b0;
+      return;
+    end
+
+    offset  = rise - release_cycle;
+    on_edge = phase_known || ((release_cycle + figure) % 2 == reg_edge_parity);
+    allowed = on_edge ? $sformatf("%0d", figure) : $sformatf("%0d or %0d", figure - 1, figure + 1);
+    if (on_edge ? (offset != figure) : (offset != figure - 1 && offset != figure + 1))
+      report_error($sformatf("%s: arready rose %0d core cycles after the release, expected %s", what, offset, allowed));
+    $display("csf_tb: %s: arready %0d core cycles after the release", what, offset);
+
+    // The address is taken at the register clock edge after the next core cycle
+    wait_cycles(2);
+    s_axi_arvalid = 1'b0;
+    while (seen_rvalid !== 1'b1 && cycle - rise < 40)
+      @(tick);
+    if (seen_rvalid !== 1'b1 || seen_rdata !== ID_VALUE || seen_rresp !== 2'(RESP_OKAY))
+      report_error($sformatf("%s: first read returned %h, rvalid %b, rresp %b", what, seen_rdata, seen_rvalid, seen_rresp));
+    wait_cycles(2);
+    s_axi_rready = 1'b0;
+    if (reg_edge_parity != rise % 2)
+      report_error($sformatf("%s: arready rose at cycle %0d, off the register clock edges that reg_clk_phase marks",
+                             what, rise));
+  endtask
+
+  task automatic release_resets(int parity, bit core, bit register_port, output int release_cycle);
+    while (cycle % 2 != parity)
+      @(tick);
+    if (core)
+      rst_core_n = 1'b1;
+    if (register_port)
+      rst_reg_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
   task automatic run_phase();
-    int parity [0:3];
+    int    parity [0:3];
+    int    release_cycle;
+    string reset_name;
 
     watchdog_cycles = 20000;
     load_sets();
@@ -2365,15 +2456,24 @@ module csf_tb;
     register_traffic("on an even cycle");
     parity[0] = reg_edge_parity;
 
+    // Both resets for the shortest time allowed at power-up
+    @(tick);
+    while (cycle % 2 != 0)
+      @(tick);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    wait_cycles(4);
+    release_resets(0, 1'b1, 1'b1, release_cycle);
+    first_read_after_release(release_cycle, 10, 1'b1, "both resets held for 4 cycles");
+    wait_cycles(20);
+
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
     wait_cycles(30);
     @(tick);
-    while (cycle % 2 != 1)
-      @(tick);
-    rst_core_n = 1'b1;
-    rst_reg_n  = 1'b1;
-    wait_cycles(24);
+    release_resets(1, 1'b1, 1'b1, release_cycle);
+    first_read_after_release(release_cycle, 10, 1'b1, "both resets released on an odd cycle");
+    wait_cycles(20);
     register_traffic("on an odd cycle");
     parity[1] = reg_edge_parity;
 
@@ -2402,6 +2502,22 @@ module csf_tb;
     register_traffic("of the core reset first");
     parity[3] = reg_edge_parity;
 
+    // Each reset alone, released on both phases of the running register clock
+    for (int k = 0; k < 4; k++) begin
+      if (k < 2) begin
+        reset_name = "rst_reg_n";
+        rst_reg_n  = 1'b0;
+      end else begin
+        reset_name = "rst_core_n";
+        rst_core_n = 1'b0;
+      end
+      wait_cycles(30);
+      release_resets(k % 2, k >= 2, k < 2, release_cycle);
+      first_read_after_release(release_cycle, 6, 1'b0, $sformatf("%s alone released on parity %0d", reset_name, k % 2));
+      wait_cycles(20);
+    end
+    register_traffic("after each reset alone");
+
     $display("csf_tb: register clock edges on cycles of parity %0d, %0d, %0d, %0d after the four releases",
              parity[0], parity[1], parity[2], parity[3]);
   endtask
@@ -2409,6 +2525,125 @@ module csf_tb;
   // ---------------------------------------------------------------------------
   // Register port
   // ---------------------------------------------------------------------------
+
+  // The master withdraws the data valid in the cycle in which the port shows
+  // ready, against the protocol, and then the address too. The port must take
+  // no write without the data valid, so nothing changes and no response comes.
+  task automatic write_data_withdrawn(logic [12:0] address, logic [31:0] data);
+    int answers;
+
+    while (write_busy)
+      wait (!write_busy);
+    write_busy = 1'b1;
+    @(reg_post);
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+
+    @(reg_post);
+    if (seen_awready !== 1'b1 || seen_wready !== 1'b1)
+      report_error("awready and wready not raised one register cycle after both valids");
+    data_withdrawn = 1'b1;
+    s_axi_wvalid   = 1'b0;
+    @(reg_post);
+    s_axi_awvalid  = 1'b0;
+    data_withdrawn = 1'b0;
+
+    answers = 0;
+    repeat (12) begin
+      @(reg_pre);
+      if (seen_bvalid === 1'b1)
+        answers++;
+    end
+    if (answers != 0)
+      report_error($sformatf("write to %h answered although its data valid was withdrawn", address));
+    s_axi_bready = 1'b0;
+    write_busy   = 1'b0;
+  endtask
+
+  // A coefficient write whose response is held by bready low, with the next
+  // write offered on the channel from the cycle after the first was accepted
+  task automatic write_behind_held_response(logic [12:0] first_address, logic [31:0] first_data,
+                                            logic [12:0] second_address, logic [31:0] second_data);
+    int waited;
+    int held;
+    bit taken;
+
+    while (write_busy)
+      wait (!write_busy);
+    write_busy = 1'b1;
+    @(reg_post);
+    s_axi_awaddr  = first_address;
+    s_axi_wdata   = first_data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b0;
+
+    // First write
+    taken  = 1'b0;
+    waited = 0;
+    while (!taken && waited < AXI_LIMIT) begin
+      @(reg_pre);
+      taken = seen_awready === 1'b1;
+      @(reg_post);
+      waited++;
+    end
+    if (!taken)
+      report_error($sformatf("write to %h not accepted", first_address));
+    s_axi_awaddr = second_address;
+    s_axi_wdata  = second_data;
+
+    // Its response held for eight register cycles, the second write waiting
+    held   = 0;
+    waited = 0;
+    while (held < 8 && waited < AXI_LIMIT) begin
+      @(reg_pre);
+      if (seen_awready === 1'b1)
+        report_error("second write accepted while the response of the first was held");
+      if (seen_bvalid === 1'b1) begin
+        held++;
+        if (seen_bresp !== 2'(RESP_OKAY))
+          report_error($sformatf("coefficient write to %h answered %b", first_address, seen_bresp));
+      end
+      @(reg_post);
+      waited++;
+    end
+    if (held < 8)
+      report_error($sformatf("coefficient write to %h accepted but never answered", first_address));
+    s_axi_bready = 1'b1;
+
+    // Second write, after the first response
+    taken  = 1'b0;
+    waited = 0;
+    while (!taken && waited < AXI_LIMIT) begin
+      @(reg_pre);
+      taken = seen_awready === 1'b1;
+      @(reg_post);
+      waited++;
+    end
+    if (!taken)
+      report_error($sformatf("write to %h behind a held response not accepted", second_address));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    taken         = 1'b0;
+    waited        = 0;
+    while (!taken && waited < AXI_LIMIT) begin
+      @(reg_pre);
+      taken = seen_bvalid === 1'b1;
+      if (taken && seen_bresp !== 2'(RESP_OKAY))
+        report_error($sformatf("write to %h behind a held response answered %b", second_address, seen_bresp));
+      @(reg_post);
+      waited++;
+    end
+    if (!taken)
+      report_error($sformatf("write to %h behind a held response never answered", second_address));
+    s_axi_bready = 1'b0;
+    write_busy   = 1'b0;
+  endtask
 
   task automatic run_registers();
     register_t   entry;
@@ -2547,6 +2782,20 @@ module csf_tb;
     write_ready_delay = 0;
     read_ready_delay  = 0;
 
+    // Data valid withdrawn before the handshake
+    reg_write(ADDR_STROBE_TIMEOUT, 32'h0000_3333);
+    write_data_withdrawn(ADDR_STROBE_TIMEOUT, 32'h00AB_CDEF);
+    read_expect(ADDR_STROBE_TIMEOUT, 32'h0000_3333, 32'hFFFF_FFFF, "STROBE_TIMEOUT after a withdrawn write");
+
+    // Writes offered while a coefficient write response is held
+    write_behind_held_response(coef_address(2, 13, 5), 32'h5A5A_0F0F, ADDR_CLASS_MAP1, 32'h7654_3210);
+    read_expect(coef_address(2, 13, 5), 32'h5A5A_0F0F, 32'hFFFF_FFFF, "coefficient written behind a held response");
+    read_expect(ADDR_CLASS_MAP1, 32'h7654_3210, 32'hFFFF_FFFF, "register written after the held response");
+    write_behind_held_response(coef_address(3, 13, 9), 32'hA5A5_F0F0, coef_address(0, 13, 10), 32'h0F1E_2D3C);
+    read_expect(coef_address(3, 13, 9), 32'hA5A5_F0F0, 32'hFFFF_FFFF, "first of two coefficient writes");
+    read_expect(coef_address(0, 13, 10), 32'h0F1E_2D3C, 32'hFFFF_FFFF, "second of two coefficient writes");
+    reg_write(ADDR_CLASS_MAP1, 32'h0);
+
     // Back-to-back transfers
     address = new[10];
     values  = new[10];
@@ -2564,6 +2813,20 @@ module csf_tb;
     foreach (read_back[k])
       if (read_back[k] !== values[k] || response[k] != RESP_OKAY)
         report_error($sformatf("back-to-back read of %h: %h %s, expected %h", address[k], read_back[k],
+                               response_name(response[k]), values[k]));
+
+    // Back-to-back coefficient writes, one word in each column
+    address = new[2 * COLUMNS];
+    values  = new[2 * COLUMNS];
+    for (int k = 0; k < 2 * COLUMNS; k++) begin
+      address[k] = coef_address(k % COLUMNS, 14, 3 + k);
+      values[k]  = random_word();
+    end
+    axi_write_stream(address, values, response);
+    axi_read_stream(address, read_back, response);
+    foreach (read_back[k])
+      if (read_back[k] !== values[k] || response[k] != RESP_OKAY)
+        report_error($sformatf("back-to-back coefficient read of %h: %h %s, expected %h", address[k], read_back[k],
                                response_name(response[k]), values[k]));
 
     // Quiet ports during each reset alone
@@ -2636,6 +2899,35 @@ module csf_tb;
     watch_windows(2, "level after the hysteresis is removed");
   endtask
 
+  // Thresholds at the energy of the window in progress and one above it, so
+  // that the level is 1 only if the energy is exact. The class is held on the
+  // active set's class meanwhile, so that no switch starts.
+  task automatic exact_windows(int count, string what);
+    int          k;
+    logic [31:0] held_ctrl;
+
+    held_ctrl = ctrl_value;
+    set_ctrl((ctrl_value & ~(32'hF << CTRL_CLASS_LSB)) | CTRL_OVERRIDE);
+    write_threshold(2, 0);
+    write_threshold(5, 0);
+    repeat (count) begin
+      next_window_middle();
+      k = input_ptr / 128;
+      if (k >= det_len) begin
+        report_error($sformatf("%s: window %0d lies beyond the %0d windows of the case", what, k, det_len));
+        break;
+      end
+      write_threshold(0, window_energy(k, 0));
+      write_threshold(1, window_energy(k, 0) + 1);
+      write_threshold(3, window_energy(k, 1));
+      write_threshold(4, window_energy(k, 1) + 1);
+      check_levels(what);
+    end
+    next_window_middle();
+    check_levels(what);
+    set_ctrl(held_ctrl);
+  endtask
+
   task automatic run_detectors();
     watchdog_cycles = 90000;
     load_sets();
@@ -2660,6 +2952,7 @@ module csf_tb;
     class_frozen = 1'b0;
     serve_switch(0, 6, 14, 2);
     watch_windows(1, "class after the gain step");
+    exact_windows(6, "thresholds at the exact energy, upper blocker");
 
     // Lower adjacent band
     detector_tracking = 1'b0;
@@ -2680,6 +2973,7 @@ module csf_tb;
     write_threshold(4, 64'h1FFF_FFFF);
     serve_switch(0, 1, 3, 0);
     watch_windows(1, "blocker gone");
+    exact_windows(6, "thresholds at the exact energy, lower blocker");
     end_epoch();
     detector_tracking = 1'b0;
   endtask
@@ -2925,6 +3219,7 @@ module csf_tb;
     gain_random        = 1'b0;
     gain_until         = 0;
     core_reset_at      = -1;
+    data_withdrawn     = 1'b0;
     write_data_lag     = 0;
     write_ready_delay  = 0;
     read_ready_delay   = 0;
