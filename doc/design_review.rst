@@ -3,9 +3,9 @@
 .. Review findings on the plan and their fixes
 .. ------------------------------------------------------------------------------
 
-=============================
+============================
 Pulsatilla-CSF design review
-=============================
+============================
 
 1 Scope
 =======
@@ -22,36 +22,37 @@ and the testbench run or sign-off run that covers it. Run names refer to
 
 The findings of the first review are listed below.
 
-====  ==========================================  ========  ==========================================  ===========================
-No.   Failing case                                Severity  Fix                                         Covered by
-====  ==========================================  ========  ==========================================  ===========================
-R1    The register clock's phase after a release  high      ``reg_clk_phase`` gives the phase at the    run ``phase``, and the
-      of both resets was not fixed. A master one            boundary, timed like the AXI outputs. The   sign-off output budget of
-      core cycle off misses both directions by              integration notes state how the master      ``reg_clk_phase``
-      at least the 60 ps uncertainty.                       aligns to it.
-R2    A switch that changes the ratio cannot run  high      Each path has its own stream select and     runs ``crossfade`` and
-      in lockstep or be crossfaded (8 against 16            schedule. A same-ratio switch is a          ``cut``
-      cycles per output, about 389 ns of group              crossfade, a ratio change a cut with the
-      delay apart). Writes of both coefficient              latency step stated per ratio pair. Each
-      copies in one cycle could stall.                      copy is written in its own path's free
-                                                            cycle.
-R3    A switch started only on a change of        high      A switch starts whenever the target        runs ``workload`` (first
-      class, so after reset, or after software              differs from the active set and is          start) and ``ownership``
-      remaps the active set's class, no switch              eligible. No active set after reset.        (remap of the active set)
-      came.
-R4    A missing strobe held a switch forever.     medium    A programmed strobe timeout drops the       run ``timeout``
-                                                            request, keeps the active set and sets
-                                                            ``STATUS.TIMEOUT``.
-R5    The output register on the crossfade's      medium    The port registers stand on ungated         every run (one ``out_valid``
-      gated branch would repeat the last sample             branches.                                   per output), and the idle
-      in every cycle of an idle window.                                                                 window of ``workload``
-R6    Static drop with one feed point per bump    high      Wide M8 and M9 straps, feeds over the       sign-off ir check, recorded
-      every 50 um exceeds 3% at about 3 W/mm2.              bump pad. A 35 um pitch goes to             in ``runs/``
-                                                            integration if the first pass reads more.
-R7    The band between the macro rows cannot      medium    Column logic fills the cluster channels     placement run, recorded in
-      hold the column logic of both paths (93 to            and the band. The root gap is narrow.       ``runs/``
-      120% full).
-====  ==========================================  ========  ==========================================  ===========================
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ============================
+R1    The register clock's phase after a        high      ``reg_clk_phase`` gives the phase at the  run ``phase``, and the sign-
+      release of both resets was not fixed. A             boundary, timed like the AXI outputs.     off output budget of
+      master one core cycle off misses both               The integration notes state how the       ``reg_clk_phase``
+      directions by at least the 60 ps                    master aligns to it.
+      uncertainty.
+R2    A switch that changes the ratio cannot    high      Each path has its own stream select and   runs ``crossfade`` and
+      run in lockstep or be crossfaded (8                 schedule. A same-ratio switch is a        ``cut``
+      against 16 cycles per output, about 389             crossfade, a ratio change a cut with the
+      ns of group delay apart). Writes of both            latency step stated per ratio pair. Each
+      coefficient copies in one cycle could               copy is written in its own path's free
+      stall.                                              cycle.
+R3    A switch started only on a change of      high      A switch starts whenever the target       runs ``workload`` (first
+      class, so after reset, or after software            differs from the active set and is        start) and ``ownership``
+      remapped the active set's class, no                 eligible. No set is active after reset.   (remap of the active set)
+      switch came.
+R4    A missing strobe held a switch forever.   medium    A programmed strobe timeout drops the     run ``timeout``
+                                                          request, keeps the active set and sets
+                                                          ``STATUS.TIMEOUT``.
+R5    The output register on the crossfade's    medium    The port registers stand on ungated       every run (one ``out_valid``
+      gated branch would repeat the last                  branches.                                 per output), and the idle
+      sample in every cycle of an idle window.                                                      window of ``workload``
+R6    Static drop with one feed point per bump  high      Wide M8 and M9 straps, fed over the bump  sign-off ``ir`` check, runs
+      every 50 um exceeds 3% at about 3 W/mm2.            pad. A 35 um pitch goes to integration    04 to 06 in ``runs/``
+                                                          if the first pass reads more.
+R7    The band between the macro rows cannot    medium    Column logic fills the cluster channels   placement and routing runs
+      hold the column logic of both paths (93             and the band. The root gap is narrow.     02 and 03 in ``runs/``
+      to 120% full).
+====  ========================================  ========  ========================================  ============================
 
 3 Second review
 ===============
@@ -59,31 +60,36 @@ R7    The band between the macro rows cannot      medium    Column logic fills t
 The second review's cases all held for the plan as it stood. They are listed
 below with the fix now in the specification.
 
-====  ==========================================  ========  ==========================================  ===========================
-No.   Failing case                                Severity  Fix                                         Covered by
-====  ==========================================  ========  ==========================================  ===========================
-S1    A same-ratio crossfade could start into a   high      Every switch raises its request only once   run ``crossfade`` (ratio 8
-      path that had just run another ratio and              the incoming path holds a full history at   after a cut from ratio 1)
-      held about 31 of its 256 samples, and on              the target ratio. Each stream's decimation
-      the opposite decimation phase.                        phase counts from the core reset, so two
-                                                            paths at one ratio are always in step.
-S2    A ratio change could cut over thousands of  high      The history is filled before the request    run ``cut``
-      cycles after the strobe, within a symbol.             rises, so the cut follows the strobe at
-                                                            the incoming path's next output.
-S3    An asynchronously asserted reset drives     high      Each synchronizer is followed by two        timing of the reset
-      synchronous reset inputs and can clear a              clk_core registers, so assertion is also    registers in every sign-off
-      request flop a cycle late, corrupting the             aligned and timed.                          run, and runs ``core_reset`` and ``reg_reset``
-      live domain.
-S4    ``reg_clk_phase`` within 1.0 ns of a 2.0 ns  medium   A second output delay of 500 ps against     sign-off timing of the
-      clock can be seen on either core edge.                clk_core. The integration notes give the    ``func`` mode
-                                                            sampling rule.
-S5    The register clock is stopped while both    high      The register reset is held for at least     run ``phase`` (both resets
-      resets are asserted, so the register port             two register clock edges after the clock    together, released on both
-      is never reset.                                       starts. The AXI valid and ready outputs     core-edge phases)
-                                                            stay low until then. The root gates open
-                                                            during the core reset.
-S6    A core reset after an accepted coefficient  high      The register port holds the access and      runs ``core_reset`` and ``reg_reset``
-      write could leave the AXI port without a              repeats both writes after the core reset.
-      response. Which reset returns set                     Only a core reset returns the sets to the
-      ownership was not stated.                             register port.
-====  ==========================================  ========  ==========================================  ===========================
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ============================
+S1    A same-ratio crossfade could start into   high      Every switch raises its request only      run ``crossfade`` (the
+      a path that had just run another ratio              once the incoming path holds a full       ratio-8 fade right after a
+      and held about 31 of its 256 samples,               history at the target ratio. Each         cut from ratio 4)
+      and on the opposite decimation phase.               stream's decimation phase counts from
+                                                          the core reset, so two paths at one
+                                                          ratio are always in step.
+S2    A ratio change could cut over thousands   high      The history is filled before the request  runs ``cut`` and
+      of cycles after the strobe, within a                rises, so the cut follows the strobe at   ``crossfade``
+      symbol.                                             the incoming path's next output.
+S3    An asynchronously asserted reset drives   high      Each synchronizer is followed by two      timing of the retiming
+      synchronous reset inputs and can clear a            clk_core registers, so assertion is also  registers in every sign-off
+      request flop a cycle late, corrupting               aligned and timed.                        run, the ``reset`` crossing
+      the live domain.                                                                              entries, runs ``core_reset``
+                                                                                                    and ``reg_reset``
+S4    ``reg_clk_phase`` within 1.0 ns of a 2.0  medium    A second output delay of 500 ps against   sign-off timing of the
+      ns clock can be seen on either core                 clk_core. The integration notes give the  ``func`` mode
+      edge.                                               sampling rule.
+S5    The register clock is stopped while both  high      The register clock stops only after both  run ``phase`` (both resets
+      resets are asserted, so the register                resets have been asserted together for    together, released on both
+      port is never reset.                                four cycles. The register reset is then   core-edge phases) and the
+                                                          held for at least two register clock      four-state reset check
+                                                          edges after the clock restarts, and the
+                                                          AXI valid and ready outputs stay low
+                                                          until it ends. The root gates open
+                                                          during the core reset.
+S6    A core reset after an accepted            high      The register port holds the access and    runs ``core_reset`` and
+      coefficient write could leave the AXI               repeats both writes after the core        ``reg_reset``
+      port without a response. Which reset                reset. Only a core reset returns the
+      returns set ownership was not stated.               sets to the register port.
+====  ========================================  ========  ========================================  ============================

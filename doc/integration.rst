@@ -3,9 +3,9 @@
 .. Integration notes for the csf block
 .. ------------------------------------------------------------------------------
 
-==============================
+================================
 Pulsatilla-CSF integration notes
-==============================
+================================
 
 1 Placement in the receive chain
 ================================
@@ -24,21 +24,18 @@ The block's budgets count from the mean clock arrival at its registers. The
 table gives the delay that the block leaves to the outside, for the 1.0 GHz
 core clock and the 2.0 ns register clock, at the slow corner.
 
-=======================================  ==========  ============  ========  ======
-Ports                                    Clock       Outside delay Driver    Load
-=======================================  ==========  ============  ========  ======
-``in_valid``, ``in_i``, ``in_q``          clk_core    400 ps        BUFx2     
-``out_valid``, ``out_i``, ``out_q``,      clk_core    500 ps                  10 fF
-``out_set``
-``s_axi_*`` inputs                       clk_reg     1.0 ns        BUFx2
-``s_axi_*`` outputs, ``reg_clk_phase``   clk_reg     1.0 ns                  5 fF
-``reg_clk_phase``                        clk_core    500 ps                  5 fF
-``gl_switch_ack``, ``gl_gain_req``,       clk_core    550 ps        BUFx2
-``sym_strobe``
-``gl_switch_req``, ``gl_gain_ack``        clk_core    550 ps                  5 fF
-``scan_*``                               clk_core    40% of the    BUFx2     5 fF
-                                         (shift)     10 ns period
-=======================================  ==========  ============  ========  ======
+====================================================  ========  =============  ======  =====
+Ports                                                 Clock     Outside delay  Driver  Load
+====================================================  ========  =============  ======  =====
+``in_valid``, ``in_i``, ``in_q``                      clk_core  400 ps         BUFx2
+``out_valid``, ``out_i``, ``out_q``, ``out_set``      clk_core  500 ps                 10 fF
+``s_axi_*`` inputs                                    clk_reg   1.0 ns         BUFx2
+``s_axi_*`` outputs, ``reg_clk_phase``                clk_reg   1.0 ns                 5 fF
+``reg_clk_phase``                                     clk_core  500 ps                 5 fF
+``gl_switch_ack``, ``gl_gain_req``, ``sym_strobe``    clk_core  550 ps         BUFx2
+``gl_switch_req``, ``gl_gain_ack``                    clk_core  550 ps                 5 fF
+``scan_*`` (shift mode)                               clk_core  4 ns           BUFx2   5 fF
+====================================================  ========  =============  ======  =====
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, and ``test_mode`` is
 static in each mode.

@@ -187,53 +187,44 @@ specification, section 3.3.
 The outcome is fixed wherever two requests meet on one address or resource,
 as the table states.
 
-================================================  ===============================================
-Case                                              Outcome
-================================================  ===============================================
-AXI read and write accepted in one cycle on one   The read returns the value from before the
-register                                          write. The same holds for one coefficient
-                                                  word.
-Coefficient write against the datapath's read     The datapath reads first. The write waits for
-of the same macro                                 a free cycle of each path and never stalls the
-                                                  datapath. The two never touch the same set,
-                                                  since the datapath uses only its own sets.
-Ownership request for the active set or the set   Pending (``SET_REQUEST`` reads 1) until the
-loaded into the incoming path                     datapath stops using the set, then granted. A
-                                                  set with a pending request is never chosen as
-                                                  a new target, and a switch to it whose request
-                                                  has not yet risen ends.
-Request and release of one set                    A release cancels a pending request. A release
-                                                  of a set that the register port does not own
-                                                  is otherwise ignored.
-``gl_switch_ack``, ``gl_gain_req`` and            The strobe is taken for the waiting switch,
-``sym_strobe`` together                           whose target is already fixed. The class
-                                                  freezes and ``gl_gain_ack`` rises in the next
-                                                  cycle. A strobe in the same cycle as the
-                                                  acknowledge is taken.
-Class table write during a switch                 Before the request rises, the target is
-                                                  evaluated again (the switch restarts or ends).
-                                                  After, this switch is unaffected and the new
-                                                  target is evaluated once it ends.
-Core reset in the middle of an accepted access    The access is held, repeated after the reset
-                                                  (both copies for a coefficient write) and then
-                                                  answered.
-Register reset in the middle of an access         The access is dropped without a response. The
-                                                  master must treat the register reset as the
-                                                  end of the transfer.
-Access in the first cycle after either reset      Held off (ready low) until the block's own
-ends                                              reset has ended, then accepted and completed
-                                                  normally.
-Strobe timeout and strobe in one cycle            The strobe is taken. A strobe is taken from
-                                                  the cycle in which the acknowledge is seen up
-                                                  to ``STROBE_TIMEOUT`` cycles later. A value of
-                                                  0 acts as 1. After a timeout the incoming path
-                                                  stays loaded, and the request rises again once
-                                                  ``gl_switch_ack`` is low if the target is still
-                                                  eligible.
-``STATUS.TIMEOUT`` set and cleared in one cycle   The timeout wins and the bit stays set. A core
-                                                  reset clears the bit, and a register reset
-                                                  does not.
-Ratio-change cut with an output of each path in   The active path's output is dropped and the
-one cycle                                         incoming path's output is the first of the
-                                                  new set.
-================================================  ===============================================
+==============================================  ========================================================
+Case                                            Outcome
+==============================================  ========================================================
+Read and write of one register in one cycle     The read returns the value from before the write. The
+                                                same holds for one coefficient word.
+Coefficient write against a datapath read       The datapath reads first. The write waits for a free
+                                                cycle of each path and never stalls the datapath. The
+                                                two never touch the same set, since the datapath uses
+                                                only its own sets.
+Request for the active or incoming set          Pending (``SET_REQUEST`` reads 1) until the datapath
+                                                stops using the set, then granted. A set with a pending
+                                                request is never chosen as a new target, and a switch to
+                                                it whose request has not yet risen ends.
+Request and release of one set                  A release cancels a pending request. A release of a set
+                                                that the register port does not own is otherwise
+                                                ignored.
+Acknowledge, gain request and strobe together   The strobe is taken for the waiting switch, whose target
+                                                is already fixed. The class freezes and ``gl_gain_ack``
+                                                rises in the next cycle. A strobe in the same cycle as
+                                                the acknowledge is taken.
+Class table write during a switch               Before the request rises, the target is evaluated again
+                                                (the switch restarts or ends). After, this switch is
+                                                unaffected and the new target is evaluated once it ends.
+Core reset during an accepted access            The access is held, repeated after the reset (both
+                                                copies for a coefficient write) and then answered.
+Register reset during an access                 The access is dropped without a response. The master
+                                                must treat the register reset as the end of the
+                                                transfer.
+Access in the first cycle after a reset         Held off (ready low) until the block's own reset has
+                                                ended, then accepted and completed normally.
+Strobe timeout and strobe in one cycle          The strobe is taken. A strobe is taken from the cycle in
+                                                which the acknowledge is seen up to ``STROBE_TIMEOUT``
+                                                cycles later. A value of 0 acts as 1. After a timeout
+                                                the incoming path stays loaded, and the request rises
+                                                again once ``gl_switch_ack`` is low if the target is
+                                                still eligible.
+``STATUS.TIMEOUT`` set and cleared together     The timeout wins and the bit stays set. A core reset
+                                                clears the bit, and a register reset does not.
+Outputs of both paths in the cycle of a cut     The active path's output is dropped, and the incoming
+                                                path's output is the first of the new set.
+==============================================  ========================================================

@@ -3,9 +3,9 @@
 .. Pulsatilla-CSF block specification
 .. ------------------------------------------------------------------------------
 
-=====================================
+=======================================
 Pulsatilla-CSF channel selection filter
-=====================================
+=======================================
 
 1 Design
 ========
