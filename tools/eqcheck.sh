@@ -36,7 +36,7 @@ gatesyn ref --top csf -G COLUMNS="$columns" --threads "$threads" "${lib_args[@]}
 # The netlist loses its scan outputs too, which stay as inner wires.
 perl -0pe 's/,\s*scan_out\)/)/; s/^\s*scan_out,\s*\n//m; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
     "$build/4_place/csf.v" > "$work/in/placed.v"
-cp -r "$build/1_synth/stages" "$work/in/stages"
+cp -r "$build/1_synth/hints" "$work/in/hints"
 
 {
     echo "input_paths:"
@@ -52,7 +52,8 @@ cp -r "$build/1_synth/stages" "$work/in/stages"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
-    echo "hints: ['in/stages']"
+    echo "clock_gates: as_enables"
+    echo "hints: ['in/hints']"
     echo "threads: $threads"
     echo "budget_wall_s: $wall"
     echo "report_json: 'report.json'"

@@ -56,6 +56,15 @@ read_sdc -read_dir /opt/signoff flow/csf_func.sdc
 set_dont_touch [get_cells -hierarchical *u_gate_*u_cell]
 
 # ------------------------------------------------------------------------------
+# Leaf clock gates
+# ------------------------------------------------------------------------------
+
+# Registers that load under an enable get their own gate. Sixteen flops are
+# what an ICGx1 drives without a tree behind it. The gate's SE pin is tied low
+# here and taken to scan_en at the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 16
+
+# ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
 
@@ -63,6 +72,7 @@ synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/csf.v
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 
 report_results                  > $out_dir/results.rpt
 report_cell_usage -flat         > $out_dir/cells.rpt
@@ -77,6 +87,7 @@ report_checks -path_count 20    > $out_dir/timing.rpt
 set count(cells) 0
 set count(slvt)  0
 set count(flops) 0
+set count(gates) 0
 set area(cells)  0.0
 set area(macros) 0.0
 foreach cell [get_cells *] {
@@ -89,10 +100,12 @@ foreach cell [get_cells *] {
     set area(cells) [expr {$area(cells) + [get_property $cell area]}]
     if {[string match *_SL $master]} { incr count(slvt) }
     if {[string match DFF* $master]} { incr count(flops) }
+    if {[string match ICG* $master]} { incr count(gates) }
 }
 set summary [open $out_dir/summary.txt w]
 puts $summary [format "%-24s %10d" standard_cells   $count(cells)]
 puts $summary [format "%-24s %10d" flops            $count(flops)]
+puts $summary [format "%-24s %10d" clock_gates      $count(gates)]
 puts $summary [format "%-24s %10d" slvt_cells       $count(slvt)]
 puts $summary [format "%-24s %10.1f" slvt_pct       [expr {100.0 * $count(slvt) / $count(cells)}]]
 puts $summary [format "%-24s %10.1f" cell_area_um2  $area(cells)]
