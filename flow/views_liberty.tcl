@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# views_liberty.tcl
+# Timing model of the finished block at one corner
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set view_dir $::env(VIEW_DIR)
+set view_log $::env(VIEW_LOG)
+set corner   $::env(VIEW_CORNER)
+
+# ------------------------------------------------------------------------------
+# Views of the corner
+# ------------------------------------------------------------------------------
+
+# Exactly one corner is loaded, because with several the fast model takes the
+# slow corner's clock-to-output. The typical cell views carry the same dates as
+# the slow ones, and the SRAMs have their typical view at every corner.
+set corner_libs [dict create slow $slow_libs fast $fast_libs \
+    typical [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]]
+foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+
+read_db $view_dir/csf.odb
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+
+# The driving cells of the inputs are dropped, because the model would count
+# the clock port's driver into every arc. The top places its own drivers.
+set source [open $func_sdc]
+set lines [split [read $source] "\n"]
+close $source
+set model_sdc $view_log/csf_func_$corner.sdc
+set channel [open $model_sdc w]
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string match {*\\} $line]} { error "$func_sdc: set_driving_cell runs on past one line" }
+        continue
+    }
+    puts $channel $line
+}
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+
+# The rules' single model serves every corner, so the typical model reads the
+# slow corner's parasitics.
+read_spef $view_dir/csf_[dict get {slow slow typical slow fast fast} $corner].spef
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name csf_$corner $view_dir/csf_$corner.lib
