@@ -27,7 +27,7 @@ GDS_MERGE   = klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout
               -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd "empty_cells=$(GDS_EMPTY)" \
               -rd top=$(DESIGN)
 
-.PHONY: all synth floorplan global_place scan_stitch place cts route finish gds \
+.PHONY: all synth floorplan global_place scan_stitch place cts shift_hold route finish gds \
         power-feeds check-floorplan picture layout-picture equiv early signoff function \
         tools-present clean FORCE
 .DELETE_ON_ERROR:
@@ -54,7 +54,9 @@ $(eval $(call stamp,3_global_place,$(BUILD)/2_floorplan/inputs.sha256 flow/globa
 $(eval $(call stamp,3_scan_stitch,$(BUILD)/3_global_place/inputs.sha256 flow/scan_stitch.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,4_place,$(BUILD)/3_scan_stitch/inputs.sha256 flow/place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,5_cts,$(BUILD)/4_place/inputs.sha256 flow/cts.tcl $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call stamp,6_route,$(BUILD)/5_cts/inputs.sha256 flow/route.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call stamp,5_shift_hold,$(BUILD)/5_cts/inputs.sha256 flow/shift_hold.tcl flow/csf_shift.sdc \
+    $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call stamp,6_route,$(BUILD)/5_shift_hold/inputs.sha256 flow/route.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,7_finish,$(BUILD)/6_route/inputs.sha256 flow/finish.tcl flow/merge_gds.py \
     flow/csf_shift.sdc $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,picture,$(BUILD)/4_place/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
@@ -101,6 +103,7 @@ $(BUILD)/4_place/csf.def $(BUILD)/4_place/csf.odb $(BUILD)/4_place/csf.v &: \
 	@cat $(BUILD)/4_place/timing.txt
 
 cts: $(BUILD)/5_cts/csf.odb
+shift_hold: $(BUILD)/5_shift_hold/csf.odb
 route: $(BUILD)/6_route/csf.odb
 finish: $(BUILD)/7_finish/csf.def
 gds: $(BUILD)/7_finish/csf.gds
@@ -109,7 +112,11 @@ $(BUILD)/5_cts/csf.odb: $(BUILD)/5_cts/inputs.sha256 | $(BUILD)/4_place/csf.odb
 	$(call run_stage,5_cts,$(LAYOUT_RUN) flow/cts.tcl)
 	@head -9 $(BUILD)/5_cts/summary.txt
 
-$(BUILD)/6_route/csf.odb: $(BUILD)/6_route/inputs.sha256 | $(BUILD)/5_cts/csf.odb
+$(BUILD)/5_shift_hold/csf.odb: $(BUILD)/5_shift_hold/inputs.sha256 | $(BUILD)/5_cts/csf.odb
+	$(call run_stage,5_shift_hold,$(LAYOUT_RUN) flow/shift_hold.tcl)
+	@head -5 $(BUILD)/5_shift_hold/summary.txt
+
+$(BUILD)/6_route/csf.odb: $(BUILD)/6_route/inputs.sha256 | $(BUILD)/5_shift_hold/csf.odb
 	$(call run_stage,6_route,$(LAYOUT_RUN) flow/route.tcl)
 	@grep -h 'GRT-9010\|GRT-9038\|violations = ' $(BUILD)/6_route/run.log | tail -2
 
@@ -176,8 +183,15 @@ signoff/$(DESIGN).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl flo
 	$(LAYOUT_RUN) flow/bumps.tcl > $(BUILD)/7_finish/bumps.log 2>&1 || { tail -20 $(BUILD)/7_finish/bumps.log; exit 1; }
 	@tail -1 $(BUILD)/7_finish/bumps.log
 
+# The own checks run after the sign-off command, and the target fails if
+# either fails. SIGNOFF_ARGS passes options such as --record to the command.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/7_finish/csf.gds signoff/$(DESIGN).power.toml
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS)
+	@status=0; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -187,3 +201,4 @@ clean:
 # ------------------------------------------------------------------------------
 
 include checks/checks.mk
+include flow/views.mk

@@ -12,8 +12,9 @@ Pulsatilla-CSF own checks
 
 The sign-off command measures timing, the layout, power and the drop, but not
 every target of the specification. The scripts in ``checks/`` measure the
-rest on the outputs of the flow, and ``make checks`` runs all of them. Each
-check prints one line for each figure, in the form
+rest on the outputs of the flow, and ``make checks`` runs all of them.
+``make signoff`` runs them after the sign-off command, and fails when either
+fails. Each check prints one line for each figure, in the form
 ``FIGURE skew_slow_ps 24.6 limit 80 PASS (...)``, and exits with a non-zero
 status on a miss. A check also fails when an input is missing, a report
 lacks a section or a line cannot be read. The checks read the flow's outputs

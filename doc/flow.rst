@@ -12,10 +12,11 @@ Pulsatilla-CSF floorplan and flow
 
 The block is a 3:2 rectangle whose core holds the standard cells and the 24
 SRAMs of the first synthesis at 54% utilization, as the specification
-(section 7) requires. The floorplan step computes the core from the
-synthesized netlist and writes the figures to ``build/csf/2_floorplan/outline.txt``.
-At RTL freeze these figures are typed into ``core_width`` and ``core_height``
-of ``flow/settings.tcl``, and the outline no longer follows the netlist.
+(section 7) requires. The outline was computed from that netlist and is
+frozen in ``core_width`` and ``core_height`` of ``flow/settings.tcl``
+(168.48 x 113.40 um), so it no longer follows the netlist. The floorplan step
+still writes the cell and macro areas of the present netlist, and their
+utilization of the frozen core, to ``build/csf/2_floorplan/outline.txt``.
 
 The core follows from the cell and macro areas of the LEF views::
 
@@ -25,8 +26,8 @@ The core follows from the cell and macro areas of the LEF views::
 
 The odd multiple puts the core's north edge on the M4 track grid, so that the
 pins of the macros flush with it lie on tracks, as those of the flipped macros
-on the south edge do. The table gives the figures of the present netlist
-(``COLUMNS`` = 4).
+on the south edge do. The table gives the figures of the first synthesis
+(``COLUMNS`` = 4), from which the outline was frozen.
 
 =============================  ==============
 Quantity                       Value
@@ -35,10 +36,14 @@ Standard cells (synthesis)     5,864.0 um2
 Macros (24 SRAMs)              4,443.3 um2
 Core area                      19,105 um2
 Core, W x H                    168.48 x 113.40 um
-Utilization at the start       54.0%
+Utilization at the start       53.9%
 Die margin around the core     1.08 um
 Die, W x H                     170.64 x 115.56 um
 =============================  ==============
+
+The leaf clock gates that synthesis now adds (section 7) replace the enable
+multiplexers of 3,095 register bits. The netlist then has 5,694.1 um2 of
+cells, which gives 53.1% of the frozen core at the start.
 
 2 Macro clusters
 ================
@@ -130,16 +135,25 @@ Layer  Kind          Width  Spacing  Pitch  Connection
 M1     rails         0.018                  cell rows
 M2     rails         0.018                  M1
 M5     straps        0.120  0.072    5.40   M2, M6
-M5     macro straps  0.120  0.072    2.16   SRAM M4 supply bars, M6
+M5     macro straps  0.216  0.072    1.08   SRAM M4 supply bars, M6
 M6     straps        0.288  0.096    5.40   M7, cut pitch 0.078 um
-M7     straps        0.544  0.480    10.80  M8
+M6     macro straps  0.288  0.096    2.16   M5 macro straps, M7
+M7     straps        0.544  0.480    5.40   M8
 M8     mesh          1.600  1.600    6.40   M9, cut pitch 0.114 um
 M9     mesh          1.600  1.600    6.40   supply pins
 =====  ============  =====  =======  =====  =======================
 
-The cut pitches keep the via spacing of the ASAP7 rules between M6 and M7 and
-between M8 and M9. The platform gives M8 and M9 no resistance, so the flow
-sets 8.4e-3 and 8.9e-3 ohm/um for its own drop analysis.
+The macro straps cover each SRAM and its halo. They are denser than the
+core's because a history macro draws 4 to 5 mA at the workload, which the
+narrow M5 straps of the core pitch and single vias to M6 cannot carry within
+the drop limit (section 9). Over every macro the M6 macro straps join the M5
+macro straps to the M7 straps directly, and at 5.40 um the M7 straps cross
+every macro with at least one strap of each rail.
+
+The cut pitches keep the via spacing of the ASAP7 rules between M6 and M7,
+in the macro grid too, and between M8 and M9. The platform gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um for its own drop
+analysis.
 
 6 Scan
 ======
@@ -152,9 +166,12 @@ cut into eight strips of equal count from west to east. Each chain runs north
 through the west half of its strip and back south through the east half, so
 that both ends lie near the scan pins in the south gap. The chains differ in
 length by one flop at most, and no chain ends on a flop of
-``u_clock_reset``. ``scan_en`` reaches the SE pins through a buffer tree that
-the design repair builds. The chain order is written to
-``build/csf/3_scan_stitch/scan_chains.tsv`` for the shift simulation.
+``u_clock_reset``. Synthesis ties the test enable of the leaf clock gates
+low, so the floorplan step takes the SE pin of every clock gate to
+``scan_en``, and every flop then shifts with its gate open. ``scan_en``
+reaches the SE pins through a buffer tree that the design repair builds. The
+chain order is written to ``build/csf/3_scan_stitch/scan_chains.tsv`` for the
+shift simulation.
 
 7 Clock tree
 ============
@@ -162,11 +179,21 @@ the design repair builds. The chain order is written to
 ``clk_core`` enters in the middle of the south gap. The five root gates of
 ``u_clock_reset`` (both paths, cascade, crossfade and the register clock) are
 fixed in one row of the band just north of the gap before global placement,
-so that the clock root and its gates lie within a few micrometres. The tree
-is built below the port in one pass, which balances the gated branches
-against the ungated branch of the detectors, the controller, the port
-registers and the reset logic. Root and tree use ``BUFx12f``, ``BUFx8`` and
-``BUFx4`` in LVT. The tree routes on M4 to M7, so its wires are estimated
+so that the clock root and its gates lie within a few micrometres. They are
+found by instance name, so that the leaf gates are placed with their
+registers.
+
+Synthesis adds a leaf gate (``ICGx1``) in front of every set of at least
+four register bits that load under one enable, with at most 16 flops behind
+one gate, which an ``ICGx1`` drives without a tree of its own. 224 leaf gates
+serve 3,095 bits, mostly in the detector pipelines and windows, the cascade,
+the crossfade, the controller's counters and the column registers. The
+registers of the register file on clk_reg get no leaf gate from synthesis.
+
+The tree is built below the port in one pass, which balances the gated
+branches against the ungated branch of the detectors, the controller, the
+port registers and the reset logic. Root and tree use ``BUFx12f``, ``BUFx8``
+and ``BUFx4`` in LVT. The tree routes on M4 to M7, so its wires are estimated
 with the resistance and capacitance of M5 rather than the platform's default
 for clock wires, which is nearly three times too resistive.
 
@@ -187,11 +214,12 @@ core-clock flop and the internal clock point of every SRAM.
 =====================================  ==============  =======
 Figure                                 Measured        Limit
 =====================================  ==============  =======
-clk_core insertion                     260 to 284 ps   350 ps
-clk_reg insertion                      262 to 268 ps   420 ps
-Skew, flops and SRAM internal points   24.6 ps         80 ps
-Clock-pin slew at typical (sign-off)   31.4 ps         60 ps
-Clock buffers                          334
+clk_core insertion                     269 to 291 ps   350 ps
+clk_reg insertion                      269 to 286 ps   420 ps
+Skew, flops and SRAM internal points   22.0 ps         80 ps
+Clock-pin slew at typical (sign-off)   29.9 ps         60 ps
+Clock buffers                          580
+Clock gates, root and leaf             229
 =====================================  ==============  =======
 
 The next table gives the arrival at the SRAM clock pins in the same
@@ -201,14 +229,14 @@ range over both macros of the stack.
 ====  ======  ========================  ===============================
 Path  Column  Coefficient ``clk`` (ps)  History ``rclk``, ``wclk`` (ps)
 ====  ======  ========================  ===============================
-0     0       201.8                     241.9 to 242.2
-0     1       198.8                     235.9 to 242.1
-0     2       197.0                     236.5 to 237.9
-0     3       199.6                     234.1 to 234.6
-1     0       204.1                     232.9 to 234.2
-1     1       202.2                     228.5 to 230.1
-1     2       197.7                     231.9 to 233.9
-1     3       199.2                     229.3 to 231.0
+0     0       218.4                     245.7 to 246.8
+0     1       211.6                     247.3 to 250.9
+0     2       210.8                     248.2 to 248.6
+0     3       209.6                     248.0 to 248.6
+1     0       207.5                     244.5 to 246.1
+1     1       209.2                     234.6 to 235.0
+1     2       211.2                     242.5 to 243.0
+1     3       215.6                     241.0 to 241.5
 ====  ======  ========================  ===============================
 
 After the tree, ``::clock_tree_built`` is set to 1 and the constraints are
@@ -218,16 +246,22 @@ paths need hold repair too. The repair loads both corners. Setup is repaired
 at SS, and hold at SS and FF, each with a margin of 5 ps. The SRAMs' single
 typical view serves both corners, with the 10% derate of the constraints.
 Because the SRAM pins are clocked early, their inputs mostly meet the 50 ps
-hold time unaided, and only 14 hold buffers stand at SRAM inputs. The table
-gives the result after routing.
+hold time unaided, and only 5 hold buffers stand at SRAM inputs.
+
+The shift mode times the functional ports against the core clock, so the
+register port's inputs count from the core clock's mean arrival, about 30 ps
+ahead of the register clock's flops at FF. The functional repair does not see
+these paths. A stage of its own (``flow/shift_hold.tcl``) therefore reads the
+shift constraints alone and repairs hold once more, with the same margin,
+before routing. The table gives the result after routing.
 
 =================================  ==========  ==========
 Figure                             Measured    Limit
 =================================  ==========  ==========
-Hold buffers                       425
-Hold buffer area                   0.48%       10%
-SLVT cells                         10.75%      32%
-Cells, without fill and taps       42,169
+Hold buffers                       607
+Hold buffer area                   0.69%       10%
+SLVT cells                         11.65%      32%
+Cells, without fill and taps       40,416
 =================================  ==========  ==========
 
 8 Routing and finishing
@@ -247,11 +281,11 @@ results of the present netlist.
 ==========================================  ===================
 Figure                                      Value
 ==========================================  ===================
-Global route, edges over adjusted capacity  3, with free tracks
+Global route, edges over adjusted capacity  2, with free tracks
 Detailed route violations                   0
-Signal wire                                 230,439 um
-Vias                                        401,388
-Filler and decap cells                      50,637
+Signal wire                                 228,523 um
+Vias                                        373,964
+Filler and decap cells                      49,363
 ==========================================  ===================
 
 9 Supply feeds
@@ -273,14 +307,15 @@ VDD    9      72
 VSS    8      80
 =====  =====  ===========
 
-At the workload's power, sign-off reads a static drop of 3.87% on VDD and
-4.24% on VSS, over the 3% limit, at the history macros of the south row.
 Sign-off adds the internal power of the SRAM timing views to the
-specification's SRAM power, so the SRAMs draw 115 mW instead of 28 mW. With
-the specification's SRAM power alone the drop is 0.96% and 1.31%. With the
-full SRAM power, the fallback bump pitch of 35 um still reads 3.33% and
-3.49%, and M7 straps at half their pitch read 3.06% and 3.59%, as the drop
-study in ``runs/`` records.
+specification's SRAM power, so the SRAMs draw 115 mW instead of 28 mW, and
+most of the drop lies in the grid over the history macros. With the macro
+straps of section 5 and M7 straps at 5.40 um, sign-off reads a static drop
+of 2.47% on VDD and 2.18% on VSS at the workload's power, within the 3% limit
+at the planned 50 um bump pitch. The core grid of the first layout read
+3.87% and 4.24%, and neither the fallback bump pitch of 35 um (3.33% and
+3.49%) nor the M7 straps at half their pitch alone (3.06% and 3.59%) brought
+it under the limit, as the records in ``runs/`` give.
 
 10 Checks
 =========
@@ -303,3 +338,67 @@ scan            eight chains, lengths within one flop, no chain ending in
                 ``u_clock_reset``, every flop but the synchronizers on a chain
 layers          signals on M2 to M7, no pin or signal wire above M7
 ==============  ==================================================================
+
+11 Hand-off views
+=================
+
+``make views`` writes the hand-off views of the finished layout to
+``build/csf/handoff``. It reads the outputs of ``build/csf/7_finish`` and
+never rebuilds a stage. The database, DEF, netlist and GDS are copied first,
+and every other view is made from the copied database, so that all views
+belong to one layout even while the flow runs again. The layout tool writes
+each timing view in a session of its own, with exactly one corner loaded and
+with the kit's SRAM views, as sign-off reads them. OpenROAD then reads the
+abstract, the models, the netlist, the parasitics and the constraints back,
+and the target fails when a view cannot be made or fails its check.
+``views.sha256`` keeps the digest of every file. The table lists the views.
+
+=============  ==========================  ============================  ==================================
+View           File                        Made by                       Checked by
+=============  ==========================  ============================  ==================================
+GDS            ``csf.gds``                 copy of the flow's merge      digest against the flow's file,
+                                                                         not older than the DEF
+Database       ``csf.odb``                 copy                          digest against the flow's file
+DEF            ``csf.def``                 copy                          digest, die area against the LEF
+Netlist        ``csf.v``                   copy                          links with the slow cell and SRAM
+                                                                         Liberty, every cell but taps, fill
+                                                                         and decap timed, ports equal to
+                                                                         the LEF pins
+Constraints    ``csf_func.sdc``,           ``write_sdc`` after each      read onto the netlist without a
+               ``csf_shift.sdc``           mode is read onto the built   warning
+                                           tree with slow parasitics
+Source         ``source/csf_func.sdc``,    copy of ``flow/``             none
+constraints    ``source/csf_shift.sdc``
+Parasitics     ``csf_slow.spef``,          ``extract_parasitics`` with   read onto the netlist, no net with
+               ``csf_fast.spef``           the kit's rules, a session    a load unannotated
+                                           for each corner
+Abstract       ``csf.lef``                 ``write_abstract_lef``        read with the technology LEF, size
+                                                                         equal to the die, 201 signal pins,
+                                                                         VDD and VSS, obstructions on M1
+                                                                         to M9
+Timing models  ``csf_slow.lib``,           ``write_timing_model``, a     read by OpenROAD, pins equal to
+               ``csf_typical.lib``,        session for each corner       the LEF, ``clk_core`` tree path
+               ``csf_fast.lib``                                          longest at slow and shortest at
+                                                                         fast
+Clock reports  ``clock_report_slow.txt``,  copy from                     newer than the finished DEF
+               ``clock_report_fast.txt``   ``make check-insertion``
+Idle power     ``idle_power.txt``          copy from                     newer than the finished DEF
+                                           ``make check-power``
+=============  ==========================  ============================  ==================================
+
+The database is in the layout tool's own format, which OpenROAD cannot read,
+so other tools take the DEF. The kit's extraction rules hold a single model,
+so both SPEF files carry the same parasitics, and the typical model reads the
+slow file. The models are written from the functional constraints without
+their ``set_driving_cell`` lines, because the model writer would count the
+clock port's driver into every arc. They carry no derate either, since the
+model writer leaves out the 5% of the constraints (a late derate of 1.5 gives
+the same clock tree path), and the top's own derate applies to them as to any
+cell. The written constraints name the reference register of each port budget
+and need no helper script, while the source files source the sign-off
+command's ``sdc.tcl``.
+
+The clock reports and the idle power come from the block's own checks
+(Pulsatilla-CSF own checks, sections 3 and 4), which ``make views`` does not
+run. A report that is missing or older than the finished DEF stops the target,
+which then names the ``make check-*`` target that writes it.

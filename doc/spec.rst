@@ -468,15 +468,18 @@ within a few micrometres of it, so that an idle block stops the clock ahead
 of the large subtrees. The detectors, the controller, the register port and
 the port registers stay on ungated branches, so that ``out_valid`` falls when
 the last sample has left. A path gate also opens for a pending coefficient
-access. The SRAM clock pins are balanced earlier than the flops by their
-internal latency (40 ps for 32x46, 70 ps for 256x32).
+access. Registers that load under an enable also have leaf clock gates of
+their own, which synthesis adds, on the gated and the ungated branches. The
+SRAM clock pins are balanced earlier than the flops by their internal latency
+(40 ps for 32x46, 70 ps for 256x32).
 
 The SRAMs draw 28 mW (1.5 mW per 256x32 and 1.0 mW per 32x46, estimates,
 since the abstract views carry no power), and the standard cells an estimated
-20 to 30 mW. The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over
-the SRAMs' M4 supply pins, M7 straps on a coarse pitch, and an M8 and M9 mesh
-of wide straps that carries power alone. Signals route on M2 to M7. Each rail
-is fed at bump sites over the block, a bump of each rail every 50 um.
+20 to 30 mW. The grid has M1 and M2 rails, M5 and M6 straps, denser M5 and
+M6 straps over the SRAMs that join their M4 supply pins to M7, M7 straps at
+5.40 um, and an M8 and M9 mesh of wide straps that carries power alone.
+Signals route on M2 to M7. Each rail is fed at bump sites over the block, a
+bump of each rail every 50 um.
 
 9 Budgets
 =========

@@ -51,10 +51,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 report_checks -path_delay max -corner slow -group_path_count 10 > $build_dir/7_finish/setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $build_dir/7_finish/hold.rpt
 
+# The first named mode takes the place of the functional constraints, so the
+# shift mode is timed on its own constraints alone.
 puts $summary ""
 puts $summary "shift"
 set ::clock_tree_built 1
-read_sdc $shift_sdc
+read_sdc -mode shift $shift_sdc
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/7_finish/csf.spef }
 write_timing_summary $summary {clk_core}
 close $summary

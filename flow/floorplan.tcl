@@ -249,12 +249,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # The SRAMs' supply pins are M4 bars across the macro, which M5 straps of the
-# macro grid pick up.
+# macro grid pick up. M6 straps of the same grid take them up to M7.
 define_pdn_grid -name macros -macro -cells [list $coef_master $history_master] \
     -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y]
-add_straps macros M5 $grid_mac
+add_straps macros M5 $grid_mac_m5
+add_straps macros M6 $grid_mac_m6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 check_power_grid -net VDD
@@ -317,6 +319,27 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "scan flops: $swapped"
+
+# Synthesis ties the test enable of the clock gates that it adds low. Each is
+# taken to scan_en, so that every flop also shifts behind a leaf gate, and a
+# tie cell left without loads goes.
+set retied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_en} continue
+    $pin disconnect
+    $pin connect $scan_en
+    incr retied
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads} continue
+    foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $net
+}
+puts "clock gates taken to scan_en: $retied"
 
 # ------------------------------------------------------------------------------
 # Save

@@ -29,7 +29,7 @@ set row_step  [expr {round($row_height * $dbu)}]
 set root_x    [expr {([$gap xMin] + [$gap xMax]) / 2}]
 set root_y    [expr {[$core yMin] + (([$gap yMax] - [$core yMin]) / $row_step + 3) * $row_step}]
 set gates     [lsort [lmap inst [$block getInsts] {
-    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[regexp $root_gate_pattern [$inst getName]] ? $inst : [continue]}
 }]]
 set spacing   [expr {30 * $site_step}]
 set x [expr {$root_x - ([llength $gates] * $spacing) / 2}]

@@ -7,7 +7,7 @@ source flow/settings.tcl
 source flow/sram_views.tcl
 source flow/reports.tcl
 
-read_corner_db $build_dir/5_cts/csf.odb
+read_corner_db $build_dir/5_shift_hold/csf.odb
 read_func_sdc 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_parasitics

@@ -42,19 +42,20 @@ set func_sdc    flow/csf_func.sdc
 set shift_sdc   flow/csf_shift.sdc
 
 # Cells kept out of the layout, as in synthesis. The small and delay cells
-# congest the ASAP7 rows, and every flop must stay a scan flop.
+# congest the ASAP7 rows, and every flop must stay a scan flop. Clock gates
+# come from the RTL and synthesis alone.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline follows from the synthesized area until RTL freeze. To freeze it,
-# set the core size here in micrometres.
+# The core was sized from the first synthesis at 54% utilization and is frozen
+# here in micrometres. Clear both figures to size it from the netlist again.
 set core_utilization   0.54
 set core_aspect        1.5
-set core_width         {}
-set core_height        {}
+set core_width         168.48
+set core_height        113.40
 set core_margin        1.08
 
 set site               asap7sc7p5t
@@ -90,13 +91,18 @@ set pin_layer_v        M5
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25.0
 
-# Layer      width   spacing  pitch   offset
-set grid_m5   {0.120  0.072    5.40    0.300}
-set grid_m6   {0.288  0.096    5.40    0.513}
-set grid_m7   {0.544  0.480   10.80    2.000}
-set grid_m8   {1.600  1.600    6.40    1.000}
-set grid_m9   {1.600  1.600    6.40    1.000}
-set grid_mac  {0.120  0.072    2.16    0.600}
+# Layer         width   spacing  pitch   offset
+set grid_m5      {0.120  0.072    5.40    0.300}
+set grid_m6      {0.288  0.096    5.40    0.513}
+set grid_m7      {0.544  0.480    5.40    2.000}
+set grid_m8      {1.600  1.600    6.40    1.000}
+set grid_m9      {1.600  1.600    6.40    1.000}
+
+# Each history macro draws 4 to 5 mA at the workload, so the grid over the
+# SRAMs is denser than the core's down to M4, with M6 straps of its own that
+# reach the M7 straps above the macro.
+set grid_mac_m5  {0.216  0.072    1.08    0.300}
+set grid_mac_m6  {0.288  0.096    2.16    0.513}
 
 # Via cut pitches that keep the ASAP7 deck's via spacing
 set cut_pitch_m6_m7    0.078
@@ -115,6 +121,7 @@ set chain_end_pattern  {^u_clock_reset\.}
 # Placement
 # ------------------------------------------------------------------------------
 
+set root_gate_pattern  {^u_clock_reset\.u_gate_[a-z0-9]+\.u_cell$}
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.66

@@ -11,17 +11,24 @@ Each run that decided something has its own record in this folder. The table
 lists them in order. Setup WNS and TNS are at the slow corner, hold at the
 fast corner, both in the functional mode, and area is the standard-cell area
 without fill and taps. A dash marks a figure that the run did not produce.
+The hold figure of run 09 is that of the shift mode, which failed. The last
+column gives the commit that a run started from, with a plus where the
+working tree held changes not yet committed.
 
-===  ============================  =========  ======  =========  ==========  =====  ===========
-Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)
-===  ============================  =========  ======  =========  ==========  =====  ===========
-01   synthesis, both sizes         \-         \-      \-         \-          \-     5,864
-02   clock tree, SRAM balance      +21.8      0       +6.7       \-          \-     6,777
-03   route, fill and GDS           +21.1      0       +4.4       0           0      6,777
-04   whole sign-off (FAIL)         +27.4      0       +4.7       0           0      6,777
-05   drop study, bump pitch        \-         \-      \-         \-          \-     6,777
-06   whole sign-off (FAIL, ir)     +27.4      0       +4.7       0           0      6,777
-===  ============================  =========  ======  =========  ==========  =====  ===========
+===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
+Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
+===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
+01   synthesis, both sizes         \-         \-      \-         \-          \-     5,864        72c33c2
+02   clock tree, SRAM balance      +21.8      0       +6.7       \-          \-     6,777        72c33c2
+03   route, fill and GDS           +21.1      0       +4.4       0           0      6,777        72c33c2
+04   whole sign-off (FAIL)         +27.4      0       +4.7       0           0      6,777        \-
+05   drop study, bump pitch        \-         \-      \-         \-          \-     6,777        \-
+06   whole sign-off (FAIL, ir)     +27.4      0       +4.7       0           0      6,777        \-
+07   route, leaf clock gates       +19.0      0       +5.7       0           0      6,682        f18d4bc+
+08   route, grid over the SRAMs    +20.4      0       +4.6       0           0      6,673        fa2a5e5+
+09   whole sign-off (FAIL, hold)   +32.1      0       -2.0       0           0      6,673        fa2a5e5+
+10   whole sign-off (PASS)         +35.1      0       +5.5       0           0      6,675        fa2a5e5+
+===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
 
@@ -33,4 +40,9 @@ The records are these:
 * ``05_drop_study.rst``, the static drop against the bump pitch, the M7
   straps and the SRAM power;
 * ``06_second_signoff.rst``, the whole sign-off run with the reset crossings
-  listed.
+  listed;
+* ``07_leaf_clock_gates.rst``, the leaf clock gates and the idle power;
+* ``08_macro_grid.rst``, the grid over the SRAMs and the static drop;
+* ``09_shift_hold.rst``, the whole sign-off run on that grid and the hold
+  repair in the shift mode;
+* ``10_fourth_signoff.rst``, the whole sign-off run with the own checks.
