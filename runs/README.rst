@@ -13,7 +13,9 @@ fast corner, both in the functional mode, and area is the standard-cell area
 without fill and taps. A dash marks a figure that the run did not produce.
 The hold figure of run 09 is that of the shift mode, which failed. The last
 column gives the commit that a run started from, with a plus where the
-working tree held changes not yet committed.
+working tree held changes not yet committed. The changes of runs 02 to 06
+were committed as ceb9acf, and those of runs 07 to 10 as 3367cf3, which
+rebuilds the layout of run 10 unchanged.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -21,9 +23,9 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 01   synthesis, both sizes         \-         \-      \-         \-          \-     5,864        72c33c2
 02   clock tree, SRAM balance      +21.8      0       +6.7       \-          \-     6,777        72c33c2
 03   route, fill and GDS           +21.1      0       +4.4       0           0      6,777        72c33c2
-04   whole sign-off (FAIL)         +27.4      0       +4.7       0           0      6,777        \-
-05   drop study, bump pitch        \-         \-      \-         \-          \-     6,777        \-
-06   whole sign-off (FAIL, ir)     +27.4      0       +4.7       0           0      6,777        \-
+04   whole sign-off (FAIL)         +27.4      0       +4.7       0           0      6,777        72c33c2+
+05   drop study, bump pitch        \-         \-      \-         \-          \-     6,777        72c33c2+
+06   whole sign-off (FAIL, ir)     +27.4      0       +4.7       0           0      6,777        72c33c2+
 07   route, leaf clock gates       +19.0      0       +5.7       0           0      6,682        f18d4bc+
 08   route, grid over the SRAMs    +20.4      0       +4.6       0           0      6,673        fa2a5e5+
 09   whole sign-off (FAIL, hold)   +32.1      0       -2.0       0           0      6,673        fa2a5e5+
@@ -45,4 +47,5 @@ The records are these:
 * ``08_macro_grid.rst``, the grid over the SRAMs and the static drop;
 * ``09_shift_hold.rst``, the whole sign-off run on that grid and the hold
   repair in the shift mode;
-* ``10_fourth_signoff.rst``, the whole sign-off run with the own checks.
+* ``10_fourth_signoff.rst``, the whole sign-off run with the own checks;
+* ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
