@@ -415,4 +415,23 @@ module csf #(
     .coef_rdata       (coef_rdata)
   );
 
+  // ------------------------------------------------------------------------------
+  // Architecture-fixed timing
+  // ------------------------------------------------------------------------------
+
+  // Two full paths at one ratio run one schedule, so their outputs come in the
+  // same cycle.
+  assert property (@(posedge clk_core) disable iff (core_reset)
+    (history_full == 2'b11 && path0_ratio == path1_ratio) |-> (y_valid[0] == y_valid[1]));
+
+  // An output of the active path reaches the port within seven cycles. The
+  // check looks back from the seventh cycle, and a core reset in between
+  // empties the pipeline, so it then holds nothing.
+  assert property (@(posedge clk_core) disable iff (core_reset)
+    ($past(output_enable && y_valid[active_path] && !core_reset, 7)
+     && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3)
+     && !$past(core_reset, 4) && !$past(core_reset, 5) && !$past(core_reset, 6))
+    |-> (out_valid || $past(out_valid, 1) || $past(out_valid, 2) || $past(out_valid, 3)
+         || $past(out_valid, 4) || $past(out_valid, 5) || $past(out_valid, 6)));
+
 endmodule
