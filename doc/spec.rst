@@ -466,16 +466,33 @@ The clock root stands above the south gap. The root gates (one for each path,
 one for the cascade, one for the crossfade and the register clock gate) stand
 within a few micrometres of it, so that an idle block stops the clock ahead
 of the large subtrees. The detectors, the controller, the register port and
-the port registers stay on ungated branches, so that ``out_valid`` falls when
-the last sample has left. A path gate also opens for a pending coefficient
-access. Registers that load under an enable also have leaf clock gates of
-their own, which synthesis adds, on the gated and the ungated branches. The
-SRAM clock pins are balanced earlier than the flops by their internal latency
-(40 ps for 32x46, 70 ps for 256x32).
+the port registers stay on branches that no root gate stops, so that
+``out_valid`` falls when the last sample has left. A path gate also opens for
+a pending coefficient access. The SRAM clock pins are balanced earlier than
+the flops by their internal latency (40 ps for 32x46, 70 ps for 256x32).
 
-The SRAMs draw 28 mW (1.5 mW per 256x32 and 1.0 mW per 32x46, estimates,
-since the abstract views carry no power), and the standard cells an estimated
-20 to 30 mW. The grid has M1 and M2 rails, M5 and M6 straps, denser M5 and
+Registers that load under an enable also have leaf clock gates of their own,
+which synthesis adds behind both kinds of branch (at least four bits and at
+most 16 flops behind one ICGx1). A leaf gate opens whenever its registers
+load, reset included, so it changes no register's behaviour. The gate's own
+delay (up to about 90 ps at the slow corner) lies inside the tree, which
+balances every sink, leaf-gated or not, against the skew, insertion and port
+skew limits. The hold on register outputs into a leaf-gated register is
+checked at the fast corner like any other. The test enable of every gate,
+root and leaf, is ``scan_en``, so that every flop shifts in the shift mode.
+
+Hold is repaired twice: under the functional constraints with both corners
+loaded, and again under the shift constraints alone. The second pass mends
+shift-mode hold checks that the first does not see. Some of these end at a
+scan flop's data pin, which the flop ignores while ``scan_en`` is 1, but the
+library still times them, so they are repaired rather than excepted.
+
+The SRAMs draw 28 mW (1.5 mW per 256x32 and 1.0 mW per 32x46), and the
+standard cells an estimated 20 to 30 mW. The SRAM figures are estimates. The
+kit's SRAM timing views do carry an internal power (1.345 pJ for each edge of
+each clock pin), and the drop analysis adds the estimates to it, so it counts
+about 115 mW of SRAM power at the workload's activity. It is made at the
+typical corner (0.70 V), as the sign-off command's power analysis is. The grid has M1 and M2 rails, M5 and M6 straps, denser M5 and
 M6 straps over the SRAMs that join their M4 supply pins to M7, M7 straps at
 5.40 um, and an M8 and M9 mesh of wide straps that carries power alone.
 Signals route on M2 to M7. Each rail is fed at bump sites over the block, a
@@ -484,13 +501,17 @@ bump of each rail every 50 um.
 9 Budgets
 =========
 
-The main timing budgets are derived here for the slow corner.
+The main timing budgets are derived here for the slow corner. The port
+budgets count from the mean clock arrival at the registers, so a port
+register whose clock arrives later than the mean loses the difference. The
+sign-off command holds the port registers within 30 ps of the mean.
 
 =============================  =================================  ==============================
 Path                           Derivation                         Remaining
 =============================  =================================  ==============================
 ``in_*`` to first register     1000 - 400 - 30 ps, less 5% OCV    about 540 ps
-last register to ``out_*``     1000 - 500 - 30 ps, less 5% OCV    about 440 ps
+last register to ``out_*``     1000 - 500 - 30 ps, less 5% OCV    about 440 ps, less the clock
+                                                                  latency above the mean
 ``gl_*``, ``sym_strobe``       1000 - 550 - 30 ps                 about 400 ps
 SRAM read to register          218 ps access plus setup           no logic in between
 accumulate                     one cycle                          36-bit adder loop

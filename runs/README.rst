@@ -30,6 +30,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 08   route, grid over the SRAMs    +20.4      0       +4.6       0           0      6,673        fa2a5e5+
 09   whole sign-off (FAIL, hold)   +32.1      0       -2.0       0           0      6,673        fa2a5e5+
 10   whole sign-off (PASS)         +35.1      0       +5.5       0           0      6,675        fa2a5e5+
+11   drop study, slow corner       \-         \-      \-         \-          \-     6,675        3367cf3
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -48,4 +49,6 @@ The records are these:
 * ``09_shift_hold.rst``, the whole sign-off run on that grid and the hold
   repair in the shift mode;
 * ``10_fourth_signoff.rst``, the whole sign-off run with the own checks;
+* ``11_drop_at_slow_corner.rst``, the static drop of the final layout at the
+  slow corner;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -47,10 +47,29 @@ is the specification's estimate added to the power of those views. The
 records of every run are in `runs/`, and the main figures in
 `runs/signoff.csv`.
 
-The verification gaps that remain are listed in `tb/README.rst`. Three
-mutants are not caught from the ports: one changes only the cycle at which
-the register clock stops while both resets are held, and two leave a stale
-value that the path's output register never takes.
+## Known weaknesses
+
+These were found by reviews, probes and studies, and are not covered by a
+check that fails.
+
+- The static drop is judged at the typical corner, as the sign-off command
+  does. At the slow corner (0.63 V) the VDD rail reads 3.02%, just over the
+  3% limit (run 11). The currents point to wider M8 and M9 straps, which were
+  not tried.
+- Three mutants are not caught from the ports (`tb/README.rst`): one changes
+  only the cycle at which the register clock stops while both resets are
+  held, and two leave a stale value that the path's output register never
+  takes.
+- The testbench's workload run on the gate netlist fails from an all-unknown
+  start (`s_axi_bvalid` unknown at cycle 51), because the register clock's
+  toggle register starts unknown in a four-state simulation. It passes from
+  random and all-ones starts, as the sign-off command runs it.
+- The block relies on the input being valid in at most one cycle of any
+  four. A faster input corrupts the output without a flag.
+- The hand-off timing models carry no derate, and the slow and fast SPEF are
+  equal, since the kit has one set of extraction rules.
+- The register file's registers on the register clock got no leaf clock
+  gates, and the reason was not found. Idle power passes without them.
 
 ## Documents
 
