@@ -107,17 +107,18 @@ routing resources over the clusters sound.
 No.   Failing case                              Severity  Fix                                       Covered by
 ====  ========================================  ========  ========================================  ============================
 T1    Leaf gates add up to about 88 ps at the   medium    The tree balances every sink, leaf-gated  sign-off ``clocks`` (port
-      slow corner in front of 16 flops. An                or not. The specification states the      registers within 9.8 ps of
+      slow corner in front of 16 flops. An                or not. The specification states the      registers within 9.4 ps of
       output register behind one could be                 leaf gates, their size and that port      the mean) and ``slack``
-      clocked 88 ps after ``out_valid``, past             budgets lose any latency above the mean.  (+35.1 ps), own skew check
-      the skew target, and the output budget                                                        (23.0 and 51.2 ps), run 10
+      clocked 88 ps after ``out_valid``, past             budgets lose any latency above the mean.  (+28.9 ps), own skew check
+      the skew target, and the output budget                                                        (29.3 and 48.2 ps), run 12
       never counted clock latency.
-T2    The drop figure did not state its corner  medium    The specification states the SRAM power   sign-off ``ir``, run 10
-      or its SRAM power. The kit's SRAM views             counted and the corner. The slow corner   (typical) and run 11 (slow)
-      carry power, and a fixed power at 0.63 V            was measured and reads 3.02% on VDD,
-      draws more current than at 0.70 V.                  which stays listed as a weakness.
+T2    The drop figure did not state its corner  medium    The specification states the SRAM power   sign-off ``ir`` at the slow
+      or its SRAM power. The kit's SRAM views             counted. The slow corner read 3.02% on    corner, run 12 (2.53% and
+      carry power, and a fixed power at 0.63 V            VDD (run 11), so the M8 and M9 straps     2.13%)
+      draws more current than at 0.70 V.                  were widened to 2.0 um and the drop is
+                                                          now judged at the slow corner.
 T3    The hold repair under the shift           low       The specification describes the second    sign-off ``slack`` in the
       constraints was not in the plan, and the            repair and why the misses are repaired    ``shift`` mode, runs 09 and
-      miss it mended ends at a data pin that a            rather than excepted.                     10
+      miss it mended ends at a data pin that a            rather than excepted.                     12
       scan flop ignores in the shift mode.
 ====  ========================================  ========  ========================================  ============================

@@ -139,8 +139,8 @@ M5     macro straps  0.216  0.072    1.08   SRAM M4 supply bars, M6
 M6     straps        0.288  0.096    5.40   M7, cut pitch 0.078 um
 M6     macro straps  0.288  0.096    2.16   M5 macro straps, M7
 M7     straps        0.544  0.480    5.40   M8
-M8     mesh          1.600  1.600    6.40   M9, cut pitch 0.114 um
-M9     mesh          1.600  1.600    6.40   supply pins
+M8     mesh          2.000  1.200    6.40   M9, cut pitch 0.114 um
+M9     mesh          2.000  1.200    6.40   supply pins
 =====  ============  =====  =======  =====  =======================
 
 The macro straps cover each SRAM and its halo. They are denser than the
@@ -149,6 +149,11 @@ narrow M5 straps of the core pitch and single vias to M6 cannot carry within
 the drop limit (section 9). Over every macro the M6 macro straps join the M5
 macro straps to the M7 straps directly, and at 5.40 um the M7 straps cross
 every macro with at least one strap of each rail.
+
+The M8 and M9 straps are 2.0 um wide, the widest that the ASAP7 rules allow
+on those layers, with the 1.2 um spacing that wide metal needs. They carry
+the current sideways from the bumps, and at 1.6 um they left 3.02% of drop
+on VDD at the slow corner (run 11), against 2.53% at 2.0 um (run 12).
 
 The cut pitches keep the via spacing of the ASAP7 rules between M6 and M7,
 in the macro grid too, and between M8 and M9. The platform gives M8 and M9 no

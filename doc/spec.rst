@@ -492,9 +492,9 @@ standard cells an estimated 20 to 30 mW. The SRAM figures are estimates. The
 kit's SRAM timing views do carry an internal power (1.345 pJ for each edge of
 each clock pin), and the drop analysis adds the estimates to it, so it counts
 about 115 mW of SRAM power at the workload's activity. It is made at the
-typical corner (0.70 V), as the sign-off command's power analysis is. The grid has M1 and M2 rails, M5 and M6 straps, denser M5 and
+slow corner (0.63 V), where a fixed power draws the most current. The grid has M1 and M2 rails, M5 and M6 straps, denser M5 and
 M6 straps over the SRAMs that join their M4 supply pins to M7, M7 straps at
-5.40 um, and an M8 and M9 mesh of wide straps that carries power alone.
+5.40 um, and an M8 and M9 mesh of 2.0 um straps that carries power alone.
 Signals route on M2 to M7. Each rail is fed at bump sites over the block, a
 bump of each rail every 50 um.
 

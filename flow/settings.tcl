@@ -95,8 +95,8 @@ set tap_distance       25.0
 set grid_m5      {0.120  0.072    5.40    0.300}
 set grid_m6      {0.288  0.096    5.40    0.513}
 set grid_m7      {0.544  0.480    5.40    2.000}
-set grid_m8      {1.600  1.600    6.40    1.000}
-set grid_m9      {1.600  1.600    6.40    1.000}
+set grid_m8      {2.000  1.200    6.40    1.000}
+set grid_m9      {2.000  1.200    6.40    1.000}
 
 # Each history macro draws 4 to 5 mA at the workload, so the grid over the
 # SRAMs is denser than the core's down to M4, with M6 straps of its own that

@@ -48,7 +48,5 @@ M8 and M9 straps are the remedy that the currents point to.
 4 Open
 ======
 
-The configured analysis, at the typical corner, passes and stays the sign-off
-basis. The slow-corner figure is listed as a weakness in the README. The
-wider M8 and M9 straps were not tried, because the deck's wide-metal spacing
-on those layers was not checked in time.
+Run 12 widened the M8 and M9 straps and moved the sign-off's drop analysis
+to the slow corner.

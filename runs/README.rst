@@ -15,7 +15,8 @@ The hold figure of run 09 is that of the shift mode, which failed. The last
 column gives the commit that a run started from, with a plus where the
 working tree held changes not yet committed. The changes of runs 02 to 06
 were committed as ceb9acf, and those of runs 07 to 10 as 3367cf3, which
-rebuilds the layout of run 10 unchanged.
+rebuilds the layout of run 10 unchanged. The changes of run 12 were
+committed as COMMIT12.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -31,6 +32,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 09   whole sign-off (FAIL, hold)   +32.1      0       -2.0       0           0      6,673        fa2a5e5+
 10   whole sign-off (PASS)         +35.1      0       +5.5       0           0      6,675        fa2a5e5+
 11   drop study, slow corner       \-         \-      \-         \-          \-     6,675        3367cf3
+12   whole sign-off (PASS)         +28.9      0       +4.8       0           0      6,675        21a6845+
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -51,4 +53,6 @@ The records are these:
 * ``10_fourth_signoff.rst``, the whole sign-off run with the own checks;
 * ``11_drop_at_slow_corner.rst``, the static drop of the final layout at the
   slow corner;
+* ``12_wide_mesh_signoff.rst``, the wider M8 and M9 straps and the whole
+  sign-off run on them;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -137,7 +137,10 @@ reason = "the synchronizer's asynchronous assertion reaches the first retiming r
 # Power
 # ------------------------------------------------------------------------------
 
+# The drop is judged at the slow corner, where the SRAMs' fixed power draws the
+# most current.
 [power]
+corner   = "SS"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"

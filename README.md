@@ -15,31 +15,32 @@ standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 
 ## Status
 
-The block is signed off. The whole sign-off run (run 10, `make signoff` on
-the layout that commit 3367cf3 rebuilds) gave **SIGNOFF PASS**, and every one
-of the project's own checks passed in the same run. The RTL is frozen at
-commit 72c33c2 (`runs/rtl_freeze.rst`), and `signoff/pending` holds no row.
+The block is signed off. The whole sign-off run (run 12, `make signoff` on
+the layout of commit COMMIT12) gave **SIGNOFF PASS**, and every one of the
+project's own checks passed in the same run. The RTL is frozen at commit
+72c33c2 (`runs/rtl_freeze.rst`); the only later RTL change adds assertions and
+leaves the netlist unchanged. `signoff/pending` holds no row.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +35.1 ps | sign-off `slack`, run 10 |
-| Hold slack, SS and FF, both modes | 0 ps or more | +5.5 ps (FF), +15.1 ps (SS) | sign-off `slack`, run 10 |
-| Skew over core-clock flops and SRAM internal clock points | 80 ps | 23.0 ps (SS), 51.2 ps (FF) | `make check-skew`, run 10 |
-| Insertion delay, clk_core | 350 ps | 287.6 ps | `make check-insertion`, run 10 |
-| Insertion delay, clk_reg | 420 ps | 283.5 ps | `make check-insertion`, run 10 |
-| Hold buffers | under 10% of cell area | 0.69% (607 buffers) | `make check-hold`, run 10 |
-| Idle over full-load standard-cell power | 15% | 11.1% (1.79 of 16.20 mW) | `make check-power`, run 10 |
-| SLVT cells | 32% | 11.6% | `make check-slvt`, run 10 |
-| Static drop per rail, bumps every 50 um | 3% | 2.47% VDD, 2.18% VSS | sign-off `ir`, run 10 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +28.9 ps | sign-off `slack`, run 12 |
+| Hold slack, SS and FF, both modes | 0 ps or more | +4.8 ps (FF), +17.4 ps (SS) | sign-off `slack`, run 12 |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 29.3 ps (SS), 48.2 ps (FF) | `make check-skew`, run 12 |
+| Insertion delay, clk_core | 350 ps | 299.5 ps (SS) | `make check-insertion`, run 12 |
+| Insertion delay, clk_reg | 420 ps | 295.0 ps (SS) | `make check-insertion`, run 12 |
+| Hold buffers | under 10% of cell area | 0.68% (583 buffers) | `make check-hold`, run 12 |
+| Idle over full-load standard-cell power | 15% | 11.0% (1.76 of 16.03 mW, typical corner) | `make check-power`, run 12 |
+| SLVT cells | 32% | 11.2% | `make check-slvt`, run 12 |
+| Static drop per rail, bumps every 50 um, slow corner | 3% | 2.53% VDD, 2.13% VSS | sign-off `ir`, run 12 |
 | Utilization at the start | 54% | 53.9% at the first synthesis, frozen outline | run 01, `make check-utilization` |
-| Cycles per output, 100 MHz setting, 64 taps | 8 | 8.0 | testbench `workload`, run 10 |
-| Cycles per output, 20 MHz setting, 256 taps | 32 | 32.0 | testbench `bw20`, run 10 |
-| Accumulate in one cycle, equal path latency, crossfade within 7 cycles | by architecture | met (5 cycles from the paths' output registers) | testbench `crossfade`, RTL |
-| Coverage of lines and branches | 90% | 100% and 98.7% | sign-off `coverage`, run 10 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off `mutants`, run 10 |
-| Scan shift through all 8 chains | no failure | 0 chains fail | `make check-scan`, run 10 |
-| No unknown control output after reset | none | 0 cycles | `make check-reset`, run 10 |
-| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 10 |
+| Cycles per output, 100 MHz setting, 64 taps | 8 | 8.0 | testbench `workload`, run 12 |
+| Cycles per output, 20 MHz setting, 256 taps | 32 | 32.0 | testbench `bw20`, run 12 |
+| Equal path latency, crossfade within 7 cycles of the path outputs | by architecture | met (5 cycles), asserted in `rtl/csf.sv` | testbench runs, run 12 |
+| Coverage of lines and branches | 90% | 100% and 98.7% | sign-off `coverage`, run 12 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90% | sign-off `mutants`, run 12 |
+| Scan shift through all 8 chains | no failure | 0 chains fail | `make check-scan`, run 12 |
+| No unknown control output after reset | none | 0 cycles | `make check-reset`, run 12 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 12 |
 
 Figures on the SRAM paths rest on the kit's abstract SRAM views, which have a
 typical corner only, and are estimates. The SRAM power of the drop analysis
@@ -52,10 +53,10 @@ records of every run are in `runs/`, and the main figures in
 These were found by reviews, probes and studies, and are not covered by a
 check that fails.
 
-- The static drop is judged at the typical corner, as the sign-off command
-  does. At the slow corner (0.63 V) the VDD rail reads 3.02%, just over the
-  3% limit (run 11). The currents point to wider M8 and M9 straps, which were
-  not tried.
+- The idle power ratio is measured at the typical corner only. Leakage,
+  which dominates the idle window, is higher at the slow corner.
+- The DRC deck runs on 44 of the die's 216 windows, as the sign-off command
+  chooses, so the wide M8 and M9 straps were checked there only.
 - Three mutants are not caught from the ports (`tb/README.rst`): one changes
   only the cycle at which the register clock stops while both resets are
   held, and two leave a stale value that the path's output register never
