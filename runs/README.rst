@@ -16,7 +16,7 @@ column gives the commit that a run started from, with a plus where the
 working tree held changes not yet committed. The changes of runs 02 to 06
 were committed as ceb9acf, and those of runs 07 to 10 as 3367cf3, which
 rebuilds the layout of run 10 unchanged. The changes of run 12 were
-committed as COMMIT12.
+committed as 6c18591.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit

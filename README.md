@@ -16,7 +16,7 @@ standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 ## Status
 
 The block is signed off. The whole sign-off run (run 12, `make signoff` on
-the layout of commit COMMIT12) gave **SIGNOFF PASS**, and every one of the
+the layout of commit 6c18591) gave **SIGNOFF PASS**, and every one of the
 project's own checks passed in the same run. The RTL is frozen at commit
 72c33c2 (`runs/rtl_freeze.rst`); the only later RTL change adds assertions and
 leaves the netlist unchanged. `signoff/pending` holds no row.
