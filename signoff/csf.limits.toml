@@ -6,9 +6,9 @@
 kind  = "block"
 kit   = "asap7"
 
-# Twice the planned 50,000 cells, since synthesis settings alone move the count
-# by half.
-cells = 100000
+# Twice the 38,691 cells of the first synthesis at four columns, since
+# synthesis settings alone move the count by half.
+cells = 78000
 
 [limits]
 ir_drop_pct = 3
@@ -105,3 +105,14 @@ max    = 8.0
 [[goal]]
 figure = "bench_cycles_per_output_bw20"
 max    = 32.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the outline frozen with the RTL: a 168.48 x 113.40 um core, 3:2 on
+# the row grid at 54% starting utilization, with a 1.08 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+min    = 19719
+max    = 19720
