@@ -27,7 +27,7 @@ GDS_MERGE   = klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout
               -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd "empty_cells=$(GDS_EMPTY)" \
               -rd top=$(DESIGN)
 
-.PHONY: all synth floorplan global_place scan_stitch place cts shift_hold route finish gds \
+.PHONY: all synth floorplan global_place scan_stitch place cts shift_hold route eco finish gds \
         power-feeds check-floorplan picture layout-picture equiv early signoff function \
         tools-present clean FORCE
 .DELETE_ON_ERROR:
@@ -57,7 +57,8 @@ $(eval $(call stamp,5_cts,$(BUILD)/4_place/inputs.sha256 flow/cts.tcl $(LAYOUT_C
 $(eval $(call stamp,5_shift_hold,$(BUILD)/5_cts/inputs.sha256 flow/shift_hold.tcl flow/csf_shift.sdc \
     $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,6_route,$(BUILD)/5_shift_hold/inputs.sha256 flow/route.tcl $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call stamp,7_finish,$(BUILD)/6_route/inputs.sha256 flow/finish.tcl flow/merge_gds.py \
+$(eval $(call stamp,6_eco,$(BUILD)/6_route/inputs.sha256 flow/eco.tcl flow/eco_figures.tcl flow/csf_shift.sdc $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call stamp,7_finish,$(BUILD)/6_eco/inputs.sha256 flow/finish.tcl flow/merge_gds.py \
     flow/csf_shift.sdc $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,picture,$(BUILD)/4_place/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
 $(eval $(call stamp,layout_picture,$(BUILD)/7_finish/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
@@ -105,6 +106,7 @@ $(BUILD)/4_place/csf.def $(BUILD)/4_place/csf.odb $(BUILD)/4_place/csf.v &: \
 cts: $(BUILD)/5_cts/csf.odb
 shift_hold: $(BUILD)/5_shift_hold/csf.odb
 route: $(BUILD)/6_route/csf.odb
+eco: $(BUILD)/6_eco/csf.odb
 finish: $(BUILD)/7_finish/csf.def
 gds: $(BUILD)/7_finish/csf.gds
 
@@ -120,8 +122,20 @@ $(BUILD)/6_route/csf.odb: $(BUILD)/6_route/inputs.sha256 | $(BUILD)/5_shift_hold
 	$(call run_stage,6_route,$(LAYOUT_RUN) flow/route.tcl)
 	@grep -h 'GRT-9010\|GRT-9038\|violations = ' $(BUILD)/6_route/run.log | tail -2
 
+# The routed database is repaired on its extracted parasitics before fill.
+# The figures before and after come from sessions of their own.
+ECO_FIGURES = ECO_SUMMARY=$(BUILD)/6_eco/summary.txt $(LAYOUT_RUN) flow/eco_figures.tcl
+
+$(BUILD)/6_eco/csf.odb: $(BUILD)/6_eco/inputs.sha256 | $(BUILD)/6_route/csf.odb
+	@mkdir -p $(BUILD)/6_eco && rm -f $(BUILD)/6_eco/summary.txt
+	$(call run_stage,6_eco,{ ECO_LABEL=before ECO_DB=$(BUILD)/6_route/csf.odb ECO_SPEF=$(BUILD)/6_eco/before.spef \
+	    $(ECO_FIGURES) && $(LAYOUT_RUN) flow/eco.tcl && \
+	    ECO_LABEL=after ECO_DB=$(BUILD)/6_eco/csf.odb ECO_SPEF=$(BUILD)/6_eco/after.spef $(ECO_FIGURES); })
+	@grep -h 'violations = ' $(BUILD)/6_eco/run.log | tail -1
+	@cat $(BUILD)/6_eco/summary.txt
+
 $(BUILD)/7_finish/csf.def $(BUILD)/7_finish/csf.odb $(BUILD)/7_finish/csf.v $(BUILD)/7_finish/csf.gds &: \
-        $(BUILD)/7_finish/inputs.sha256 | $(BUILD)/6_route/csf.odb
+        $(BUILD)/7_finish/inputs.sha256 | $(BUILD)/6_eco/csf.odb
 	$(call run_stage,7_finish,$(LAYOUT_RUN) flow/finish.tcl)
 	@echo gds
 	@$(GDS_MERGE) -rd def_file=$(BUILD)/7_finish/csf.def -rd out_file=$(BUILD)/7_finish/csf.gds \

@@ -7,7 +7,7 @@ source flow/settings.tcl
 source flow/sram_views.tcl
 source flow/reports.tcl
 
-read_corner_db $build_dir/6_route/csf.odb
+read_corner_db $build_dir/6_eco/csf.odb
 set_parasitics
 
 # ------------------------------------------------------------------------------
