@@ -364,6 +364,7 @@ module csf #(
   ) u_regs (
     .clk              (clk_reg),
     .rst              (reg_reset),
+    .scan_en          (scan_en),
     .clk_core         (clk_core),
     .core_reset       (core_reset),
     .reg_edge         (reg_edge),

@@ -41,8 +41,10 @@ module csf_clock_reset (
   logic core_source;
   logic reg_source;
   logic core_retime;
+  logic core_request;
   logic reg_retime;
   logic reg_request;
+  logic restart_wait;
 
   csf_reset_sync u_sync_core (
     .clk    (clk_core),
@@ -61,11 +63,17 @@ module csf_clock_reset (
   assign reg_source  = test_mode ? ~rst_reg_n  : ~reg_sync_n;
 
   always_ff @(posedge clk_core) begin
-    core_retime <= core_source;
-    core_reset  <= core_retime;
-    reg_retime  <= reg_source;
-    reg_request <= reg_retime;
+    core_retime  <= core_source;
+    core_request <= core_retime;
+    reg_retime   <= reg_source;
+    reg_request  <= reg_retime;
   end
+
+  // After a stop of the register clock the core is held in reset until the
+  // first register clock edge of the restart, which resets the register port.
+  // From an unknown start the port gets no clean edge before the stop, and the
+  // core would otherwise take its unknown events and settings.
+  assign core_reset = core_request | restart_wait;
 
   // ------------------------------------------------------------------------------
   // Register clock enable
@@ -78,7 +86,7 @@ module csf_clock_reset (
   logic [1:0] restart_edges;
   logic       restart_done;
 
-  assign both_reset = core_reset & reg_request;
+  assign both_reset = core_request & reg_request;
 
   // The register clock stops only after both resets have been asserted
   // together for four cycles, so that the register port has seen its reset.
@@ -108,6 +116,7 @@ module csf_clock_reset (
   end
 
   assign restart_done = (restart_edges == 2'd2);
+  assign restart_wait = (restart_edges == 2'd0);
 
   // Register reset, held for two register clock edges after a restart
   always_ff @(posedge clk_core) begin

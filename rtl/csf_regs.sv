@@ -8,6 +8,7 @@ module csf_regs #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic             reg_edge,
@@ -262,17 +263,6 @@ module csf_regs #(
       request_bits   <= 16'd0;
       release_bits   <= 16'd0;
       clear_bit      <= 1'b0;
-      enable         <= 1'b0;
-      class_override <= 1'b0;
-      class_value    <= 4'd0;
-      xfade_shift    <= 4'd4;
-      strobe_timeout <= 24'd100000;
-      det_window     <= 4'd8;
-      det_ratio      <= 2'd0;
-      detector_value <= {29'd0, 29'h1FFF_FFFF, 29'h1FFF_FFFF, 29'd0, 29'h1FFF_FFFF, 29'h1FFF_FFFF};
-      class_map_word <= '0;
-      desc_ratio     <= '0;
-      desc_valid     <= '0;
     end else begin
       write_ready  <= (write_state == W_IDLE) & ~write_ready & s_axi_awvalid & s_axi_wvalid & ~core_reset;
       request_bits <= 16'd0;
@@ -314,33 +304,6 @@ module csf_regs #(
               write_state  <= W_RESPONSE;
               s_axi_bvalid <= 1'b1;
               s_axi_bresp  <= OKAY;
-              case (write_select)
-                SEL_CTRL: begin
-                  enable         <= write_merged[0];
-                  class_override <= write_merged[1];
-                  class_value    <= write_merged[7:4];
-                  xfade_shift    <= write_merged[11:8];
-                end
-                SEL_TIMEOUT: begin
-                  strobe_timeout <= write_merged[23:0];
-                end
-                SEL_DET_CFG: begin
-                  det_window <= write_merged[3:0];
-                  det_ratio  <= write_merged[5:4];
-                end
-                SEL_DETECTOR: begin
-                  detector_value[write_address[4:2]] <= write_merged[28:0];
-                end
-                SEL_CLASS_MAP: begin
-                  class_map_word[write_address[2]] <= write_merged;
-                end
-                SEL_DESC: begin
-                  desc_ratio[write_set] <= write_merged[1:0];
-                  desc_valid[write_set] <= write_merged[8];
-                end
-                default: begin
-                end
-              endcase
             end
           end
         end
@@ -370,6 +333,73 @@ module csf_regs #(
             write_state  <= W_IDLE;
             s_axi_bvalid <= 1'b0;
           end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Settings
+  // ------------------------------------------------------------------------------
+
+  // Synthesis adds no leaf gate behind the register clock, which the
+  // constraints define as a generated clock, so the settings have their own.
+  // The gate opens for the reset and for the execute cycle of a write that
+  // changes a setting.
+  logic settings_write;
+  logic settings_enable;
+  logic clk_settings;
+
+  assign settings_write  = (write_state == W_EXECUTE) & ~core_reset & ~write_error & ~write_event &
+                           (write_select != SEL_COEF);
+  assign settings_enable = rst | settings_write;
+
+  csf_clock_gate u_gate_settings (
+    .clk       (clk),
+    .enable    (settings_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_settings)
+  );
+
+  always_ff @(posedge clk_settings) begin
+    if (rst) begin
+      enable         <= 1'b0;
+      class_override <= 1'b0;
+      class_value    <= 4'd0;
+      xfade_shift    <= 4'd4;
+      strobe_timeout <= 24'd100000;
+      det_window     <= 4'd8;
+      det_ratio      <= 2'd0;
+      detector_value <= {29'd0, 29'h1FFF_FFFF, 29'h1FFF_FFFF, 29'd0, 29'h1FFF_FFFF, 29'h1FFF_FFFF};
+      class_map_word <= '0;
+      desc_ratio     <= '0;
+      desc_valid     <= '0;
+    end else if (settings_write) begin
+      case (write_select)
+        SEL_CTRL: begin
+          enable         <= write_merged[0];
+          class_override <= write_merged[1];
+          class_value    <= write_merged[7:4];
+          xfade_shift    <= write_merged[11:8];
+        end
+        SEL_TIMEOUT: begin
+          strobe_timeout <= write_merged[23:0];
+        end
+        SEL_DET_CFG: begin
+          det_window <= write_merged[3:0];
+          det_ratio  <= write_merged[5:4];
+        end
+        SEL_DETECTOR: begin
+          detector_value[write_address[4:2]] <= write_merged[28:0];
+        end
+        SEL_CLASS_MAP: begin
+          class_map_word[write_address[2]] <= write_merged;
+        end
+        SEL_DESC: begin
+          desc_ratio[write_set] <= write_merged[1:0];
+          desc_valid[write_set] <= write_merged[8];
+        end
+        default: begin
         end
       endcase
     end

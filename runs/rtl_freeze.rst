@@ -39,3 +39,31 @@ Setup and hold (run 06)         +27.4 ps and +4.7 ps          0
 The eight surviving mutants are answered with better tests, not with RTL
 changes. The open targets at the freeze are the static drop and the idle
 power, both listed in ``signoff/pending``.
+
+3 Changes after the freeze
+==========================
+
+Three changes touch ``rtl/`` after the freeze. Each has its reason from a
+failing test or a report, and each was reviewed from the requirements and the
+specification alone (design review, section 5).
+
+=====================  ===================================  ========================================
+File                   Change                               Reason
+=====================  ===================================  ========================================
+``rtl/csf.sv``         assertions only: equal latency of    the architecture's latency rules, which
+                       full same-ratio paths, an active     no run checked; the synthesized netlist
+                       ``y_valid`` reaches ``out_valid``    is unchanged line for line
+                       within 7 cycles
+``rtl/csf_clock_``     after a stop of the register clock   failing test: the workload on the gate
+``reset.sv``           the core stays in reset until the    netlist from an all-unknown start, with
+                       register port's first clock edge     ``s_axi_bvalid`` unknown at cycle 51
+                       of the restart                       (own check ``check-xstart``, run 13)
+``rtl/csf_regs.sv``,   the register port's settings         report: synthesis adds no leaf gate
+``rtl/csf.sv``         registers get a clock gate of        behind the register clock, and those
+                       their own                            registers and their branch drew 0.32 of
+                                                            the 1.88 mW of idle power at the slow
+                                                            corner (run 13)
+=====================  ===================================  ========================================
+
+The mutant draw of the sign-off command follows the RTL, so the later runs'
+mutants are not those of the table in section 2.
