@@ -29,9 +29,9 @@ SIM_RUN         ?= tools/simulate.sh --threads $(THREADS)
 
 # The checks read the flow's outputs and never rebuild them. A missing input
 # fails its check.
-CHECK_NAMES     := utilization skew insertion hold slvt power scan reset
+CHECK_NAMES     := utilization skew insertion hold slvt power scan reset xstart
 
-.PHONY: checks $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks worst-paths check-power-figures $(addprefix check-,$(CHECK_NAMES))
 
 # Every check runs, and the target fails if any of them fails.
 checks:
@@ -103,9 +103,9 @@ check-insertion: $(FINAL_SPEF)
 
 # The workload run of the testbench on the final netlist gives the activity of
 # its load and idle windows. The netlist starts from random register states,
-# because from an all-unknown start the register file is still unknown when
-# the core leaves reset. Power is taken at the typical corner, as in sign-off's
-# power analysis.
+# as the sign-off command runs it. Power is taken at the typical corner, as in
+# sign-off's power analysis, and at the slow and fast corners, where leakage is
+# highest and lowest against the switching power.
 POWER_DIR := $(CHECKS)/power
 
 check-power: $(CELL_MODELS) $(FINAL_SPEF)
@@ -116,9 +116,16 @@ check-power: $(CELL_MODELS) $(FINAL_SPEF)
 	    $(POWER_DIR)/load.saif $(POWER_DIR)/load_pins.saif $(CELL_LEFS))
 	$(call check_run,idle_power_idle_pins,python3 checks/saif_pins.py $(FINAL_NETLIST) \
 	    $(POWER_DIR)/idle.saif $(POWER_DIR)/idle_pins.saif $(CELL_LEFS))
-	$(call check_run,idle_power,$(CLOCK_SETUP) CHECK_CORNER=typical \
-	    LOAD_SAIF=$(POWER_DIR)/load_pins.saif IDLE_SAIF=$(POWER_DIR)/idle_pins.saif \
-	    CHECK_REPORT=$(CHECKS)/idle_power.txt $(CHECK_RUN) checks/idle_power.tcl)
+	@$(MAKE) --no-print-directory check-power-figures
+
+# The figures alone, from the activity of the last simulation
+check-power-figures: $(FINAL_SPEF)
+	$(call check_run,idle_power_typical,$(CLOCK_SETUP) CHECK_CORNER=typical LOAD_SAIF=$(POWER_DIR)/load_pins.saif \
+	    IDLE_SAIF=$(POWER_DIR)/idle_pins.saif CHECK_REPORT=$(CHECKS)/idle_power_typical.txt $(CHECK_RUN) checks/idle_power.tcl)
+	$(call check_run,idle_power_slow,$(CLOCK_SETUP) CHECK_CORNER=slow LOAD_SAIF=$(POWER_DIR)/load_pins.saif \
+	    IDLE_SAIF=$(POWER_DIR)/idle_pins.saif CHECK_REPORT=$(CHECKS)/idle_power_slow.txt $(CHECK_RUN) checks/idle_power.tcl)
+	$(call check_run,idle_power_fast,$(CLOCK_SETUP) CHECK_CORNER=fast LOAD_SAIF=$(POWER_DIR)/load_pins.saif \
+	    IDLE_SAIF=$(POWER_DIR)/idle_pins.saif CHECK_REPORT=$(CHECKS)/idle_power_fast.txt $(CHECK_RUN) checks/idle_power.tcl)
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -134,3 +141,26 @@ check-reset: $(CELL_MODELS)
 	    tb/reset_x_tb.sv +view=rtl)
 	$(call check_run,reset_x_synth,$(SIM_RUN) --top reset_x_tb --gates $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(SYNTH_NETLIST) tb/reset_x_tb.sv +view=synth)
+
+# The workload runs from an all-unknown start, and the testbench counts every
+# unknown control output as an error. A run that ends without its pass line
+# fails too.
+check-xstart: $(CELL_MODELS)
+	$(call check_run,xstart_workload,$(SIM_RUN) --top csf_tb --gates $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(FINAL_NETLIST) $(BENCH) +test=workload)
+	@if grep -q '^BENCH PASS' $(CHECKS)/xstart_workload.log; then \
+	    echo "FIGURE xstart_bench_errors 0 limit 0 PASS (workload, $(FINAL_STAGE) netlist)"; \
+	else \
+	    echo "check-xstart: no BENCH PASS in $(CHECKS)/xstart_workload.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The worst endpoints of each path class, read from the last whole sign-off
+# run's timing tables. It reports and judges nothing.
+SIGNOFF_TIMING ?= build/signoff/csf/timing
+
+worst-paths:
+	python3 checks/worst_paths.py $(SIGNOFF_TIMING) $(CHECKS)/worst_paths.txt

@@ -14,8 +14,66 @@ foreach pin [get_pins -hierarchical -filter "direction == output"] {
     if {[llength [get_nets -quiet -of_objects $pin]]} { incr drivers }
 }
 
-# Returns the power of the standard cells in watts, the SRAMs' own left out
-proc cell_power {saif} {
+# ------------------------------------------------------------------------------
+# Cell sets
+# ------------------------------------------------------------------------------
+
+# Standard cells by threshold voltage, from the master's suffix. Taps and fill
+# draw nothing and are left out.
+set block_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} { lappend block_masters [$master getName] }
+    }
+}
+set vt_cells [dict create RVT {} LVT {} SLVT {}]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {$master in $block_masters} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix]} { error "no threshold voltage in $master" }
+    dict lappend vt_cells [dict get {R RVT L LVT SL SLVT} $suffix] $cell
+}
+
+# The register file's flops on the register clock and the buffers of that
+# clock's tree
+set reg_domain [get_cells -of_objects [all_registers -clock clk_reg -clock_pins]]
+set nets [list [[[ord::get_db_block] findITerm u_clock_reset.u_gate_reg.u_cell/GCLK] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            lappend reg_domain [get_cells [$inst getName]]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set nets $next
+}
+
+# ------------------------------------------------------------------------------
+# Power of one window
+# ------------------------------------------------------------------------------
+
+# Sums the internal, switching, leakage and total power of a set of cells in
+# watts
+proc set_power {cells} {
+    set sums {0.0 0.0 0.0 0.0}
+    set scene [sta::cmd_scene]
+    foreach cell $cells {
+        set values [sta::instance_power $cell $scene]
+        if {[llength $values] != 4} { error "no power for [get_full_name $cell]" }
+        set sums [lmap sum $sums value $values { expr {$sum + $value} }]
+    }
+    return $sums
+}
+
+# Returns the window's figures as a dictionary of milliwatts
+proc window_power {saif} {
     read_saif -scope csf_tb/dut [need_file $saif]
     with_output_to_variable annotation { report_activity_annotation }
     if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]} {
@@ -25,34 +83,72 @@ proc cell_power {saif} {
         error "$saif annotates $annotated of $::drivers driver pins"
     }
 
-    with_output_to_variable report { report_power -digits 6 }
+    set figures [dict create annotated $annotated]
+    with_output_to_variable report { report_power -digits 9 }
     foreach group {Sequential Combinational Clock Macro Pad Total} {
         if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> \
                   internal switching leakage total]} {
             error "no $group row in the power report of $saif"
         }
-        if {![string is double -strict $total]} { error "unparsed $group row for $saif" }
-        set power($group) $total
+        foreach {key value} [list internal $internal switching $switching leakage $leakage total $total] {
+            if {![string is double -strict $value]} { error "unparsed $group row for $saif" }
+            dict set figures $group $key [expr {1e3 * $value}]
+        }
     }
-    set cells [expr {$power(Total) - $power(Macro) - $power(Pad)}]
-    puts [format "%-5s %s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAMs %.3f mW, %d of %d drivers annotated" \
-              [file rootname [file tail $saif]] $saif [expr {1e3 * $cells}] [expr {1e3 * $power(Sequential)}] \
-              [expr {1e3 * $power(Combinational)}] [expr {1e3 * $power(Clock)}] [expr {1e3 * $power(Macro)}] \
-              $annotated $::drivers]
-    return $cells
+    foreach key {internal switching leakage total} {
+        dict set figures Cells $key [expr {[dict get $figures Total $key] - [dict get $figures Macro $key] \
+                                           - [dict get $figures Pad $key]}]
+    }
+    dict for {vt cells} $::vt_cells {
+        lassign [set_power $cells] internal switching leakage total
+        dict set figures $vt leakage [expr {1e3 * $leakage}]
+        dict set figures $vt total   [expr {1e3 * $total}]
+    }
+    lassign [set_power $::reg_domain] internal switching leakage total
+    dict set figures RegisterClock total [expr {1e3 * $total}]
+    return $figures
 }
 
-set load_w [cell_power [need_env LOAD_SAIF]]
-set idle_w [cell_power [need_env IDLE_SAIF]]
-if {$load_w <= 0} { error "no load power" }
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
 
-set idle_pct [expr {100.0 * $idle_w / $load_w}]
+set load [window_power [need_env LOAD_SAIF]]
+set idle [window_power [need_env IDLE_SAIF]]
+set load_mw [dict get $load Cells total]
+set idle_mw [dict get $idle Cells total]
+if {$load_mw <= 0} { error "no load power" }
+
+set report [open [need_env CHECK_REPORT] w]
+puts $report "Standard-cell power at the $check_corner corner, in mW"
+puts $report ""
+puts $report [format "%-28s %10s %10s" Part Load Idle]
+foreach group {Sequential Clock Combinational} {
+    foreach key {internal switching leakage} {
+        puts $report [format "%-28s %10.4f %10.4f" "$group $key" \
+                          [dict get $load $group $key] [dict get $idle $group $key]]
+    }
+}
+puts $report [format "%-28s %10.4f %10.4f" "Leakage, all cells" \
+                  [dict get $load Cells leakage] [dict get $idle Cells leakage]]
+foreach vt {RVT LVT SLVT} {
+    puts $report [format "%-28s %10.4f %10.4f" "$vt cells, all" [dict get $load $vt total] [dict get $idle $vt total]]
+    puts $report [format "%-28s %10.4f %10.4f" "$vt cells, leakage" \
+                      [dict get $load $vt leakage] [dict get $idle $vt leakage]]
+}
+puts $report [format "%-28s %10.4f %10.4f" "Register clock domain" \
+                  [dict get $load RegisterClock total] [dict get $idle RegisterClock total]]
+puts $report [format "%-28s %10.4f %10.4f" "Standard cells" $load_mw $idle_mw]
+puts $report [format "%-28s %10.4f %10.4f" "SRAMs" [dict get $load Macro total] [dict get $idle Macro total]]
+puts $report [format "%-28s %10d %10d" "Driver pins annotated" [dict get $load annotated] [dict get $idle annotated]]
+
+set idle_pct [expr {100.0 * $idle_mw / $load_mw}]
 set verdict [expr {$idle_pct <= $limit_pct ? "PASS" : "FAIL"}]
-set line [format "FIGURE idle_power_pct %.1f limit %.0f %s (idle %.3f mW, load %.3f mW, %s corner, %s clocks, %s parasitics, %s)" \
-              $idle_pct $limit_pct $verdict [expr {1e3 * $idle_w}] [expr {1e3 * $load_w}] \
-              $check_corner $check_clocks $parasitics $check_def]
-set summary [open [need_env CHECK_REPORT] w]
-puts $summary $line
-close $summary
+set line [format "FIGURE idle_power_%s_pct %.1f limit %.0f %s (idle %.3f mW, load %.3f mW, leakage %.3f mW idle, %s clocks, %s parasitics, %s)" \
+              $check_corner $idle_pct $limit_pct $verdict $idle_mw $load_mw [dict get $idle Cells leakage] \
+              $check_clocks $parasitics $check_def]
+puts $report ""
+puts $report $line
+close $report
 puts $line
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -42,13 +42,17 @@ Target                 Figure                          Limit          Input     
                        area
 ``check-slvt``         SLVT cells over all standard    32%            DEF                     a DEF copy with every RVT cell
                        cells                                                                  made SLVT (79.7%)
-``check-power``        idle over full-load standard-   15%            netlist, DEF, SPEF,     the load window's activity
-                       cell power                                     workload activity       given as the idle window (100%)
+``check-power``        idle over full-load standard-   15% at each    netlist, DEF, SPEF,     the load window's activity
+                       cell power, typical, slow and  corner         workload activity       given as the idle window (100%)
+                       fast corners
 ``check-scan``         chains that fail a shift        0              netlist, chain table    a netlist copy with the SI pin
                        pattern                                                                of one flop of chain 3 tied
                                                                                               low (1 chain)
 ``check-reset``        cycles in which a control       0              RTL and synthesized     an RTL copy without the reset
                        output is unknown after reset                  netlist                 of ``s_axi_bvalid`` (768)
+``check-xstart``       testbench errors of the         0              netlist                 a netlist whose core leaves
+                       workload from an all-unknown                                           reset before the register
+                       start                                                                  port's first clock edge (12)
 =====================  ==============================  =============  ======================  ===============================
 
 A check of an earlier stage names its files, for example
@@ -109,19 +113,22 @@ runs of the same simulation write the activity of each window as SAIF, and
 the idle window is refused unless ``in_valid`` stays low in it.
 
 The netlist starts from random register states, as in sign-off's gate-level
-runs. From an all-unknown start the register clock's toggle flop is unknown
-until the clock stops in reset, so the register file is still unknown when
-the core leaves reset. The controller takes unknown values from it, and the
-testbench then finds unknown outputs of the register port.
+runs. The run from an all-unknown start is a check of its own (section 7).
 
 The simulator records the activity of a flat netlist by net, and the timer
 takes activity only by pin, so ``checks/saif_pins.py`` moves each net's entry
 onto the output pin that drives it. Power is then computed at the typical
-corner, as in sign-off's power analysis, with the functional constraints and
-the extracted parasitics. The check refuses a window in which fewer than 99%
-of the driver pins are annotated. The SRAMs' own power is left out of both
-figures, and ``build/csf/checks/idle_power.txt`` keeps the result for the
-hand-off.
+corner, as in sign-off's power analysis, and at the slow and fast corners,
+each in a session of its own with the functional constraints and the
+extracted parasitics, and the limit holds at each. The check refuses a window
+in which fewer than 99% of the driver pins are annotated. The SRAMs' own
+power is left out of both figures. Each corner's report
+(``build/csf/checks/idle_power_CORNER.txt``) splits both windows by
+sequential, clock tree and combinational cells into internal, switching and
+leakage power, gives the power and leakage of the RVT, LVT and SLVT cells,
+and the power of the register clock's flops and tree. ``make
+check-power-figures`` repeats the power analysis on the activity of the last
+simulation.
 
 5 Scan shift
 ============
@@ -146,3 +153,45 @@ reset alone. From 12 cycles after each release, for 256 cycles, none of
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and
 ``reg_clk_phase`` may be unknown. The test runs on the RTL and on the
 synthesized netlist.
+
+7 Unknown start
+===============
+
+The testbench's workload run is simulated on the final netlist in four states
+from an all-unknown start, with the kit's cell models and no delays. The
+testbench counts every unknown control output after reset as an error and
+stops at its twelfth. The check fails on any error, and also when the run ends
+without the testbench's pass line.
+
+The check covers what the random start of the power check hides. Four-state
+simulation cannot resolve the register clock's divider before the clock stops
+in reset, so the register port first takes its reset at the first register
+clock edge of the restart. The core must stay in reset through that edge, or it
+takes unknown events and settings from the port. A netlist in which the core
+left reset two cycles before that edge failed with 12 errors, the first an
+unknown ``s_axi_bvalid`` at cycle 52, after the set ownership had become
+unknown at the first register clock edge.
+
+8 Worst paths
+=============
+
+``make worst-paths`` reads the timing tables of the last whole sign-off run
+(``build/signoff/csf/timing``) and lists the five worst endpoints of each
+path class: setup in the functional mode at the slow corner, and hold in both
+modes at the fast corner. The classes are SRAM output to register, register
+to SRAM input, port, register to register and clock-gate enable, told apart
+by the start and end pins. It is a report and judges nothing, and it stops
+when a table is missing or a slack line cannot be read.
+
+9 Faults replayed at release
+============================
+
+Each bad input of the table in section 1 is entered as a fault in the sign-off
+configuration, with ``release = true``, so that every release run plants it
+in a copy of the project and shows that its check fails on it again. The
+faults damage a built file of the copy (``tests/faults/damage_layout.py``
+and one-line commands) or patch the RTL (``tests/faults/*.patch``). The
+check of the placed design against the layout settings (Pulsatilla-CSF flow,
+section 10) has a fault of its own, a coefficient SRAM turned by 180 degrees.
+The unknown-start fault runs on the synthesized netlist of the patched RTL,
+so that it needs no layout.

@@ -385,10 +385,14 @@ Timing models  ``csf_slow.lib``,           ``write_timing_model``, a     read by
                ``csf_typical.lib``,        session for each corner       the LEF, ``clk_core`` tree path
                ``csf_fast.lib``                                          longest at slow and shortest at
                                                                          fast
-Clock reports  ``clock_report_slow.txt``,  copy from                     newer than the finished DEF
+Clock report   ``clock_report.txt``        skew, insertion and idle      newer than the finished DEF, nine
+                                           figures of the own checks,    figures present
+                                           then both corners' tables
+Clock tables   ``clock_report_slow.txt``,  copy from                     newer than the finished DEF
                ``clock_report_fast.txt``   ``make check-insertion``
-Idle power     ``idle_power.txt``          copy from                     newer than the finished DEF
-                                           ``make check-power``
+Idle power     ``idle_power_typical.txt``, copy from                     newer than the finished DEF
+               ``idle_power_slow.txt``,    ``make check-power``
+               ``idle_power_fast.txt``
 =============  ==========================  ============================  ==================================
 
 The database is in the layout tool's own format, which OpenROAD cannot read,
@@ -406,4 +410,17 @@ command's ``sdc.tcl``.
 The clock reports and the idle power come from the block's own checks
 (Pulsatilla-CSF own checks, sections 3 and 4), which ``make views`` does not
 run. A report that is missing or older than the finished DEF stops the target,
-which then names the ``make check-*`` target that writes it.
+which then names the ``make check-*`` target that writes it. The clock report
+gives the insertion to every SRAM clock pin and to its internal clock point
+at the slow and fast corners, the skew and insertion figures of both corners,
+and the idle power at the typical, slow and fast corners.
+
+The views leave out the following:
+
+* The timing models carry no derate and no on-chip variation, and model the
+  SRAM paths from the kit's typical-only SRAM views at every corner.
+* Both SPEF files and the typical model carry the parasitics of the kit's one
+  set of extraction rules.
+* The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
+* The LEF has no antenna figures, since the kit has no antenna rules.
+* The netlist has no power pins.

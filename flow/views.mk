@@ -18,7 +18,7 @@ SOURCE_SDCS    := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/source/csf_$(mode).sdc
 SPEFS          := $(foreach corner,$(SPEF_CORNERS),$(HANDOFF)/csf_$(corner).spef)
 MODELS         := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/csf_$(corner).lib)
 REPORTS        := clock_report_slow.txt:check-insertion clock_report_fast.txt:check-insertion \
-                  idle_power.txt:check-power
+                  idle_power_typical.txt:check-power idle_power_slow.txt:check-power idle_power_fast.txt:check-power
 
 VIEW_ENV        = VIEW_DIR=$(HANDOFF) VIEW_LOG=$(HANDOFF_LOG)
 
@@ -101,7 +101,11 @@ $(HANDOFF)/csf_%.lib: $(HANDOFF)/csf.odb $(SPEFS) flow/csf_func.sdc flow/views_l
 # ------------------------------------------------------------------------------
 
 # The reports come from the block's own checks, which the views do not run. A
-# report older than the finished DEF belongs to an earlier layout.
+# report older than the finished DEF belongs to an earlier layout. The clock
+# report opens with the skew, insertion and idle-power figures of every corner
+# measured, ahead of the insertion tables of both corners.
+FIGURE_LOGS    := skew_slow.log skew_fast.log insertion_slow.log insertion_fast.log
+
 views-reports: $(LAYOUT_COPIES)
 	@for entry in $(REPORTS); do \
 	    report=$(BUILD)/checks/$${entry%%:*}; target=$${entry##*:}; \
@@ -110,6 +114,17 @@ views-reports: $(LAYOUT_COPIES)
 	        { echo "$$report is older than the finished layout, make $$target writes it again"; exit 1; }; \
 	    cp $$report $(HANDOFF)/; \
 	done
+	@for log in $(FIGURE_LOGS); do \
+	    test $(BUILD)/checks/$$log -nt $(FINISH)/csf.def || \
+	        { echo "$(BUILD)/checks/$$log is missing or older than the finished layout"; exit 1; }; \
+	done
+	@{ echo "# Clock report of csf"; echo; \
+	   cat $(addprefix $(BUILD)/checks/,$(FIGURE_LOGS)) | grep '^FIGURE'; \
+	   grep -h '^FIGURE' $(HANDOFF)/idle_power_*.txt; echo; \
+	   cat $(HANDOFF)/clock_report_slow.txt; echo; cat $(HANDOFF)/clock_report_fast.txt; \
+	 } > $(HANDOFF)/clock_report.txt
+	@test $$(grep -c '^FIGURE' $(HANDOFF)/clock_report.txt) -eq 9 || \
+	    { echo "$(HANDOFF)/clock_report.txt lacks a figure"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks
