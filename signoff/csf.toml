@@ -229,6 +229,6 @@ name    = "core_leaves_reset_early"
 patch   = "tests/faults/core_leaves_reset_early.patch"
 build   = "make synth"
 command = "make check-xstart FINAL_NETLIST=build/csf/1_synth/csf.v FINAL_STAGE=synthesized"
-says    = "no BENCH PASS"
+says    = "BENCH FAIL"
 needs   = ["build/csf/checks/cells.v"]
 release = true
