@@ -64,6 +64,12 @@ def main():
                 lines.append("    none")
             for slack_ps, kind, endpoint, startpoint in rows:
                 lines.append(f"    {slack_ps:8.1f}  {startpoint}  ->  {endpoint}")
+        # The SRAM wrappers register the read data at the macro, so the read
+        # reaches the pre-adders and the next column from these registers.
+        rows = sorted(row for rows in by_class.values() for row in rows if "_ram.read_data" in row[3])[:COUNT]
+        lines.append("  of these, from a registered SRAM read")
+        for slack_ps, kind, endpoint, startpoint in rows:
+            lines.append(f"    {slack_ps:8.1f}  {startpoint}  ->  {endpoint}")
         lines.append("")
     Path(sys.argv[2]).write_text("\n".join(lines))
     print("\n".join(lines))

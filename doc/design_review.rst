@@ -122,3 +122,95 @@ T3    The hold repair under the shift           low       The specification desc
       miss it mended ends at a data pin that a            rather than excepted.                     12
       scan flop ignores in the shift mode.
 ====  ========================================  ========  ========================================  ============================
+
+5 Review of the closure changes
+===============================
+
+The change to the core reset after a stop of the register clock and the
+post-route ECO stage were reviewed together from the requirements and the
+specification alone, and the clock gate of the register port's settings in a
+second review of the same kind. The first review drove random reset
+sequences into the old and new reset logic side by side, reran the testbench
+runs on the changed RTL, and compared the routed databases before and after
+the ECO. Its findings are listed below with what was done.
+
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ============================
+U1    The changes edit the frozen RTL and       medium    None. The changes were asked for as       whole sign-off, run 14
+      flow instead of an ECO patch applied to             fixes at the cause with a rebuild, and
+      a copy with its own sign-off                        the ECO stage as a stage of the flow.
+      configuration.                                      The rule for a patch applies to a change
+                                                          asked for as an ECO. Each RTL change is
+                                                          named in the RTL freeze record.
+U2    The reviewed database was routed from     medium    Rebuilt from the reviewed RTL, with the   equivalence and whole
+      an earlier form of the reset change.                ECO run again.                            sign-off, run 14
+U3    ``core_reset`` is now an OR of a          low       None needed. Both inputs are registers    sign-off ``slack``, run 14
+      register and a decode of the restart                of clk_core, and the reset tree is timed
+      count, driving every core reset and the             like any path.
+      root gate enables.
+U4    The specification did not say that the    low       The specification states that the core    run ``phase`` (arready
+      core leaves reset up to two cycles                  leaves reset up to two cycles later       figures unchanged); the two
+      later after a stop of the register                  after a stop, and the integration notes   cycles themselves are not
+      clock, which moves the stream phases.               repeat it.                                checked by a run
+U5    A four-state simulation that asserts the  low       None in the RTL. The integration notes    \-
+      core reset alone at power-up keeps the              state it beside the power-up rule.
+      core unknown.
+U6    The first retiming stage also drives the  low       None. The scan path is idle while         sign-off ``crossings``, run
+      scan input of the next flop of its                  ``scan_en`` is low, and the crossing      14
+      chain.                                              check finds one functional load.
+U7    The ECO pads endpoints that already meet  medium    None. The flow's hold margin is 5 ps,     ``check-hold`` (1.44%) and
+      hold (885 buffers, hold buffer area                 and the stage repairs hold below it, as   sign-off ``slack``, runs 13
+      0.70% to 1.66%).                                    the clock tree stage does. The present    and 14
+                                                          layout missed hold in both modes before
+                                                          the ECO.
+U8    A database that needs nothing was still   medium    Each repair runs only where its target    second pass of the stage,
+      changed by a second pass.                           is missed.                                run 13 (nothing repaired)
+U9    A repair that only rewires nets could     medium    The router runs after any repair, and     the stage's own checks, run
+      skip the route and save open nets.                  the stage fails on an unwired net.        14
+U10   Setup repair may change the routed clock  medium    Setup repair runs with the tree's         clock summary before and
+      tree unseen.                                        changes left out, unchanged cells are     after in the stage, run 14
+                                                          locked, and the clock summary is part
+                                                          of the figures.
+U11   The shift figures loaded the shift        medium    The shift constraints are read as a       shift figures equal those
+      constraints on top of the functional                named mode, which replaces the            of the finish stage
+      ones.                                               functional ones.
+U12   Nets changed by the first mode's repair   low       None. The repair's own timing of those    figures after the ECO, from
+      are timed on stale parasitics in the                nets is an estimate, and the figures      a new extraction
+      second.                                             after the route come from a new
+                                                          extraction in a session of its own.
+U13   The stage never failed.                   medium    It fails on router violations, unwired    the stage, runs 13 and 14
+                                                          nets, negative slack and electrical
+                                                          violations after the route.
+U14   The stage unlocked the taps that the      low       Only the cells that the stage locked are  the stage
+      floorplan had locked.                               unlocked.
+U15   The incremental global route ran without  low       The stage sets the route stage's          the stage
+      the route stage's layer adjustment.                 adjustment.
+====  ========================================  ========  ========================================  ============================
+
+The review of the settings clock gate found no functional fault. It ran the
+old and new register port side by side on random traffic with resets and
+ownership races for 2.8 million core cycles without a mismatch, and proved
+the new register port equal to the old one with the gate taken as an enable.
+Its findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ============================
+V1    The settings branch is deeper than the    medium    Measured after the tree: the register     own insertion check and
+      rest of the register clock. Left later,             clock's flops span 273.7 to 286.5 ps at   sign-off ``clocks`` (port
+      it moves the mean that the AXI budgets              the slow corner, the port registers lie   skew 9.1 ps), runs 13 and
+      count from; balanced, it adds insertion.            within 9.1 ps of the mean, and the        14
+                                                          latest clk_reg flop is at 283.8 ps
+                                                          against 420 ps.
+V2    No functional check sees the gate's       low       None. The data inputs keep their write    the register clock domain
+      enable: a gate stuck open changes no                condition, so a gate stuck open shows     line of the idle power
+      value, only power.                                  only as power. The idle power report      report
+                                                          gives the register clock domain's power
+                                                          (0.114 mW idle at the slow corner, 0.324
+                                                          mW before the gate), and the loss is
+                                                          listed as a weakness.
+V3    The specification did not describe the    low       Section 8 describes the gate, its         \-
+      gate, the buffers behind it and its                 buffers and the balance with the rest of
+      effect on the port budgets.                         the register clock.
+====  ========================================  ========  ========================================  ============================

@@ -17,6 +17,24 @@ the gain-loop flags and the symbol strobe enter from the north, and the
 clock, the resets and the scan ports from the south, with ``clk_core`` in the
 middle of the south edge.
 
+The table gives the outline and the pins of the abstract (``csf.lef`` of the
+hand-off views). Macros and pins are placed for the orientation N. The
+figures come from the layout of run 14.
+
+==========================  =========================================================
+Item                        Value
+==========================  =========================================================
+Die                         170.64 x 115.56 um (19,719 um2)
+Core                        168.48 x 113.40 um, 1.08 um inside the die on each side
+Signal layers               M2 to M7, no signal wire or pin above M7
+Supply                      M8 and M9 mesh of 2.0 um straps at 6.40 um, VDD and VSS
+West edge, M4               ``in_valid``, ``in_i``, ``in_q``
+East edge, M4               ``out_valid``, ``out_i``, ``out_q``, ``out_set``
+North edge, M5              ``s_axi_*``, ``reg_clk_phase``, ``gl_*``, ``sym_strobe``
+South edge, M5              ``clk_core`` (middle), ``rst_core_n``, ``rst_reg_n``,
+                            ``test_mode``, ``scan_*``
+==========================  =========================================================
+
 2 Port timing
 =============
 
@@ -40,7 +58,39 @@ Ports                                                 Clock     Outside delay  D
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, and ``test_mode`` is
 static in each mode.
 
-3 Register clock phase
+The input may carry a valid sample (``in_valid`` high) in at most one core
+cycle of any four, which is the 245.76 Msps rate of the front-end decimator
+at 1.0 GHz with margin. The block does not check this. A faster input
+corrupts the output without a flag, so the rule is a requirement on the
+decimator.
+
+3 Clock entry
+=============
+
+``clk_core`` enters at the middle of the south edge, on M5, and drives one
+tree for the flops and the SRAMs. The chip's tree must deliver it as an
+ideal clock at the pin. The table gives the block's own insertion, from the
+pin to the clock pins of its registers, as measured by sign-off (mean) and by
+the insertion check (latest) on the layout of run 14.
+
+=================================  ===========  ===========
+Figure                             Slow corner  Fast corner
+=================================  ===========  ===========
+Mean arrival, clk_core registers   253 ps       143 ps
+Mean arrival, clk_reg registers    257 ps       146 ps
+Latest arrival, clk_core flops     286.1 ps     163.0 ps
+Latest arrival, clk_reg flops      283.8 ps     160.0 ps
+Skew at the port registers         9.1 ps
+=================================  ===========  ===========
+
+The chip's tree should expect the mean arrival as the block's latency at
+``clk_core``, because the port budgets of section 2 count from it. The
+timing models carry the same insertion as the clock tree path of
+``clk_core``. The SRAM clock pins are reached earlier than the flops by the
+macros' internal latency, so the block's skew against the chip's registers
+is that of its port registers.
+
+4 Register clock phase
 ======================
 
 The register clock is the core clock divided by two inside the block, and its
@@ -57,16 +107,17 @@ register clock edge. The master launches its AXI inputs on the core edges
 that are register clock edges, which are the edges one core cycle after that
 change is seen, and every second core edge from there.
 
-4 Resets
+5 Resets
 ========
 
-Each reset may be asserted alone. A core reset stops the output at once,
-drops input samples and returns every coefficient set to the register port.
-A register reset alone leaves the filter running on its active set and
-clears ``CTRL.ENABLE``. The AXI port holds its ready outputs low until the
-block's own reset has ended. The table gives the core cycles from the rising
-edge of the reset port to the first cycle in which ``s_axi_arready`` can rise,
-as simulated.
+Each reset may be asserted alone, asynchronously, and must be held for at
+least one core cycle. A core reset stops the output at once, drops input
+samples and returns every coefficient set to the register port. A register
+reset alone leaves the filter running on its active set and clears
+``CTRL.ENABLE``. The AXI port holds its ready outputs low until the block's
+own reset has ended. The table gives the core cycles from the rising edge of
+the reset port to the first cycle in which ``s_axi_arready`` can rise, as
+simulated.
 
 ========================  =============================================
 Reset released            Core cycles
@@ -79,15 +130,87 @@ both together             10 on either phase
 
 At power-up both resets must be asserted together for at least four core
 cycles, so that the register clock and ``reg_clk_phase`` start from a known
-state. The interface
-document, section 5, gives the outcome of a reset during a transfer.
+state. Both resets held together stop the register clock, and the core then
+stays in reset until the first register clock edge after the release, up to
+two core cycles longer than after a core reset alone. A simulation that
+starts from unknown register states and asserts the core reset alone at
+power-up keeps the register port and the core unknown, because the register
+clock's divider is never set. The interface document, section 5, gives the
+outcome of a reset during a transfer.
 
-5 Power
+6 Scan
+======
+
+The block has eight scan chains of 1,079 or 1,080 flops, 8,637 flops in all,
+from ``scan_in[k]`` to ``scan_out[k]``. Only the four flops of the two reset
+synchronizers are left out. Each scan flop has only an inverting output, so
+every stage of a chain inverts. The table gives the shift mode's settings.
+
+====================  ======================================================
+Setting               Value
+====================  ======================================================
+``test_mode``         1, which also takes the resets directly from their
+                      ports, ahead of the retiming registers
+``scan_en``           1 while shifting, 0 for capture
+``clk_core``          100 MHz
+Scan port budgets     40% of the shift period (4 ns) on ``scan_in``,
+                      ``scan_en`` and ``scan_out``
+Clock gates           open, since every gate's test enable is ``scan_en``
+====================  ======================================================
+
+The order of the flops on each chain is written by the scan stitch to
+``build/csf/3_scan_stitch/scan_chains.tsv``.
+
+7 Timing models and derate
+==========================
+
+The Liberty models of the hand-off views carry no derate. The top must apply
+to them the on-chip variation that the block was signed off with, a late
+derate of 1.05 and an early derate of 0.95 on cell and net delays. Paths that
+touch the SRAMs rest on the kit's typical-only SRAM views, for which the
+block's constraints take a derate of 1.10 and 0.90 on the SRAM cells. Both
+SPEF files carry the same parasitics, because the kit has one set of
+extraction rules.
+
+8 Power
 =======
 
-The block's static drop limit of 3% is its own share. The chip's grid and
-bumps add their own drop on top, and the two must be budgeted together.
-The block's grid ends in an M8 and M9 mesh of wide straps and is fed at bump
-sites over the block, a bump of each rail every 50 um. The SRAM power used for
-the drop analysis (1.5 mW per 256x32 and 1.0 mW per 32x46) is an estimate,
-since the abstract models carry no power.
+The block's static drop limit of 3% of each rail is its own share. The chip's
+grid and bumps add their own drop on top, and the two must be budgeted
+together. The block's grid ends in an M8 and M9 mesh of wide straps. The drop
+analysis of sign-off fed each rail at bumps over the block, one of each rail
+every 50 um in both directions on one lattice, each with a 16 um pad on the
+M9 straps, and took every pad as an ideal source. On the layout of run 14 it
+read the drop in the table at the slow corner.
+
+====  =====================  ===================  =========
+Rail  Bumps over the block   Drop                 Headroom
+====  =====================  ===================  =========
+VDD   9 (72 feed points)     2.53% (15.9 mV)      0.47%
+VSS   8 (80 feed points)     2.14% (13.5 mV)      0.86%
+====  =====================  ===================  =========
+
+To keep the block within its share, the chip must land a bump of each rail
+every 50 um over each instance, each with a pad of at least 16 um on the
+block's M9 straps, or an equivalent feed onto those straps. Any resistance
+between the bump and the M9 straps counts against the headroom in the table,
+about 3 mV on VDD. The SRAM power of the analysis (1.5 mW per 256x32 and
+1.0 mW per 32x46, added to the power of the kit's views) is an estimate.
+
+9 What sign-off did not check
+=============================
+
+The sign-off command passed the block (run 14), but the following was not
+checked, each for the reason given.
+
+* The DRC deck ran on 44 of the die's 216 windows, which the command draws,
+  because a full run takes too long for a flat block. The SRAMs have no
+  layout and are checked as their LEF pins.
+* LVS traced the GDS's metal and vias to the cells' pins. ASAP7 has no LVS
+  deck, so no device was extracted.
+* Paths that touch the SRAMs are estimates, because the kit's SRAM views have
+  a typical corner only.
+* The slow and fast corners use one set of extraction rules.
+* The kit has no antenna rules, so antennas were not checked.
+* Activity for power came from a simulation without cell delays, so glitch
+  power is left out, and the SRAM power is an estimate.
