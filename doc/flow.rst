@@ -42,8 +42,8 @@ Die, W x H                     170.64 x 115.56 um
 =============================  ==============
 
 The leaf clock gates that synthesis now adds (section 7) replace the enable
-multiplexers of 3,095 register bits. The netlist then has 5,694.1 um2 of
-cells, which gives 53.1% of the frozen core at the start.
+multiplexers of 3,095 register bits. The netlist of run 14 has 5,695.2 um2
+of cells, which gives 53.1% of the frozen core at the start.
 
 2 Macro clusters
 ================
@@ -213,18 +213,19 @@ clock pin. The data arcs are unchanged, and sign-off reads the kit's own
 views.
 
 The table gives the clock figures of the routed block with extracted
-parasitics at the slow corner, late derate included. The skew covers every
-core-clock flop and the internal clock point of every SRAM.
+parasitics at the slow corner, late derate included, from the finishing step
+of run 14. The skew covers every core-clock flop and the internal clock point
+of every SRAM.
 
 =====================================  ==============  =======
 Figure                                 Measured        Limit
 =====================================  ==============  =======
-clk_core insertion                     269 to 291 ps   350 ps
-clk_reg insertion                      269 to 286 ps   420 ps
-Skew, flops and SRAM internal points   22.0 ps         80 ps
-Clock-pin slew at typical (sign-off)   29.9 ps         60 ps
-Clock buffers                          580
-Clock gates, root and leaf             229
+clk_core insertion                     262 to 291 ps   350 ps
+clk_reg insertion                      274 to 287 ps   420 ps
+Skew, flops and SRAM internal points   28.6 ps         80 ps
+Clock-pin slew at typical (sign-off)   30.0 ps         60 ps
+Clock buffers                          617
+Clock gates, root and leaf             230
 =====================================  ==============  =======
 
 The next table gives the arrival at the SRAM clock pins in the same
@@ -234,14 +235,14 @@ range over both macros of the stack.
 ====  ======  ========================  ===============================
 Path  Column  Coefficient ``clk`` (ps)  History ``rclk``, ``wclk`` (ps)
 ====  ======  ========================  ===============================
-0     0       218.4                     245.7 to 246.8
-0     1       211.6                     247.3 to 250.9
-0     2       210.8                     248.2 to 248.6
-0     3       209.6                     248.0 to 248.6
-1     0       207.5                     244.5 to 246.1
-1     1       209.2                     234.6 to 235.0
-1     2       211.2                     242.5 to 243.0
-1     3       215.6                     241.0 to 241.5
+0     0       219.6                     244.7 to 249.3
+0     1       218.5                     246.3 to 246.6
+0     2       217.2                     246.7 to 250.3
+0     3       217.1                     232.6 to 250.5
+1     0       210.4                     247.4 to 248.1
+1     1       213.7                     245.7 to 247.1
+1     2       209.9                     244.7 to 245.3
+1     3       218.2                     242.9 to 243.2
 ====  ======  ========================  ===============================
 
 After the tree, ``::clock_tree_built`` is set to 1 and the constraints are
@@ -251,23 +252,41 @@ paths need hold repair too. The repair loads both corners. Setup is repaired
 at SS, and hold at SS and FF, each with a margin of 5 ps. The SRAMs' single
 typical view serves both corners, with the 10% derate of the constraints.
 Because the SRAM pins are clocked early, their inputs mostly meet the 50 ps
-hold time unaided, and only 5 hold buffers stand at SRAM inputs.
+hold time unaided. In run 14, 78 of the 1,302 hold buffers drive an SRAM
+input, most of them added by the ECO stage against the extracted wires.
 
 The shift mode times the functional ports against the core clock, so the
 register port's inputs count from the core clock's mean arrival, about 30 ps
 ahead of the register clock's flops at FF. The functional repair does not see
 these paths. A stage of its own (``flow/shift_hold.tcl``) therefore reads the
 shift constraints alone and repairs hold once more, with the same margin,
-before routing. The table gives the result after routing.
+before routing.
 
-=================================  ==========  ==========
-Figure                             Measured    Limit
-=================================  ==========  ==========
-Hold buffers                       607
-Hold buffer area                   0.69%       10%
-SLVT cells                         11.65%      32%
-Cells, without fill and taps       40,416
-=================================  ==========  ==========
+After detailed routing the ECO stage (``flow/eco.tcl``) times the block on
+its extracted parasitics in both modes at both corners, in a session of its
+own (``flow/eco_figures.tcl``). Where slew or capacitance limits, setup below
+the 5 ps margin or hold below the 5 ps margin are missed, it repairs them
+with every placed cell locked, so that only new and resized cells are
+legalized. The wires of every net on a changed cell are removed, and the
+incremental global route and the detailed route wire them again. The stage
+then extracts and times the block once more in a new session, and fails on a
+router violation, an unwired net, negative slack or an electrical violation.
+A block that misses nothing is kept as it is. Setup repair runs without the
+changes to the clock tree that it may make for a near miss. The table gives
+the figures of run 14, in which the routed block missed hold at the fast
+corner in both modes.
+
+=================================  ============  ============  ==========
+Figure                             Before ECO    After ECO     Limit
+=================================  ============  ============  ==========
+Setup, SS, func                    +16.4 ps      +16.3 ps      0
+Hold, FF, func                     -1.6 ps       +8.4 ps       0
+Hold, FF, shift                    -8.3 ps       +8.4 ps       0
+Hold buffers                       643           1,302
+Hold buffer area                   0.73%         1.44%         10%
+SLVT cells                         9.01%         8.86%         32%
+Cells, without fill and taps       40,620        41,279
+=================================  ============  ============  ==========
 
 8 Routing and finishing
 =======================
@@ -281,17 +300,17 @@ database, the DEF and the netlist before any extraction, because extraction
 drops the router's patches. The GDS is merged from the DEF and the kit's cell
 layouts with KLayout (``flow/merge_gds.py``). The SRAMs have no layout and
 stay empty cells, which sign-off treats as black boxes. The table gives the
-results of the present netlist.
+results of run 14.
 
-==========================================  ===================
+==========================================  =========================
 Figure                                      Value
-==========================================  ===================
-Global route, edges over adjusted capacity  2, with free tracks
+==========================================  =========================
+Global route, edges over adjusted capacity  4 on M6, with free tracks
 Detailed route violations                   0
-Signal wire                                 228,523 um
-Vias                                        373,964
-Filler and decap cells                      49,363
-==========================================  ===================
+Signal wire                                 224,871 um
+Vias                                        375,653
+Filler and decap cells                      49,520
+==========================================  =========================
 
 9 Supply feeds
 ==============
@@ -315,9 +334,10 @@ VSS    8      80
 Sign-off adds the internal power of the SRAM timing views to the
 specification's SRAM power, so the SRAMs draw 115 mW instead of 28 mW, and
 most of the drop lies in the grid over the history macros. With the macro
-straps of section 5 and M7 straps at 5.40 um, sign-off reads a static drop
-of 2.47% on VDD and 2.18% on VSS at the workload's power, within the 3% limit
-at the planned 50 um bump pitch. The core grid of the first layout read
+straps of section 5, M7 straps at 5.40 um and the 2.0 um M8 and M9 straps,
+sign-off reads a static drop of 2.53% on VDD and 2.14% on VSS at the
+workload's power at the slow corner (run 14), within the 3% limit at the
+planned 50 um bump pitch. The core grid of the first layout read
 3.87% and 4.24%, and neither the fallback bump pitch of 35 um (3.33% and
 3.49%) nor the M7 straps at half their pitch alone (3.06% and 3.59%) brought
 it under the limit, as the records in ``runs/`` give.
@@ -390,9 +410,8 @@ Clock report   ``clock_report.txt``        skew, insertion and idle      newer t
                                            then both corners' tables
 Clock tables   ``clock_report_slow.txt``,  copy from                     newer than the finished DEF
                ``clock_report_fast.txt``   ``make check-insertion``
-Idle power     ``idle_power_typical.txt``, copy from                     newer than the finished DEF
-               ``idle_power_slow.txt``,    ``make check-power``
-               ``idle_power_fast.txt``
+Idle power     ``idle_power_*.txt``, one   copy from                     newer than the finished DEF
+               for each corner             ``make check-power``
 =============  ==========================  ============================  ==================================
 
 The database is in the layout tool's own format, which OpenROAD cannot read,

@@ -85,8 +85,9 @@ Skew at the port registers         9.1 ps
 
 The chip's tree should expect the mean arrival as the block's latency at
 ``clk_core``, because the port budgets of section 2 count from it. The
-timing models carry the same insertion as the clock tree path of
-``clk_core``. The SRAM clock pins are reached earlier than the flops by the
+timing models of the hand-off views give the clock tree path of
+``clk_core`` as 240.8 ps at the slow corner, 177.4 ps at the typical and
+143.0 ps at the fast corner. The SRAM clock pins are reached earlier than the flops by the
 macros' internal latency, so the block's skew against the chip's registers
 is that of its port registers.
 
