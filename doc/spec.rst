@@ -184,8 +184,8 @@ csf_controller       class, set choice, switch sequence,         ungated        
                      set ownership, gain-loop handshake
 csf_crossfade        ramp and output register                    crossfade gate,       2,000
                                                                  output ungated
-csf_regs             AXI4-Lite slave, register file,             clk_reg               3,000
-                     coefficient access port
+csf_regs             AXI4-Lite slave, register file,             clk_reg, settings     3,000
+                     coefficient access port                     gate
 csf_clock_reset      root clock gates, register clock,           root                  50
                      reset synchronizers
 csf_history_ram      wrapper of fakeregfile_32x46                path gate
@@ -385,12 +385,37 @@ take the resulting reset as a synchronous input, because ASAP7's scan flops
 have no asynchronous reset. The root clock gates are open while the core
 reset is asserted.
 
-The enable of the register clock gate is held low only while both resets are
-asserted. After it starts to toggle, the register reset is held for at least
-two register clock edges, and the AXI valid and ready outputs stay low until
-the register reset has ended.
+The register clock stops only while both resets are asserted, at a fixed
+number of clk_core rising edges after the later of the two reset ports falls.
+The first rising edge after that assertion is counted as edge 1, and the
+table gives the stages. The clock gate passes the enable that it held before
+each edge, so the last register clock rising edge is edge 6 if that is a
+register clock edge and edge 5 if it is not. ``reg_clk_phase`` does not
+toggle from edge 7 on while both resets stay asserted. This holds for every
+assertion of both resets of at least four core cycles, the minimum at
+power-up.
 
-The table states what each reset does alone.
+=====  ==================================================================
+Edge   Stage
+=====  ==================================================================
+1      first retiming register set (the synchronizer asserts at the port)
+2      second retiming register set, both resets seen together
+3-5    three-cycle history of the combined reset filled
+6      register clock gate enable low
+=====  ==================================================================
+
+After the clock starts to toggle again, the register reset is held for at
+least two register clock edges, and the AXI valid and ready outputs stay low
+until the register reset has ended. The core reset is also held until the
+first register clock edge of the restart, so that the core never reads the
+register port before the port has taken its reset. The register port takes
+no clean reset edge before the stop in a simulation from unknown register
+states, because the register clock's divider is unknown there. After a stop
+of the register clock the core therefore leaves reset up to two core cycles
+later than after a core reset alone.
+
+While only one reset is asserted, the register clock and ``reg_clk_phase``
+run on without a break. The table states what each reset does alone.
 
 ===================  =======================================================
 Reset                Effect
@@ -472,8 +497,17 @@ a pending coefficient access. The SRAM clock pins are balanced earlier than
 the flops by their internal latency (40 ps for 32x46, 70 ps for 256x32).
 
 Registers that load under an enable also have leaf clock gates of their own,
-which synthesis adds behind both kinds of branch (at least four bits and at
-most 16 flops behind one ICGx1). A leaf gate opens whenever its registers
+which synthesis adds behind the core clock's branches (at least four bits and
+at most 16 flops behind one ICGx1). Synthesis adds none behind the register
+clock, because it gates no register whose clock the constraints define as a
+generated clock inside the block. The register port's settings registers
+(326 flops) therefore have a gate of their own in the RTL, an ICGx2 with a
+level of tree buffers behind it, which opens for the register reset and for
+the execute cycle of a write that changes a setting. The tree balances this
+branch against the rest of the register clock, and the port budgets of the
+register port count from the mean arrival over both. The other register port
+flops (the AXI channel registers and the coefficient and event registers,
+142 flops) stay on the register clock. A leaf gate opens whenever its registers
 load, reset included, so it changes no register's behaviour. The gate's own
 delay (up to about 90 ps at the slow corner) lies inside the tree, which
 balances every sink, leaf-gated or not, against the skew, insertion and port
@@ -481,11 +515,16 @@ skew limits. The hold on register outputs into a leaf-gated register is
 checked at the fast corner like any other. The test enable of every gate,
 root and leaf, is ``scan_en``, so that every flop shifts in the shift mode.
 
-Hold is repaired twice: under the functional constraints with both corners
-loaded, and again under the shift constraints alone. The second pass mends
-shift-mode hold checks that the first does not see. Some of these end at a
-scan flop's data pin, which the flop ignores while ``scan_en`` is 1, but the
-library still times them, so they are repaired rather than excepted.
+Hold is repaired after the clock tree under the functional constraints with
+both corners loaded, and again under the shift constraints alone. The second
+pass mends shift-mode hold checks that the first does not see. Some of these
+end at a scan flop's data pin, which the flop ignores while ``scan_en`` is 1,
+but the library still times them, so they are repaired rather than excepted.
+After detailed routing an ECO stage times both modes at both corners on the
+extracted parasitics, and repairs slew and capacitance, setup below a 5 ps
+margin and hold below a 5 ps margin where any of them is missed. Only the
+changed nets are routed again. A database that misses nothing is kept as it
+is.
 
 The SRAMs draw 28 mW (1.5 mW per 256x32 and 1.0 mW per 32x46), and the
 standard cells an estimated 20 to 30 mW. The SRAM figures are estimates. The
@@ -518,7 +557,14 @@ accumulate                     one cycle                          36-bit adder l
 filter output to ``out_*``     at most 7 cycles                   crossfade pipeline
 =============================  =================================  ==============================
 
-The other targets are idle standard-cell power at most 15% of full load, SLVT
-at most 32% of cells, hold buffers under 10% of standard-cell area, static
-drop at most 3% per rail, skew at most 80 ps over core-clock flops and SRAM
-internal clock points, and the insertion limits of section 6.1.
+Idle standard-cell power is held to 15% of full load at the typical, slow
+and fast corners, each from the same workload activity. The typical corner is
+the one of the sign-off power analysis. Leakage, which does not fall when the
+block is idle, is about seven times higher at the slow corner (100 C) than at
+the typical one, so the slow corner gives the highest ratio. The fast corner
+is measured as well, because its higher supply raises both powers.
+
+The other targets are SLVT at most 32% of cells, hold buffers under 10% of
+standard-cell area, static drop at most 3% per rail, skew at most 80 ps over
+core-clock flops and SRAM internal clock points, and the insertion limits of
+section 6.1.

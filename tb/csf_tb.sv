@@ -276,6 +276,10 @@ module csf_tb;
   bit          post_edge;
   bit          pre_edge;
   int          reg_edge_parity;
+  int          both_low_cycles;
+  int          stop_first_cycle;
+  int          stop_last_edge;
+  int          stop_checks [5:6];
 
   // Register port
   int          write_pending;
@@ -378,8 +382,20 @@ module csf_tb;
       reg_high_cycles = 0;
     end
 
-    if (rst_core_n !== 1'b1 && rst_reg_n !== 1'b1)
+    // The later reset port fell at the last falling edge, so the rising edge
+    // that began this cycle is the first one after both are asserted.
+    if (rst_core_n !== 1'b1 && rst_reg_n !== 1'b1) begin
+      if (both_low_cycles == 0 && armed && reg_clock_running() && reg_edge_parity >= 0) begin
+        stop_first_cycle = cycle;
+        stop_last_edge   = ((cycle + 5) % 2 == reg_edge_parity) ? cycle + 5 : cycle + 4;
+      end
+      both_low_cycles++;
       both_low_last = cycle;
+    end else begin
+      if (cycle > stop_last_edge || (both_low_cycles > 0 && both_low_cycles < 4))
+        stop_last_edge = -1;
+      both_low_cycles = 0;
+    end
     if (core_low_cycles >= 8 && reg_low_cycles >= 8)
       armed = 1'b1;
   endtask
@@ -399,6 +415,18 @@ module csf_tb;
                              seen_phase, last_phase));
     if (armed && core_low_cycles >= 8 && reg_low_cycles >= 8 && toggled)
       report_error("reg_clk_phase toggles while both resets are asserted");
+
+    // Last register clock edge after both resets
+    if (stop_last_edge >= 0 && cycle == stop_last_edge) begin
+      if (toggled)
+        stop_checks[cycle - stop_first_cycle + 1]++;
+      else
+        report_error($sformatf("no register clock edge at core edge %0d after both resets were asserted",
+                               cycle - stop_first_cycle + 1));
+    end
+    if (stop_last_edge >= 0 && cycle > stop_last_edge && toggled)
+      report_error($sformatf("register clock edge at core edge %0d after both resets were asserted, the last must be edge %0d",
+                             cycle - stop_first_cycle + 1, stop_last_edge - stop_first_cycle + 1));
 
     if (toggled) begin
       reg_edge_parity = cycle % 2;
@@ -2502,6 +2530,27 @@ module csf_tb;
     register_traffic("of the core reset first");
     parity[3] = reg_edge_parity;
 
+    // Register clock stop, the later reset asserted on either phase
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2)
+        rst_core_n = 1'b0;
+      if (k == 3)
+        rst_reg_n = 1'b0;
+      wait_cycles(3);
+      while (cycle % 2 != (reg_edge_parity + k) % 2)
+        @(tick);
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+      wait_cycles(12);
+      release_resets(k % 2, 1'b1, 1'b1, release_cycle);
+      wait_cycles(24);
+    end
+    if (stop_checks[5] == 0 || stop_checks[6] == 0)
+      report_error($sformatf("register clock stop checked %0d times at core edge 5 and %0d times at edge 6, both are needed",
+                             stop_checks[5], stop_checks[6]));
+    $display("csf_tb: last register clock edge at core edge 5 after both resets in %0d cases, at edge 6 in %0d",
+             stop_checks[5], stop_checks[6]);
+
     // Each reset alone, released on both phases of the running register clock
     for (int k = 0; k < 4; k++) begin
       if (k < 2) begin
@@ -3198,6 +3247,10 @@ module csf_tb;
     reg_low_cycles     = 0;
     reg_high_cycles    = 0;
     both_low_last      = 0;
+    both_low_cycles    = 0;
+    stop_first_cycle   = 0;
+    stop_last_edge     = -1;
+    stop_checks        = '{0, 0};
     reg_edges_in_reset = 0;
     reg_edge_parity    = -1;
     last_post          = 1'b0;
