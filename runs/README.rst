@@ -16,7 +16,8 @@ column gives the commit that a run started from, with a plus where the
 working tree held changes not yet committed. The changes of runs 02 to 06
 were committed as ceb9acf, and those of runs 07 to 10 as 3367cf3, which
 rebuilds the layout of run 10 unchanged. The changes of run 12 were
-committed as 6c18591.
+committed as 6c18591, and those of run 13 as 504c69a to cb7fab8, of which
+2719183 rebuilds the last layout of run 13 unchanged.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -33,6 +34,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 10   whole sign-off (PASS)         +35.1      0       +5.5       0           0      6,675        fa2a5e5+
 11   drop study, slow corner       \-         \-      \-         \-          \-     6,675        3367cf3
 12   whole sign-off (PASS)         +28.9      0       +4.8       0           0      6,675        21a6845+
+13   ECO, unknown start, gating    +27.2      0       +8.3       0           0      6,725        e88ede8+
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -55,4 +57,7 @@ The records are these:
   slow corner;
 * ``12_wide_mesh_signoff.rst``, the wider M8 and M9 straps and the whole
   sign-off run on them;
+* ``13_eco_and_closure_fixes.rst``, the post-route ECO stage, the core reset
+  after a stop of the register clock and the clock gate of the register
+  port's settings;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
