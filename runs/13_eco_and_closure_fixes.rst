@@ -123,4 +123,6 @@ to LVT is the next step if the idle margin at the slow corner must grow.
 The sign-off command ran on the final layout of the run with every check but
 those of function, the faults and the record (``--only``). All 22 that ran
 passed, with setup +27.2 ps and hold +8.3 ps. Every own check passed on the
-same layout. The whole run with the testbench and mutants is run 14.
+same layout. A whole run on that layout in the working tree, with the
+testbench of commit de8885d, then gave SIGNOFF PASS with 29 checks passed.
+The closing run from a clean clone is run 14.

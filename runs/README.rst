@@ -35,6 +35,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 11   drop study, slow corner       \-         \-      \-         \-          \-     6,675        3367cf3
 12   whole sign-off (PASS)         +28.9      0       +4.8       0           0      6,675        21a6845+
 13   ECO, unknown start, gating    +27.2      0       +8.3       0           0      6,725        e88ede8+
+14   whole sign-off, clean clone   +27.2      0       +8.3       0           0      6,725        dda62fe
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -60,4 +61,6 @@ The records are these:
 * ``13_eco_and_closure_fixes.rst``, the post-route ECO stage, the core reset
   after a stop of the register clock and the clock gate of the register
   port's settings;
+* ``14_closing_signoff.rst``, the closing sign-off run from a clean clone,
+  with the worst paths of each class;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -5,16 +5,16 @@ csf,bench_idle_end_ns,7040
 csf,bench_idle_start_ns,4439
 csf,bench_load_end_ns,4239
 csf,bench_load_start_ns,1615
-csf,cell_area_um2,6674.87
+csf,cell_area_um2,6724.63
 csf,core_area_um2,19105.6
 csf,die_area_um2,19719.2
 csf,excepted_endpoints,28
 csf,exceptions,8
-csf,hold_slack_ns,0.004791
+csf,hold_slack_ns,0.008302
 csf,max_delays_ns,11
 csf,period_ns,1
-csf,power_mw,128.951
-csf,setup_slack_ns,0.028877
-csf,synth_cells,36783
-csf,timed_endpoints,37120
-csf,wire_length_um,224651
+csf,power_mw,128.476
+csf,setup_slack_ns,0.027161
+csf,synth_cells,36823
+csf,timed_endpoints,37122
+csf,wire_length_um,224871
