@@ -65,7 +65,9 @@ buffers. ``runs/signoff.csv`` holds the recorded figures.
 The mutation test drew 30 mutants of the whole design and 20 of the control
 logic, with two of each proved equivalent by the command. It caught all 30
 and 18 of the 20. The two survivors are the tap column's reset mutants that
-``tb/README.rst``, section 6, describes. They are listed there as misses.
+``tb/README.rst``, section 6, describes. A proof that the one on the
+last-product flag changes no output of the filter path was added after this
+run (``make check-mutant-proofs``, PASS), and the other stays a miss.
 
 4 Worst paths by class
 ======================
@@ -184,5 +186,5 @@ The classes are read as follows.
 The DRC deck ran on 44 of the die's 216 windows, as the command chooses. LVS
 traced metal and vias to the cells' pins, since ASAP7 has no LVS deck. Paths
 through the SRAMs rest on their typical-only views and are estimates, and
-the slow and fast corners share one set of extraction rules. The proof that
-the two surviving mutants change no port did not conclude.
+the slow and fast corners share one set of extraction rules. No proof covers
+the surviving mutant of the read data step.

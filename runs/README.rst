@@ -36,6 +36,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 12   whole sign-off (PASS)         +28.9      0       +4.8       0           0      6,675        21a6845+
 13   ECO, unknown start, gating    +27.2      0       +8.3       0           0      6,725        e88ede8+
 14   whole sign-off, clean clone   +27.2      0       +8.3       0           0      6,725        dda62fe
+15   release 1.0 (PASS)            +27.2      0       +8.3       0           0      6,725        dda62fe
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -63,4 +64,5 @@ The records are these:
   port's settings;
 * ``14_closing_signoff.rst``, the closing sign-off run from a clean clone,
   with the worst paths of each class;
+* ``15_release.rst``, the release run of version 1.0 on the same clone;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
