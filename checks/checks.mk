@@ -155,6 +155,23 @@ check-xstart: $(CELL_MODELS)
 	fi
 
 # ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+
+# The mutant of the mutation test that keeps partial_last of the last column
+# through a cancel or core reset survives, because no port sequence reveals it.
+# The filter path and a mutated copy run on the same inputs, and the prover
+# shows that every output of both is equal in every cycle.
+MUTANT_DIR := $(CHECKS)/mutant_partial_last
+
+.PHONY: check-mutant-proofs
+
+check-mutant-proofs:
+	$(call check_run,mutant_partial_last_copy,tclsh tb/proofs/mutate.tcl partial_last $(MUTANT_DIR))
+	$(call check_run,mutant_partial_last_miter,PROOF_DIR=$(MUTANT_DIR) yosys -q -c tb/proofs/miter.tcl)
+	$(call check_run,mutant_partial_last_proof,tclsh tb/proofs/prove.tcl partial_last $(MUTANT_DIR)/miter.aig 1200)
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 

@@ -43,8 +43,8 @@ Target                 Figure                          Limit          Input     
 ``check-slvt``         SLVT cells over all standard    32%            DEF                     a DEF copy with every RVT cell
                        cells                                                                  made SLVT (79.7%)
 ``check-power``        idle over full-load standard-   15% at each    netlist, DEF, SPEF,     the load window's activity
-                       cell power, typical, slow and  corner         workload activity       given as the idle window (100%)
-                       fast corners
+                       cell power at the typical,      corner         workload activity       given as the idle window (100%)
+                       slow and fast corners
 ``check-scan``         chains that fail a shift        0              netlist, chain table    a netlist copy with the SI pin
                        pattern                                                                of one flop of chain 3 tied
                                                                                               low (1 chain)
@@ -53,6 +53,9 @@ Target                 Figure                          Limit          Input     
 ``check-xstart``       testbench errors of the         0              netlist                 a netlist whose core leaves
                        workload from an all-unknown                                           reset before the register
                        start                                                                  port's first clock edge (12)
+check-mutant-proofs    a proof that the surviving      proved         RTL of the filter path  a mutant that changes the
+                       mutant that keeps the last-                                            path's outputs (refuted in
+                       product flag changes no output                                         cycle 6)
 =====================  ==============================  =============  ======================  ===============================
 
 A check of an earlier stage names its files, for example
@@ -195,3 +198,14 @@ check of the placed design against the layout settings (Pulsatilla-CSF flow,
 section 10) has a fault of its own, a coefficient SRAM turned by 180 degrees.
 The unknown-start fault runs on the synthesized netlist of the patched RTL,
 so that it needs no layout.
+
+10 Mutant proof
+===============
+
+``make check-mutant-proofs`` proves that one surviving mutant of the mutation
+test changes no output of the filter path (testbench document, section 6.1).
+It makes a mutated copy of the path from the RTL, builds a miter of the copy
+and the original, and proves with ABC's property directed reachability that
+all outputs are equal in every cycle, from a zero start with free inputs.
+Only a proof counts: a refuted or undecided run fails. The check is not part
+of ``make checks``, because it judges the RTL and not the layout.

@@ -232,3 +232,10 @@ command = "make check-xstart FINAL_NETLIST=build/csf/1_synth/csf.v FINAL_STAGE=s
 says    = "BENCH FAIL"
 needs   = ["build/csf/checks/cells.v"]
 release = true
+
+[[fault]]
+name    = "visible_mutant_proof"
+patch   = "tests/faults/visible_mutant.patch"
+command = "make check-mutant-proofs"
+says    = "refuted FAIL"
+release = true
