@@ -40,6 +40,14 @@ core_leaves_reset_early    ``make check-xstart`` (synthesized)  BENCH FAIL, exit
 rotated_macro              ``make check-floorplan``             FAIL, exit 2
 =========================  ===================================  =====================
 
+``make views`` then built every hand-off view on the same clone from its
+finished layout, and every view check passed, with the slow, typical and
+fast timing models giving a clk_core tree path of 240.81, 177.37 and
+142.97 ps::
+
+    VIEW csf.lef                PASS (170.64 x 115.56 um against a die of 170.64 x 115.56 um, 201 signal pins, supplies VDD VSS, obstructions on M1 to M9)
+    VIEW csf.v                  PASS (41303 cells, 0 without a timing view, 201 ports, equal to the LEF pins)
+
 3 Unchecked
 ===========
 
