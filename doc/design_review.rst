@@ -214,3 +214,52 @@ V3    The specification did not describe the    low       Section 8 describes th
       gate, the buffers behind it and its                 buffers and the balance with the rest of
       effect on the port budgets.                         the register clock.
 ====  ========================================  ========  ========================================  ============================
+
+6 Review of the overrun flag ECO
+================================
+
+The ECO of release 1.1, which adds ``STATUS.OVERRUN``, was reviewed from the
+requirements, the specification and the ECO plan before its RTL patch was
+written. The review worked the cases by hand and ran the plan's logic as a
+model beside the 1.0 RTL in a simulation, against a model of the interface
+text. The fastest legal input, a sample in the first cycle after each kind of
+core reset, a register reset alone, a set meeting a clear, the read path, the
+clock domains of the new paths and the idle power showed no fault. The
+findings are listed below with what was done.
+
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ============================
+O1    A register reset that falls in the core   medium    None in the logic, since ``TIMEOUT``      \-
+      cycle before or after the handshake of a            behaves so in 1.0 and the clear is
+      clearing ``STATUS`` write still clears              already in the core. The interface now
+      the bit, without a response. The text               states that the order is free for a
+      said that an access is dropped and that             register reset during a ``STATUS``
+      the bit is kept through a register                  clear, and that software reads
+      reset.                                              ``STATUS`` after the reset.
+O2    The interface did not give the cycle in   medium    The interface gives the edge of the       run ``core_reset`` (first
+      which the first sample after a core                 first sample after each order of          cycle after the reset)
+      reset is taken, on which the new rule               release, as measured: the 4th edge
+      for that cycle depends. After a stop of             after the core reset alone, the 4th,
+      the register clock it is the 4th, 5th               5th or 6th after both.
+      or 6th edge after the release, by the
+      release order.
+O3    Chains 5 to 7, the short ones, run in     medium    Each new flop joins the chain that        ECO record, run 16 (chain
+      the east, and the new flops stand in the            passes nearest to it, one to a chain.     table and the longest new
+      west. Joining them there adds about                 The chains then differ by up to two       scan link), own scan shift
+      0.65 mm of scan wire across the filter              flops, and the specification states       check of the ECO layout
+      columns and breaks the placement rule of            it.
+      the chains.
+O4    The plan wrote no new chain table, so     medium    The edit writes the ECO's chain table     own scan shift check of the
+      the scan shift check of the ECO would               and the ECO's scan check reads it.        ECO layout
+      pass the 1.0 lengths and fail on three
+      chains.
+O5    "The clear takes effect in the core       low       The interface states that the bit is      run ``registers``
+      cycle before the response" read as the              cleared at the end of that cycle, and
+      bit being 0 in that cycle, while a read             that a read captured at the edge at
+      captured at the edge at which the                   which ``s_axi_bvalid`` rises still
+      response rises returns 1.                           returns 1.
+O6    The integration notes said that no flag   low       Sections 2 and 6 of the integration       \-
+      marks a fast input and gave the 1.0                 notes are updated for release 1.1.
+      chain lengths.
+====  ========================================  ========  ========================================  ============================

@@ -66,7 +66,25 @@ integration notes.
 
 A sample is taken in every cycle in which ``in_valid`` is high. ``in_valid``
 may be high in at most one cycle of any four. Samples are dropped while the
-core reset lasts.
+core reset lasts. Two samples taken less than four cycles apart set
+``STATUS.OVERRUN`` (4.3). Both are still taken, but the output is not
+specified from the first of them until the next core reset.
+
+The first sample after a core reset is taken in the cycle that starts at a
+fixed rising edge of ``clk_core``. Edge 1 is the first edge at which the port
+sees ``rst_core_n`` high. The table gives the edge for each order of release.
+The last three rows hold where both resets were asserted together long enough
+to stop the register clock (specification, section 6.2).
+
+===============================================  ==========
+Release                                          First edge
+===============================================  ==========
+``rst_core_n`` alone                             4
+``rst_reg_n`` released 2 or more cycles earlier  4
+``rst_reg_n`` released 1 cycle earlier           5
+``rst_reg_n`` released in the same cycle, or     6
+later
+===============================================  ==========
 
 ``out_valid`` is high for exactly one cycle for each output sample, and
 ``out_i``, ``out_q`` and ``out_set`` are valid in that cycle. In other cycles
@@ -168,10 +186,28 @@ Bits     Name             Meaning
 14       SWITCH_REQ       level of ``gl_switch_req``
 15       GAIN_FROZEN      level of ``gl_gain_ack``
 16       TIMEOUT          a strobe timeout has occurred; write 1 to clear
+17       OVERRUN          two input samples were taken less than four cycles
+                          apart; write 1 to clear
 23:20    CLASS            class in use
 25:24    UPPER_LEVEL      upper detector level
 27:26    LOWER_LEVEL      lower detector level
 =======  ===============  ==================================================
+
+``TIMEOUT`` and ``OVERRUN`` are sticky. ``OVERRUN`` is set at the end of a
+cycle in which ``in_valid`` is high, the core is out of reset, and a sample
+was taken in at least one of the three cycles before. A cycle in which the
+core reset lasts counts as a cycle without a sample, so a sample in the first
+cycle after the core reset never sets the bit. Samples exactly four cycles
+apart never set it.
+
+A write of ``STATUS`` with byte strobe 2 set and bit 17 at 1 clears
+``OVERRUN``, as bit 16 clears ``TIMEOUT``. The bit is cleared at the end of
+the last core cycle before ``s_axi_bvalid`` rises for that write, unless a
+set comes in the same cycle. A read of ``STATUS`` returns ``OVERRUN`` as it
+stands in the core cycle that ends at the register clock edge at which the
+read data are captured, so a read captured at the edge at which
+``s_axi_bvalid`` rises still returns 1. The bits are cleared by the core
+reset and kept through a register reset that meets no clearing write.
 
 4.4 Coefficient window
 ----------------------
@@ -215,6 +251,10 @@ Core reset during an accepted access            The access is held, repeated aft
 Register reset during an access                 The access is dropped without a response. The master
                                                 must treat the register reset as the end of the
                                                 transfer.
+Register reset during a ``STATUS`` clear        The order is free. The clear of ``TIMEOUT`` or
+                                                ``OVERRUN`` may take effect with or without a
+                                                response, or not at all. Software reads ``STATUS``
+                                                after the register reset.
 Access in the first cycle after a reset         Held off (ready low) until the block's own reset has
                                                 ended, then accepted and completed normally.
 Strobe timeout and strobe in one cycle          The strobe is taken. A strobe is taken from the cycle in
@@ -225,6 +265,11 @@ Strobe timeout and strobe in one cycle          The strobe is taken. A strobe is
                                                 still eligible.
 ``STATUS.TIMEOUT`` set and cleared together     The timeout wins and the bit stays set. A core reset
                                                 clears the bit, and a register reset does not.
+``STATUS.OVERRUN`` set and cleared together     The overrun wins and the bit stays set. A core reset
+                                                clears the bit, and a register reset does not.
+Sample in the first cycle after a core reset    Taken, and never sets ``OVERRUN``, since cycles in reset
+                                                count as cycles without a sample. A second sample up to
+                                                three cycles later sets it.
 Outputs of both paths in the cycle of a cut     The active path's output is dropped, and the incoming
                                                 path's output is the first of the new set.
 ==============================================  ========================================================

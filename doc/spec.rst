@@ -35,7 +35,9 @@ filter has 48 taps and the block has 18 SRAMs.
 ======================
 
 The input may be valid in at most one cycle of any four, which is the filter's
-capacity at 1.0 GHz. The cascade ratio R selects the stream that a path
+capacity at 1.0 GHz. Two samples taken closer together set the sticky bit
+``STATUS.OVERRUN`` (*Pulsatilla-CSF interface*, section 4.3), and the output
+is not specified from then until the next core reset. The cascade ratio R selects the stream that a path
 filters, and the path decimates that stream by two. Each tap column handles one
 symmetric tap pair in each cycle, so a column handles P pairs for each output,
 with P = min(8R, 32). The tap count is N = 2CP. The table gives the settings.
@@ -447,7 +449,9 @@ enable, so clk_reg is not defined and every flop shifts on clk_core.
 ``test_mode`` bypasses the reset synchronizers, so that the resets are
 controllable from the ports. Every flop is a scan flop except those of the
 reset synchronizers. The chains are stitched by placement, balanced within
-one flop, and end on no synchronizer stage.
+one flop, and end on no synchronizer stage. The ECO of release 1.1 puts each
+of its three flops into the chain that passes nearest to it, one flop to a
+chain, so that the chains then differ by up to two flops.
 
 7 Floorplan
 ===========
