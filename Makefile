@@ -205,6 +205,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(DESIGN).power.toml
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory overrun-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -216,3 +217,4 @@ clean:
 
 include checks/checks.mk
 include flow/views.mk
+include eco/overrun/overrun.mk
