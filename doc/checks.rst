@@ -209,3 +209,15 @@ and the original, and proves with ABC's property directed reachability that
 all outputs are equal in every cycle, from a zero start with free inputs.
 Only a proof counts: a refuted or undecided run fails. The check is not part
 of ``make checks``, because it judges the RTL and not the layout.
+
+11 ECO of release 1.1
+=====================
+
+``make overrun-checks`` runs every check of section 1 on the ECO's layout, in
+the patched copy under ``build/overrun``, with the patched RTL and testbench.
+The starting utilization is read from the 1.0 placement, which the ECO keeps,
+and the scan shift check reads the ECO's chain table. ``make overrun-bench``
+runs the testbench runs that carry the overrun cases, and fails on the
+released RTL (``OVERRUN_BENCH_RTL=rtl``). Two faults of the ECO's sign-off
+configuration replay that failure and a new flop cut out of its chain at
+every release.

@@ -443,3 +443,16 @@ The views leave out the following:
 * The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
 * The LEF has no antenna figures, since the kit has no antenna rules.
 * The netlist has no power pins.
+
+12 Functional ECO of release 1.1
+================================
+
+Release 1.1 adds the overrun flag as an ECO on the routed 1.0 database, which
+make rebuilds from the released scripts. The RTL and testbench changes are
+patches, applied to a copy of the checkout under ``build/overrun``, in which
+the 1.0 synthesis, post-route repair, fill, GDS, checks and views run
+unchanged. ``eco/overrun/edit.tcl`` adds and connects 3 flops and 20 gates,
+found by query, places them in free sites with every 1.0 cell locked, joins
+them to the nearest ungated clock leaves and scan chains, and routes the
+changed nets incrementally. ``eco/overrun/README.rst`` gives the edits and
+their placement, and the ECO record in ``runs/`` the result.

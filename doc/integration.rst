@@ -60,9 +60,10 @@ static in each mode.
 
 The input may carry a valid sample (``in_valid`` high) in at most one core
 cycle of any four, which is the 245.76 Msps rate of the front-end decimator
-at 1.0 GHz with margin. The block does not check this. A faster input
-corrupts the output without a flag, so the rule is a requirement on the
-decimator.
+at 1.0 GHz with margin. The rule is a requirement on the decimator. From
+release 1.1 a faster input sets the sticky bit ``STATUS.OVERRUN`` (section 10),
+but the output is still not specified from then until the next core reset.
+Release 1.0 has no such flag.
 
 3 Clock entry
 =============
@@ -142,8 +143,10 @@ outcome of a reset during a transfer.
 6 Scan
 ======
 
-The block has eight scan chains of 1,079 or 1,080 flops, 8,637 flops in all,
-from ``scan_in[k]`` to ``scan_out[k]``. Only the four flops of the two reset
+In release 1.0 the block has eight scan chains of 1,079 or 1,080 flops,
+8,637 flops in all, from ``scan_in[k]`` to ``scan_out[k]``. Release 1.1 adds
+three flops to chains 0, 1 and 2, which then hold 1,081 flops each, 8,640 in
+all. Only the four flops of the two reset
 synchronizers are left out. Each scan flop has only an inverting output, so
 every stage of a chain inverts. The table gives the shift mode's settings.
 
@@ -160,7 +163,9 @@ Clock gates           open, since every gate's test enable is ``scan_en``
 ====================  ======================================================
 
 The order of the flops on each chain is written by the scan stitch to
-``build/csf/3_scan_stitch/scan_chains.tsv``.
+``build/csf/3_scan_stitch/scan_chains.tsv``, and for release 1.1 by the ECO
+to ``build/overrun/build/csf/6_edit/scan_chains.tsv``. The test program must
+take the chain lengths of the release that it tests.
 
 7 Timing models and derate
 ==========================
@@ -215,3 +220,46 @@ checked, each for the reason given.
 * The kit has no antenna rules, so antennas were not checked.
 * Activity for power came from a simulation without cell delays, so glitch
   power is left out, and the SRAM power is an estimate.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds one status bit, made as an ECO on the routed 1.0 layout.
+Ports, pins, outline and every other register and output are as in 1.0. The
+chip's software sees the change in ``STATUS`` alone, as the table gives. The
+interface document, sections 2, 4.3 and 5, gives the exact rules.
+
+=====  =========  ======  =====  ==========================================================
+Bit    Name       Access  Reset  Use
+=====  =========  ======  =====  ==========================================================
+17     OVERRUN    RO/W1C  0      set when two input samples are taken less than four
+                                 cycles apart. Write ``0x00020000`` (byte strobe 2) to
+                                 clear it. A set in the cycle of the clear wins. The core
+                                 reset clears it and the register reset keeps it.
+=====  =========  ======  =====  ==========================================================
+
+The output is not specified from an overrun until the next core reset, so a
+driver that finds the bit set discards the output since it last read the bit
+clear and resets the core, which also clears the bit. A clear that meets a
+register reset may or may not take effect, so the driver reads ``STATUS``
+again after a register reset.
+
+The hand-off views of release 1.1 come from the ECO's layout, built by the
+same ``make views``, under ``build/overrun/build/csf/handoff/``. The table
+states what changed against the 1.0 views of run 14.
+
+==========  ======================================================================
+View        Change
+==========  ======================================================================
+LEF         the same outline, pins and pin shapes. Only the obstructions
+            differ where the new cells and wires stand.
+Liberty     the same pins and arcs. The setup arc of ``in_valid`` rises from 75
+            to 132 ps at the slow corner and from 27 to 49 ps at the fast
+            corner, since ``in_valid`` now also feeds the overrun flag. Other
+            arcs move by up to 8 ps.
+Netlist     23 cells added and none removed.
+SDC         the same clocks, budgets and exceptions. The written SDC takes
+            another flop as the reference pin of the port budgets.
+SPEF, GDS   written from the ECO's layout.
+==========  ======================================================================
+

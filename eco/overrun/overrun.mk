@@ -151,4 +151,7 @@ overrun-signoff: overrun-layout
 overrun-views: $(OVERRUN)/design.json
 	@$(OVERRUN_MAKE) views
 
+# The hand-off views of the ECO's layout are built with those of 1.0.
+views: overrun-views
+
 endif
