@@ -218,6 +218,6 @@ the patched copy under ``build/overrun``, with the patched RTL and testbench.
 The starting utilization is read from the 1.0 placement, which the ECO keeps,
 and the scan shift check reads the ECO's chain table. ``make overrun-bench``
 runs the testbench runs that carry the overrun cases, and fails on the
-released RTL (``OVERRUN_BENCH_RTL=rtl``). Two faults of the ECO's sign-off
-configuration replay that failure and a new flop cut out of its chain at
-every release.
+released RTL (``OVERRUN_BENCH_RTL=rtl``, or the released files copied into
+the copy). Two faults of the ECO's sign-off configuration replay that failure
+and a new flop cut out of its chain at every release.

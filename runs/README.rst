@@ -17,7 +17,10 @@ working tree held changes not yet committed. The changes of runs 02 to 06
 were committed as ceb9acf, and those of runs 07 to 10 as 3367cf3, which
 rebuilds the layout of run 10 unchanged. The changes of run 12 were
 committed as 6c18591, and those of run 13 as 504c69a to cb7fab8, of which
-2719183 rebuilds the last layout of run 13 unchanged.
+2719183 rebuilds the last layout of run 13 unchanged. The changes of run 16 were
+committed as e4e69ff to f5b8adf. From run 16 on, the figures are those of
+the ECO's layout of release 1.1, and run 17 rebuilt the 1.0 layout with the
+figures of run 14.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -37,6 +40,9 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 13   ECO, unknown start, gating    +27.2      0       +8.3       0           0      6,725        e88ede8+
 14   whole sign-off, clean clone   +27.2      0       +8.3       0           0      6,725        dda62fe
 15   release 1.0 (PASS)            +27.2      0       +8.3       0           0      6,725        dda62fe
+16   ECO, overrun flag             +27.2      0       +8.3       0           0      6,728        d9302b2+
+17   whole sign-off, 1.0 and 1.1   +27.2      0       +8.3       0           0      6,728        f5b8adf
+18   release 1.1 (FAIL, faults)    +27.2      0       +8.3       0           0      6,728        f5b8adf
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -65,4 +71,11 @@ The records are these:
 * ``14_closing_signoff.rst``, the closing sign-off run from a clean clone,
   with the worst paths of each class;
 * ``15_release.rst``, the release run of version 1.0 on the same clone;
+* ``16_overrun_eco.rst``, the overrun flag ECO on the routed 1.0 database,
+  with its netlist edits, a picture of the new cells and the worst paths
+  through them;
+* ``17_release_1_1_signoff.rst``, the whole sign-off run of both releases
+  from a clean clone;
+* ``18_release_1_1_faults.rst``, the first release run of version 1.1, which
+  failed on a fault entry;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

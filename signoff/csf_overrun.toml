@@ -53,12 +53,14 @@ max    = 120
 # Faults of the own checks
 # ------------------------------------------------------------------------------
 
-# The overrun cases of the patched testbench fail on the released RTL.
+# The overrun cases of the patched testbench fail when the copy holds the
+# released RTL of the two patched files.
 [[fault]]
 name    = "overrun_cases_on_released_rtl"
-command = "make overrun-bench OVERRUN_BENCH_RTL=rtl"
+build   = "cp rtl/csf.sv rtl/csf_regs.sv build/overrun/rtl/"
+command = "make overrun-bench"
 says    = "BENCH FAIL"
-needs   = ["build/overrun/design.json", "build/csf/checks/cells.v"]
+needs   = ["build/overrun/design.json", "build/overrun/copy.sha256", "build/csf/checks/cells.v"]
 release = true
 
 # A new flop of the ECO cut out of its chain fails the scan shift check of the
