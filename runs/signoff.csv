@@ -18,3 +18,22 @@ csf,setup_slack_ns,0.027161
 csf,synth_cells,36823
 csf,timed_endpoints,37122
 csf,wire_length_um,224871
+csf_overrun,bench_cycles_per_output_bw100,8
+csf_overrun,bench_cycles_per_output_bw20,32
+csf_overrun,bench_idle_end_ns,7040
+csf_overrun,bench_idle_start_ns,4439
+csf_overrun,bench_load_end_ns,4239
+csf_overrun,bench_load_start_ns,1615
+csf_overrun,cell_area_um2,6727.82
+csf_overrun,core_area_um2,19105.6
+csf_overrun,die_area_um2,19719.2
+csf_overrun,excepted_endpoints,28
+csf_overrun,exceptions,8
+csf_overrun,hold_slack_ns,0.008302
+csf_overrun,max_delays_ns,11
+csf_overrun,period_ns,1
+csf_overrun,power_mw,128.485
+csf_overrun,setup_slack_ns,0.027161
+csf_overrun,synth_cells,36469
+csf_overrun,timed_endpoints,37134
+csf_overrun,wire_length_um,225501
