@@ -137,8 +137,8 @@ flag, and the hold path is the new scan link behind ``taken_history[1]``::
 The edit fails on a new net without exactly one driver and a load, on router
 violations and on unwired nets. A copy of the edit script whose OR gate drove
 a history flop's input net stopped with ``net overrun_history0_d has 2
-drivers and 1 loads``. The new testbench cases failed on the released RTL (16
-checks in the runs ``registers``, ``core_reset`` and ``reg_reset``). A
+drivers and 1 loads``. The new testbench cases failed on the released RTL (24
+checks, 11 in ``registers``, 11 in ``core_reset`` and 2 in ``reg_reset``). A
 release fault replays that: it puts the released RTL of the two patched files
 into the copy, and ``make overrun-bench`` then fails. A second one cuts a new
 flop out of its chain for the ECO's scan shift check.

@@ -43,6 +43,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 16   ECO, overrun flag             +27.2      0       +8.3       0           0      6,728        d9302b2+
 17   whole sign-off, 1.0 and 1.1   +27.2      0       +8.3       0           0      6,728        f5b8adf
 18   release 1.1 (FAIL, faults)    +27.2      0       +8.3       0           0      6,728        f5b8adf
+19   release 1.1 (PASS)            +27.2      0       +8.3       0           0      6,728        02aedb6
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -78,4 +79,6 @@ The records are these:
   from a clean clone;
 * ``18_release_1_1_faults.rst``, the first release run of version 1.1, which
   failed on a fault entry;
+* ``19_release_1_1.rst``, the whole sign-off and the release run of version
+  1.1 on one clean clone, and its hand-off views;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

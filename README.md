@@ -15,13 +15,56 @@ standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 
 ## Status
 
-This is release 1.0 of the block. The release figures come from commit
-dda62fe: the whole sign-off run on a clean clone of it (run 14,
-`make signoff SIGNOFF_ARGS=--record`) gave **SIGNOFF PASS** with every one of
-the project's own checks passing, and the release run on the same layout
-(run 15, `signoff run signoff/csf.toml --release`) passed as well.
-`signoff/pending` holds no row. The RTL was frozen at commit 72c33c2, and the
-changes made since, each with its reason, are listed in `runs/rtl_freeze.rst`.
+This is release 1.1 of the block. It adds the sticky status bit
+`STATUS.OVERRUN`, which flags an input faster than one sample in four cycles,
+as a functional ECO on the routed layout of release 1.0
+(`eco/overrun/README.rst`). Nothing else changes at the ports or registers.
+The figures of 1.1 come from commit 02aedb6: on a clean clone of it,
+`make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** on both sign-off
+configurations, `signoff/csf.toml` for the 1.0 layout and
+`signoff/csf_overrun.toml` for the ECO, with every one of the project's own
+checks passing on both layouts, and the release run of the ECO's
+configuration, `signoff run signoff/csf_overrun.toml --release`, then passed
+on the same clone (run 19). `signoff/pending` holds no row. Release 1.0
+(commit dda62fe, runs 14 and 15) stands as it was, and make rebuilds its
+layout unchanged.
+
+### Release 1.1
+
+The ECO layout is built by `make overrun-layout` in a patched copy of the
+checkout under `build/overrun/`, from the routed 1.0 database, and signed off
+by `make overrun-signoff`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added, removed, moved by the ECO | 40, 0, 0 (ECO plan) | 23, 0, 0 | sign-off `frozen`, run 19 |
+| Nets routed again by the ECO | 120 (ECO plan) | 74 | sign-off `frozen`, run 19 |
+| Ports, pins, pin order, outline and 1.0 placement | unchanged | unchanged | sign-off `frozen`, run 19 |
+| Die area, frozen outline | 19,719 to 19,720 um2 | 19,719.2 um2 | sign-off `goals`, run 19 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +27.2 ps | sign-off `slack`, run 19 |
+| Hold slack, SS and FF, both modes | 0 ps or more | +8.3 ps (FF), +24.5 ps (SS) | sign-off `slack`, run 19 |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 25.5 ps (SS), 50.3 ps (FF) | `make overrun-checks`, run 19 |
+| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | 286.1 ps and 284.0 ps (SS) | `make overrun-checks`, run 19 |
+| Hold buffers | under 10% of cell area | 1.44% | `make overrun-checks`, run 19 |
+| Idle over full-load standard-cell power | 15% at each corner | 8.8% (TT), 11.7% (SS), 8.6% (FF) | `make overrun-checks`, run 19 |
+| SLVT cells | 32% | 8.9% | `make overrun-checks`, run 19 |
+| Static drop per rail, slow corner | 3% | 2.53% VDD | sign-off `ir`, run 19 |
+| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench, run 19 |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 19 |
+| Mutants caught, all and control | 85% and 70% | 100% and 90% | sign-off `mutants`, run 19 |
+| Scan shift through all 8 chains | no failure | 0 chains fail (1,079 to 1,081 flops) | `make overrun-checks`, run 19 |
+| Unknown control outputs after reset, unknown start | none | 0 cycles, 0 errors | `make overrun-checks`, run 19 |
+| Equivalence with the patched RTL's netlist | proved | all 8,646 registers | sign-off `equiv`, run 19 |
+| Equivalence with the patched RTL | pass | 923 of 28,055 points by random runs, as in 1.0 | sign-off `rtl`, run 19 |
+| Overrun cases of the testbench (spacings 1 to 4, clear, set against clear, resets, first cycle after each reset release) | pass, and fail on the 1.0 RTL | pass; 24 checks fail on the 1.0 RTL | sign-off `bench` and `faults`, run 19 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 19 |
+
+### Release 1.0
+
+The 1.0 layout is built by `make gds` and signed off by
+`signoff run signoff/csf.toml`. Its figures below are those of release 1.0
+(commit dda62fe, runs 14 and 15), and runs 17 and 19 rebuilt the same layout
+with the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,6 +116,9 @@ The closure work fixed these at their cause:
   caught, and the specification now states that cycle exactly. A surviving
   mutant that no port can show is proved to change no output of its path.
 - Each own check's bad input is replayed as a fault at every release.
+- Release 1.1 flags an input faster than one sample in four cycles in
+  `STATUS.OVERRUN`, made as an ECO of 23 cells on the routed 1.0 layout with
+  no 1.0 cell moved or removed. Its new testbench cases fail on the 1.0 RTL.
 
 These stay open, each with its figure and reason:
 
@@ -86,8 +132,15 @@ These stay open, each with its figure and reason:
 - The DRC deck runs on 44 of the die's 216 windows, as the sign-off command
   chooses, so the wide M8 and M9 straps were checked there only.
 - The block relies on the input being valid in at most one cycle of any
-  four. A faster input corrupts the output without a flag. The integration
-  notes state it as a requirement on the front-end decimator.
+  four. From release 1.1 a faster input sets `STATUS.OVERRUN`, but the output
+  is still not specified until the next core reset, and release 1.0 has no
+  flag. The integration notes state the rule as a requirement on the
+  front-end decimator.
+- The mutation test of the ECO's configuration drew no mutant on the new RTL
+  lines, so it did not measure the new cases. They were checked against
+  deliberate faults of a model of the flag instead (runs/16).
+- The outcome of a register reset that meets a clearing `STATUS` write is
+  left free by the specification, and no case checks it.
 - The hand-off timing models carry no derate, and the slow and fast SPEF are
   equal, since the kit has one set of extraction rules. The integration notes
   give the derate that the top must add.
@@ -109,7 +162,9 @@ typical and fast corners, and the clock report with the insertion to every
 SRAM clock pin and its internal clock point at both corners, the skew and
 insertion figures and the idle power at each corner. Each view is checked
 against the database that it came from. `doc/flow.rst`, section 11, lists how
-each was made and what it leaves out.
+each was made and what it leaves out. The same target builds the views of the
+release 1.1 layout under `build/overrun/build/csf/handoff/`, and the
+integration notes, section 10, say what changed in them.
 
 ## Documents
 
@@ -121,6 +176,7 @@ each was made and what it leaves out.
 | [doc/design_review.rst](doc/design_review.rst) | review findings on the plan and on later changes, and their fixes |
 | [doc/flow.rst](doc/flow.rst) | floorplan, grid, scan, clock tree, ECO and the hand-off views |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks of the targets that sign-off does not measure |
+| [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1: logic, netlist edits, placement, targets |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
@@ -137,7 +193,11 @@ sign-off command `signoff`, which is the project's sign-off and is required.
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and the own checks |
+| `make signoff` | every stage of both releases from a clean checkout, both sign-off runs and the own checks on both layouts |
 | `make worst-paths` | the five worst sign-off endpoints of each path class |
-| `make views` | the hand-off views under `build/csf/handoff/` |
-| `signoff run signoff/csf.toml --release` | the release run, with every fault replayed |
+| `make overrun-layout` | the ECO of release 1.1 on the routed 1.0 database, under `build/overrun/` |
+| `make overrun-checks` | the own checks on the ECO's layout |
+| `make overrun-paths` | the worst paths through the ECO's new logic |
+| `make views` | the hand-off views of both releases |
+| `signoff run signoff/csf_overrun.toml --release` | the release run of 1.1, with every fault replayed |
+| `signoff run signoff/csf.toml --release` | the release run of 1.0 |
