@@ -48,7 +48,7 @@ by `make overrun-signoff`.
 | Hold buffers | under 10% of cell area | 1.44% | `make overrun-checks`, run 19 |
 | Idle over full-load standard-cell power | 15% at each corner | 8.8% (TT), 11.7% (SS), 8.6% (FF) | `make overrun-checks`, run 19 |
 | SLVT cells | 32% | 8.9% | `make overrun-checks`, run 19 |
-| Static drop per rail, slow corner | 3% | 2.53% VDD | sign-off `ir`, run 19 |
+| Static drop per rail, slow corner | 3% | 2.53% VDD, 2.14% VSS | sign-off `ir`, run 19 |
 | Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench, run 19 |
 | Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 19 |
 | Mutants caught, all and control | 85% and 70% | 100% and 90% | sign-off `mutants`, run 19 |
