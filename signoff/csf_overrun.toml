@@ -73,3 +73,39 @@ says    = "FAIL"
 needs   = ["build/overrun/build/csf/7_finish/csf.v", "build/overrun/build/csf/6_edit/scan_chains.tsv",
            "build/overrun/build/csf/checks/cells.v"]
 release = true
+
+# A clear in the cycle of a new overrun wins over the set.
+[[fault]]
+name    = "overrun_clear_wins"
+patch   = "tests/faults/overrun_clear_wins.patch"
+command = "make overrun-bench"
+says    = "BENCH FAIL"
+needs   = ["build/overrun/design.json", "build/overrun/copy.sha256", "build/csf/checks/cells.v"]
+release = true
+
+# The set looks back over two cycles instead of three.
+[[fault]]
+name    = "overrun_short_history"
+patch   = "tests/faults/overrun_short_history.patch"
+command = "make overrun-bench"
+says    = "BENCH FAIL"
+needs   = ["build/overrun/design.json", "build/overrun/copy.sha256", "build/csf/checks/cells.v"]
+release = true
+
+# The register reset clears the flag.
+[[fault]]
+name    = "overrun_reg_reset_clears"
+patch   = "tests/faults/overrun_reg_reset_clears.patch"
+command = "make overrun-bench"
+says    = "BENCH FAIL"
+needs   = ["build/overrun/design.json", "build/overrun/copy.sha256", "build/csf/checks/cells.v"]
+release = true
+
+# A read of STATUS returns the flag one core cycle late.
+[[fault]]
+name    = "overrun_late_read"
+patch   = "tests/faults/overrun_late_read.patch"
+command = "make overrun-bench"
+says    = "BENCH FAIL"
+needs   = ["build/overrun/design.json", "build/overrun/copy.sha256", "build/csf/checks/cells.v"]
+release = true
