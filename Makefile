@@ -218,3 +218,4 @@ clean:
 include checks/checks.mk
 include flow/views.mk
 include eco/overrun/overrun.mk
+include eco/leakage/leakage.mk

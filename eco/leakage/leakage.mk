@@ -1,0 +1,157 @@
+# ------------------------------------------------------------------------------
+# leakage.mk
+# Threshold-voltage swap on the finished 1.1 layout
+# ------------------------------------------------------------------------------
+
+# The swapped layout is built in a copy under build/leakage that links to the
+# patched 1.1 RTL and synthesis and to the checkout's scripts, so that the
+# checks and views run in it unchanged, on its own build folder. The make run
+# inside the copy sets LEAKAGE_COPY.
+ifndef LEAKAGE_COPY
+ifndef OVERRUN_COPY
+
+LEAKAGE        := build/leakage
+LEAKAGE_BUILD  := $(LEAKAGE)/build/$(DESIGN)
+LEAKAGE_ECO    := eco/leakage
+LEAKAGE_START  := $(LEAKAGE_BUILD)/0_start
+LEAKAGE_SWAP   := $(LEAKAGE_BUILD)/6_swap
+LEAKAGE_FINISH := $(LEAKAGE_BUILD)/7_finish
+LEAKAGE_LINKS  := Makefile checks eco flow model tests tools
+LEAKAGE_MAKE    = $(MAKE) --no-print-directory -C $(LEAKAGE) LEAKAGE_COPY=1 OVERRUN_COPY=1
+LEAKAGE_ROUNDS := 8
+
+# The 1.1 layout that the swap starts from
+START_FINISH   := $(OVERRUN_BUILD)/7_finish
+START_DB       := $(START_FINISH)/csf.odb
+START_SPEF     := $(START_FINISH)/csf.spef
+
+LIB_DIR        := $(PLATFORM)/lib/NLDM
+SLOW_LIBS      := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
+                      $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+LEAKAGE_SCRIPTS = $(addprefix $(LEAKAGE_ECO)/,common.tcl settings.tcl swap.tcl hold.tcl hold_repair.tcl \
+                  endpoints.tcl finish.tcl cell_table.py variants.py) flow/settings.tcl
+
+.PHONY: leakage-copy leakage-start leakage-swap leakage-layout leakage-survey leakage-timing \
+        leakage-checks leakage-signoff leakage-views leakage-paths leakage-picture
+
+# ------------------------------------------------------------------------------
+# Copy
+# ------------------------------------------------------------------------------
+
+leakage-copy: $(LEAKAGE)/copy.done
+
+$(LEAKAGE)/copy.done: | $(OVERRUN)/design.json
+	@mkdir -p $(LEAKAGE_BUILD)
+	@for link in $(LEAKAGE_LINKS); do ln -sfn $(CURDIR)/$$link $(LEAKAGE)/$$link; done
+	@ln -sfn $(CURDIR)/$(OVERRUN)/rtl $(LEAKAGE)/rtl
+	@ln -sfn $(CURDIR)/$(OVERRUN)/tb $(LEAKAGE)/tb
+	@ln -sfn $(CURDIR)/$(OVERRUN_BUILD)/1_synth $(LEAKAGE_BUILD)/1_synth
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Start tables
+# ------------------------------------------------------------------------------
+
+# The stage runs again when the content of the 1.1 layout or of a script
+# changes. A new start clears the later stages.
+$(LEAKAGE_START)/inputs.sha256: overrun-layout FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(THREADS) $(LEAKAGE_ROUNDS)'; sha256sum $(START_DB) $(START_SPEF) $(START_FINISH)/csf.def \
+	   $(LEAKAGE_SCRIPTS) flow/csf_func.sdc flow/csf_shift.sdc; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+leakage-start: $(LEAKAGE_START)/done
+
+# Endpoint slack tables of a layout, one corner a session, in both modes
+ENDPOINT_TABLES = for mode in func shift; do for corner in slow fast; do \
+	    ENDPOINT_DB=$(1) ENDPOINT_SPEF=$(2) ENDPOINT_CORNER=$$corner ENDPOINT_MODE=$$mode \
+	    ENDPOINT_TABLE=$(3)/$${mode}_$$corner.tsv $(LAYOUT_RUN) $(LEAKAGE_ECO)/endpoints.tcl \
+	    > $(3)/$${mode}_$$corner.log 2>&1 || { tail -20 $(3)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+$(LEAKAGE_START)/done: $(LEAKAGE_START)/inputs.sha256 | $(LEAKAGE)/copy.done
+	@echo leakage 0_start
+	@rm -rf $(LEAKAGE_SWAP) $(LEAKAGE_FINISH)
+	@python3 $(LEAKAGE_ECO)/cell_table.py $(@D)/cells_slow.tsv $(SLOW_LIBS)
+	@python3 $(LEAKAGE_ECO)/variants.py table $(@D)/variants.tsv $(START_FINISH)/csf.def $(CELL_LEFS)
+	@$(call ENDPOINT_TABLES,$(START_DB),$(START_SPEF),$(@D))
+	@for mode in func shift; do \
+	    { head -1 $(@D)/$${mode}_slow.tsv; tail -q -n +2 $(@D)/$${mode}_slow.tsv $(@D)/$${mode}_fast.tsv; } \
+	        > $(@D)/$$mode.tsv; \
+	done
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+leakage-swap: $(LEAKAGE_SWAP)/csf.odb
+
+# Each round swaps and times at the slow corner, then checks hold at the fast
+# corner. The rounds end when one keeps few swaps. Hold in the shift mode is
+# checked at both corners after the last round.
+SWAP_ENV = LEAKAGE_DIR=$(LEAKAGE_SWAP) LEAKAGE_SPEF=$(START_SPEF) LEAKAGE_CELLS=$(LEAKAGE_START)/cells_slow.tsv \
+           LEAKAGE_VARIANTS=$(LEAKAGE_START)/variants.tsv
+
+$(LEAKAGE_SWAP)/csf.odb: $(LEAKAGE_START)/done
+	@echo leakage 6_swap
+	@rm -rf $(LEAKAGE_SWAP) $(LEAKAGE_FINISH) && mkdir -p $(LEAKAGE_SWAP)
+	@input=$(START_DB); round=1; \
+	while [ $$round -le $(LEAKAGE_ROUNDS) ] && [ ! -e $(LEAKAGE_SWAP)/converged ]; do \
+	    $(SWAP_ENV) LEAKAGE_ROUND=$$round LEAKAGE_INPUT=$$input LEAKAGE_START_SLACKS=$(LEAKAGE_START)/func.tsv \
+	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/swap.tcl > $(LEAKAGE_SWAP)/round_$$round.log 2>&1 || \
+	        { tail -20 $(LEAKAGE_SWAP)/round_$$round.log; exit 1; }; \
+	    $(SWAP_ENV) LEAKAGE_CORNER=fast LEAKAGE_MODE=func LEAKAGE_START_SLACKS=$(LEAKAGE_START)/func.tsv \
+	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/hold.tcl > $(LEAKAGE_SWAP)/hold_$$round.log 2>&1 || \
+	        { tail -20 $(LEAKAGE_SWAP)/hold_$$round.log; exit 1; }; \
+	    input=$(LEAKAGE_SWAP)/csf.odb; round=$$((round + 1)); \
+	done
+	@for corner in slow fast; do \
+	    $(SWAP_ENV) LEAKAGE_CORNER=$$corner LEAKAGE_MODE=shift LEAKAGE_START_SLACKS=$(LEAKAGE_START)/shift.tsv \
+	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/hold.tcl > $(LEAKAGE_SWAP)/hold_shift_$$corner.log 2>&1 || \
+	        { tail -20 $(LEAKAGE_SWAP)/hold_shift_$$corner.log; exit 1; }; \
+	done
+	@cat $(LEAKAGE_SWAP)/rounds.txt
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# No placement or routing command runs: the database is written out and its
+# GDS merged again, since the swapped cells draw other implant layers.
+leakage-layout: $(LEAKAGE_FINISH)/csf.gds
+
+$(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
+	@echo leakage 7_finish
+	@mkdir -p $(LEAKAGE_FINISH)
+	@LEAKAGE_INPUT=$< LEAKAGE_FINISH=$(LEAKAGE_FINISH) $(LAYOUT_RUN) $(LEAKAGE_ECO)/finish.tcl \
+	    > $(LEAKAGE_FINISH)/run.log 2>&1 || { tail -20 $(LEAKAGE_FINISH)/run.log; exit 1; }
+	@$(GDS_MERGE) -rd def_file=$(LEAKAGE_FINISH)/csf.def -rd out_file=$(LEAKAGE_FINISH)/merge.gds \
+	    > $(LEAKAGE_FINISH)/gds.log 2>&1 || { tail -20 $(LEAKAGE_FINISH)/gds.log; exit 1; }
+	@mv $(LEAKAGE_FINISH)/merge.gds $@
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+# Endpoint slack after the swap against the 1.1 tables, and leakage by
+# flavour, class and slack band before and after
+leakage-timing: $(LEAKAGE_FINISH)/csf.gds
+	@$(call ENDPOINT_TABLES,$(LEAKAGE_FINISH)/csf.odb,$(LEAKAGE_FINISH)/csf.spef,$(LEAKAGE_FINISH))
+	@python3 $(LEAKAGE_ECO)/compare.py $(LEAKAGE_START) $(LEAKAGE_FINISH) | tee $(LEAKAGE_FINISH)/compare.txt
+
+SURVEY = SURVEY_DB=$(1) SURVEY_SPEF=$(2) SURVEY_TABLE=$(3) $(LAYOUT_RUN) $(LEAKAGE_ECO)/survey.tcl > $(3).log 2>&1 \
+         || { tail -20 $(3).log; exit 1; }
+
+leakage-survey: $(LEAKAGE_FINISH)/csf.gds
+	@mkdir -p $(LEAKAGE_BUILD)/survey
+	@$(call SURVEY,$(START_DB),$(START_SPEF),$(LEAKAGE_BUILD)/survey/before.tsv)
+	@$(call SURVEY,$(LEAKAGE_FINISH)/csf.odb,$(LEAKAGE_FINISH)/csf.spef,$(LEAKAGE_BUILD)/survey/after.tsv)
+	@python3 $(LEAKAGE_ECO)/survey.py $(LEAKAGE_BUILD)/survey/before.tsv > $(LEAKAGE_BUILD)/survey/before.txt
+	@python3 $(LEAKAGE_ECO)/survey.py $(LEAKAGE_BUILD)/survey/after.tsv $(LEAKAGE_BUILD)/survey/before.tsv \
+	    | tee $(LEAKAGE_BUILD)/survey/after.txt
+
+endif
+endif
