@@ -206,6 +206,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(DESIGN).power.toml
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory overrun-signoff || status=1; \
+	$(MAKE) --no-print-directory leakage-signoff || status=1; \
 	exit $$status
 
 clean:

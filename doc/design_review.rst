@@ -263,3 +263,110 @@ O6    The integration notes said that no flag   low       Sections 2 and 6 of th
       marks a fast input and gave the 1.0                 notes are updated for release 1.1.
       chain lengths.
 ====  ========================================  ========  ========================================  ============================
+
+7 Review of the leakage recovery ECO
+====================================
+
+The threshold-voltage swap of release 1.2 was reviewed from the requirements,
+the plan of the stage and its scripts at the stage's first commit, on the
+finished 1.1 layout and the swapped layout built from it. Sessions of the
+layout tool timed chosen endpoints at the slow and fast corners on both
+layouts, traced their worst paths and fan-in cones against the swap table, and
+tried swaps back. The stage's endpoint tables and survey were compared with
+the 1.1 sign-off results and with a trial sign-off run of the swapped layout.
+The idle-power check was run on the swapped layout with the 1.1 workload
+activity, and the merged GDS was counted cell by cell against the DEF. The
+rules and goals were read and recomputed, and the hand-off Liberty was not
+built. The crossfade product path carries no swap, and sign-off reads 27.16 ps
+on it in 1.1 and 27.10 ps after. The SRAM reads are registered beside the
+macros with no logic in between, so no swap lies on a path that starts at an
+SRAM, the pre-adder registers keep 31.5 ps, and no SRAM endpoint comes near
+the 90 ps margin (lowest 100.5 ps). No endpoint lost hold with a swapped cell
+on its worst hold path, and the hold-buffered paths lost at most 0.92 ps. The
+merge places each master as often as the DEF does, LVS passes, DRC keeps the
+68,939 stock markers of 1.1, and the static drop stays at 2.53% on VDD and
+2.14% on VSS. The idle-power ratio falls to 11.0%, 8.7% and 8.6% at the slow,
+typical and fast corners (11.7%, 8.8% and 8.6% in 1.1), and hold at the
+typical corner, which the stage does not time, stays at 15.0 ps. These cases
+showed no fault.
+
+The findings are listed below with what was done.
+
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ============================
+L1    Sign-off of the swapped layout reads      high      The goal stays. An SLVT cell that misses  sign-off ``goals`` on the
+      0.2859 mW for ``cell_leakage_power_mw``             setup at RVT now steps back to LVT, and   swapped layout (runs 20 and
+      against the goal of 0.282 mW, 24.0%                 the setup margin was derived again (L7).  21)
+      below 1.1 rather than 25%. The 27%                  The stage then reads 24.3% and sign-off
+      estimate gives every cell the whole                 0.2815 mW, 25.1% below 1.1. An estimate
+      slack of its worst path, so cells in                path by path is left for a later ECO.
+      series spend one path's slack many
+      times. Round 1 took back 3,457 of its
+      7,782 swaps for setup, and the stage's
+      own timer reads 23.1%.
+L2    The two leakage goals disagree. The       low       The goals were fixed before the first     sign-off ``goals`` on the
+      stated basis of ``leakage_power_mw``                sign-off run and are not moved. The plan  swapped layout
+      (3.470 less 27% of 0.376 mW) gives 3.37             now states the 0.03 mW added to the
+      mW, not 3.40 mW. The 3.40 mW goal allows            estimate, and the goal of the cells is
+      a cut of 18.6%, so the swapped layout               the one that binds.
+      passes it at 3.3795 mW while it fails
+      the goal of the cells.
+L3    Five endpoints end below the 20 ps setup  medium    A settling round after the hold checks    own slack check
+      margin although their 1.1 slack was                 times setup again against the 1.1 bounds  (``compare.py``) without the
+      above it. The lowest,                               and takes back swaps of any round until   setup allowance
+      ``partial_high_q[21]`` of path 0 column             every endpoint meets them. The 0.25 ps
+      2, reads 19.89 ps (38.58 ps in 1.1). The            allowance is for hold alone.
+      hold check at the fast corner took back
+      ten swaps of loads on its path's nets,
+      whose higher input capacitance slows the
+      path's drivers, and setup is not timed
+      again. The next round takes its bound
+      from the lowered slack, and
+      ``compare.py`` passes it with the 0.25
+      ps that the plan allows for hold only.
+L4    Hold of the SI pin of                     medium    The 0.25 ps now apply only where no swap  stage hold checks, own slack
+      ``g_stage[1].odd_q[2][1]`` in the                   lies in the searched cone, and near       check (``compare.py``), fast
+      cascade falls at the fast corner from               swaps are taken back otherwise.           corner in both modes
+      14.549 to 14.292 ps in both modes. The              ``compare.py`` reads endpoint tables
+      loss comes from two swapped loads on the            only, so the rule for an endpoint with a
+      path's one net (``_55903_`` and                     swapped cell on its hold path and the
+      ``_55905_``, FAx1 SLVT to LVT). The plan            SRAM margin rest on the stage alone.
+      allows 0.25 ps only for swaps more than
+      four cells back, but the hold repair and
+      ``compare.py`` allow 0.26 ps on every
+      endpoint without a swap on its path.
+      Four SI endpoints below the floor pass
+      in this way.
+L5    At the stage's first commit, ``leakage-   medium    Each target now has its rule in the       ``make signoff`` and ``make
+      checks``, ``leakage-views`` and                     copy, as for release 1.1. ``make          views`` (run 21)
+      ``leakage-signoff`` are declared but                signoff`` runs the ECO's sign-off and
+      have no rule, so make finds nothing to              checks, and ``make views`` builds the
+      do and exits 0. ``make signoff`` does               1.2 views.
+      not run the ECO, so the idle-power
+      figure, the scan shift simulation and
+      the hand-off views of release 1.2 are
+      never made.
+L6    The hand-off Liberty changes for the top  low       The integration notes list the changed    sign-off ``slack`` (output
+      level, which the plan does not state.               arcs of the 1.2 Liberty, as for release   setup), hand-off Liberty of
+      Sign-off reads the output slack of                  1.1. Every port keeps its budget.         the swapped layout
+      ``gl_switch_req`` 62.5 ps lower than in
+      1.1 (177.4 to 114.9 ps at the slow
+      corner) and that of ``gl_gain_ack`` 24.9
+      ps lower, so their clock-to-output arcs
+      rise by about as much.
+L7    The 20 ps setup margin is not derived,    low       The margin is now 10 ps, derived in the   trial sign-off against the
+      and its reason runs the wrong way. Sign-            plan from that difference and twice the   stage's endpoint tables (run
+      off reads more slack than the stage's               flow's repair margin.                     20)
+      timer, 2.7 to 26.4 ps more on the 424
+      endpoints that the stage leaves below 40
+      ps, so that difference needs no margin.
+      The effects of the top level are given
+      no figure.
+L8    The comment above the candidate loop of   low       The comment now refers to the settings.   \-
+      ``swap.tcl`` takes registers as
+      candidates and half of the slack in a
+      round. The settings allow the data class
+      alone and 35%.
+====  ========================================  ========  ========================================  ============================
+

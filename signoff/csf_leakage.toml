@@ -66,3 +66,25 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# A clock tree buffer that changed flavour fails the swap check.
+[[fault]]
+name    = "leakage_clock_buffer_swapped"
+build   = "python3 tests/faults/damage_layout.py swap-clock-buffer build/leakage/build/csf/7_finish/csf.def"
+command = "make leakage-check-swap"
+says    = "FAIL"
+needs   = ["build/overrun/build/csf/7_finish/csf.def", "build/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+# An endpoint that loses 1 ps of hold at the fast corner fails the slack check.
+[[fault]]
+name    = "leakage_hold_lost"
+build   = "python3 tests/faults/damage_layout.py lower-hold build/leakage/build/csf/7_finish/func_fast.tsv"
+command = "make leakage-check-slack"
+says    = "FAIL"
+needs   = ["build/leakage/build/csf/0_start/func_fast.tsv", "build/leakage/build/csf/7_finish/func_fast.tsv"]
+release = true

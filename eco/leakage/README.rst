@@ -72,18 +72,19 @@ differed would be left out of the swap.
 Only cells of the data path are swapped. They are never swapped below RVT,
 and never towards a faster flavour.
 
-=========================  ==================================================
-Never swapped              Reason
-=========================  ==================================================
-clock tree and clock gates the tree's balance and the hand-off clock figures
-                           rest on them, and the ``clock_tree`` keep holds
-registers                  each is a clock sink, and its clock pin
-                           capacitance changes with the flavour, which moves
-                           the clock arrival at its neighbours
-synchronizer flops         their resolution time is not timed
-tie cells                  they leak nothing in the kit's views
-hold and scan enable cells already RVT
-=========================  ==================================================
+===========================  ==================================================
+Never swapped                Reason
+===========================  ==================================================
+clock tree and clock gates   the tree's balance and the hand-off clock figures
+                             rest on them, and the ``clock_tree`` keep holds
+registers                    each is a clock sink, and its clock pin
+                             capacitance changes with the flavour, which moves
+                             the clock arrival at its neighbours. A trial that
+                             swapped them kept fewer swaps (run 20)
+synchronizer flops           their resolution time is not timed
+tie cells                    they leak nothing in the kit's views
+hold and scan enable cells   already RVT
+===========================  ==================================================
 
 A cell may go SLVT to RVT, SLVT to LVT or LVT to RVT. In each round the
 farthest flavour that fits the cell's budget is taken, and the swaps are
@@ -94,27 +95,36 @@ mean delays.
 4. Margins
 ----------
 
-Setup at the slow corner must keep 20 ps on every endpoint, or its 1.1 slack
-where that was lower. Each round spends at most 35% of a cell's slack above
-that. The 20 ps cover the difference between the stage's timer and sign-off,
-which reads 4 to 12 ps more slack on the same endpoints of 1.1, and the
-effects of the top level. Paths that start or end at an SRAM keep 90 ps,
+Setup at the slow corner must keep 10 ps on every endpoint, or its 1.1 slack
+where that was lower. The stage's timer reads less slack than sign-off on the
+same layout, by 2.7 to 26 ps on the endpoints under 40 ps (run 20), so the
+10 ps reach sign-off with that difference on top. They cover the drift of a
+later extraction and the top level's flat timing, which gives a block's
+setup paths nothing further, and equal twice the repair margin with which
+1.0 and 1.1 were closed. Paths that start or end at an SRAM keep 90 ps,
 because its view is typical only and the flow's own SRAM views add up to
-70 ps of internal clock latency that the kit's view lacks.
+70 ps of internal clock latency that the kit's view lacks. Each round spends
+at most 35% of a cell's slack above the margin.
 
 Hold at the slow and fast corners, in both modes, must not get worse on any
 endpoint whose hold path holds a swapped cell. A slower cell only delays the
 paths through it. It also has a lower input capacitance (about 7% from SLVT
 to RVT), which speeds up the driver ahead of it, so endpoints that only pass
 that driver can lose a little hold. Those must keep 20 ps of hold slack, or
-their 1.1 slack where that was lower. Where the timer carries a change of a
-few tenths of a ps from swaps more than four cells back, 0.25 ps is allowed.
-An endpoint that misses its bound gets back the swaps on or beside its path
-until it meets it.
+their 1.1 slack where that was lower. The 20 ps hold the 5 ps repair margin
+and the 4 to 6 ps by which flat timing at the top reads hold inside a block
+lower, twice over. An endpoint that misses its bound gets back the swaps that
+load its path's nets or lie in its fan-in cone, up to four cells back,
+nearest first. Only where no swap lies within that cone may an endpoint fall
+short, by at most 0.25 ps, which the timer carries through slews from swaps
+farther back.
 
 Each round is timed at the slow corner, then at the fast corner, each in a
-session of its own, as sign-off times them. The rounds end when one keeps
-fewer than 20 swaps.
+session of its own, as sign-off times them. A swap from SLVT to RVT that
+misses setup first steps back to LVT. The rounds end when one keeps fewer
+than 20 swaps. Hold in the shift mode is then checked at both corners, and a
+settling round times setup again, since a swap taken back for hold slows the
+driver ahead of it.
 
 5. Goals
 --------
@@ -132,7 +142,8 @@ therefore set on the standard cells' part, as ``cell_leakage_power_mw``.
 =======================  ==========  ====================================
 Figure                   Goal        Basis
 =======================  ==========  ====================================
-leakage_power_mw         3.40 mW     3.470 less 27% of 0.376, rounded up
+leakage_power_mw         3.40 mW     3.470 less 27% of 0.376 (3.37),
+                                     with 0.03 mW for the estimate
 cell_leakage_power_mw    0.282 mW    a quarter below 0.376 mW
 cells_resized            6,000       about 4,300 to 5,700 swaps
 cells_added              0

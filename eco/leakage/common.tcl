@@ -9,6 +9,12 @@ proc vt_of {master} {
     return ""
 }
 
+# The database escapes the brackets of generated names, and the timer names
+# them without. Swaps are kept under the timer's names.
+proc timing_name {db_name} {
+    string map {\\ {}} $db_name
+}
+
 # The same cell in another flavour
 proc flavour_of {master vt} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$vt"
@@ -331,4 +337,19 @@ proc endpoint_of {name} {
 proc instance_of {pin} {
     if {[catch {get_property $pin instance} inst]} { return "" }
     return $inst
+}
+
+# Registers on the clock leaf net of an endpoint's register. A swapped
+# register has another clock pin capacitance, which moves the clock arrival
+# at its neighbours on the same leaf.
+proc clock_siblings {pin} {
+    set names {}
+    set inst [instance_of [endpoint_of $pin]]
+    if {$inst eq ""} { return $names }
+    foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+            lappend names [get_full_name [instance_of $load]]
+        }
+    }
+    return $names
 }

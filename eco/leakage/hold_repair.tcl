@@ -7,8 +7,9 @@
 # path holds a swapped cell must not lose hold. A swapped cell also has a
 # lower input capacitance, which speeds up the driver ahead of it, so other
 # endpoints behind that driver can lose a little. Those must keep the hold
-# floor, or their start slack where that was lower, less the small change
-# that the timer carries from swaps farther back than the cone searched. A missed bound takes back
+# floor, or their start slack where that was lower. Only where no swap lies
+# within the cone searched may an endpoint fall short, by the small change
+# that the timer carries from swaps farther back. A missed bound takes back
 # the swaps that load the path's nets or its fan-in cone, nearest and latest
 # first, and those on the path itself last.
 proc repair_hold {check start_table} {
@@ -22,7 +23,7 @@ proc repair_hold {check start_table} {
         if {$slack >= $start - $::slack_tolerance_ps} continue
         while 1 {
             lassign [path_cells $pin min $::cone_depth] on_path cone
-            set bound [expr {min($start, $::hold_floor_ps) - $::far_change_ps}]
+            set bound [expr {min($start, $::hold_floor_ps)}]
             foreach name $on_path {
                 if {[dict exists $swaps $name]} { set bound $start; break }
             }
@@ -33,6 +34,7 @@ proc repair_hold {check start_table} {
                 list $name $depth [lindex [dict get $swaps $name] 2]
             }]]]
             if {![llength $found]} {
+                if {[get_property [endpoint_of $pin] slack_min] >= $bound - $::far_change_ps} break
                 report_checks -to [endpoint_of $pin] -path_delay min -format full_clock_expanded -fields {cap slew}
                 error "$pin misses its hold bound of $bound ps at $corner with no swap on or beside its path"
             }

@@ -34,7 +34,8 @@ LEAKAGE_SCRIPTS = $(addprefix $(LEAKAGE_ECO)/,common.tcl settings.tcl swap.tcl h
                   endpoints.tcl finish.tcl cell_table.py variants.py) flow/settings.tcl
 
 .PHONY: leakage-copy leakage-start leakage-swap leakage-layout leakage-survey leakage-timing \
-        leakage-checks leakage-signoff leakage-views leakage-paths leakage-picture
+        leakage-checks leakage-check-swap leakage-check-slack leakage-signoff leakage-views \
+        leakage-paths leakage-picture
 
 # ------------------------------------------------------------------------------
 # Copy
@@ -91,7 +92,9 @@ leakage-swap: $(LEAKAGE_SWAP)/csf.odb
 
 # Each round swaps and times at the slow corner, then checks hold at the fast
 # corner. The rounds end when one keeps few swaps. Hold in the shift mode is
-# checked at both corners after the last round.
+# checked at both corners after the last round. A settling round then checks
+# setup again, since a swap taken back for hold slows the driver ahead of it,
+# and hold is checked once more.
 SWAP_ENV = LEAKAGE_DIR=$(LEAKAGE_SWAP) LEAKAGE_SPEF=$(START_SPEF) LEAKAGE_CELLS=$(LEAKAGE_START)/cells_slow.tsv \
            LEAKAGE_VARIANTS=$(LEAKAGE_START)/variants.tsv
 
@@ -108,10 +111,17 @@ $(LEAKAGE_SWAP)/csf.odb: $(LEAKAGE_START)/done
 	        { tail -20 $(LEAKAGE_SWAP)/hold_$$round.log; exit 1; }; \
 	    input=$(LEAKAGE_SWAP)/csf.odb; round=$$((round + 1)); \
 	done
-	@for corner in slow fast; do \
-	    $(SWAP_ENV) LEAKAGE_CORNER=$$corner LEAKAGE_MODE=shift LEAKAGE_START_SLACKS=$(LEAKAGE_START)/shift.tsv \
-	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/hold.tcl > $(LEAKAGE_SWAP)/hold_shift_$$corner.log 2>&1 || \
-	        { tail -20 $(LEAKAGE_SWAP)/hold_shift_$$corner.log; exit 1; }; \
+	@for step in slow:shift fast:shift settle slow:shift fast:func fast:shift; do \
+	    if [ $$step = settle ]; then \
+	        $(SWAP_ENV) LEAKAGE_ROUND=settle LEAKAGE_INPUT=$(LEAKAGE_SWAP)/csf.odb \
+	            LEAKAGE_START_SLACKS=$(LEAKAGE_START)/func.tsv $(LAYOUT_RUN) $(LEAKAGE_ECO)/swap.tcl \
+	            > $(LEAKAGE_SWAP)/settle.log 2>&1 || { tail -20 $(LEAKAGE_SWAP)/settle.log; exit 1; }; \
+	        continue; \
+	    fi; \
+	    corner=$${step%%:*}; mode=$${step##*:}; \
+	    $(SWAP_ENV) LEAKAGE_CORNER=$$corner LEAKAGE_MODE=$$mode LEAKAGE_START_SLACKS=$(LEAKAGE_START)/$$mode.tsv \
+	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/hold.tcl > $(LEAKAGE_SWAP)/hold_$${mode}_$$corner.log 2>&1 || \
+	        { tail -20 $(LEAKAGE_SWAP)/hold_$${mode}_$$corner.log; exit 1; }; \
 	done
 	@cat $(LEAKAGE_SWAP)/rounds.txt
 
@@ -120,7 +130,8 @@ $(LEAKAGE_SWAP)/csf.odb: $(LEAKAGE_START)/done
 # ------------------------------------------------------------------------------
 
 # No placement or routing command runs: the database is written out and its
-# GDS merged again, since the swapped cells draw other implant layers.
+# GDS merged again, since the swapped cells draw other implant layers. The
+# stage fails where an endpoint misses its bound against 1.1.
 leakage-layout: $(LEAKAGE_FINISH)/csf.gds
 
 $(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
@@ -131,6 +142,10 @@ $(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
 	@$(GDS_MERGE) -rd def_file=$(LEAKAGE_FINISH)/csf.def -rd out_file=$(LEAKAGE_FINISH)/merge.gds \
 	    > $(LEAKAGE_FINISH)/gds.log 2>&1 || { tail -20 $(LEAKAGE_FINISH)/gds.log; exit 1; }
 	@mv $(LEAKAGE_FINISH)/merge.gds $@
+	@$(call ENDPOINT_TABLES,$(LEAKAGE_FINISH)/csf.odb,$(LEAKAGE_FINISH)/csf.spef,$(LEAKAGE_FINISH))
+	@python3 $(LEAKAGE_ECO)/compare.py $(LEAKAGE_START) $(LEAKAGE_FINISH) > $(LEAKAGE_FINISH)/compare.txt || \
+	    { cat $(LEAKAGE_FINISH)/compare.txt; rm $@; exit 1; }
+	@tail -1 $(LEAKAGE_FINISH)/compare.txt
 
 # ------------------------------------------------------------------------------
 # Figures
@@ -139,8 +154,7 @@ $(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
 # Endpoint slack after the swap against the 1.1 tables, and leakage by
 # flavour, class and slack band before and after
 leakage-timing: $(LEAKAGE_FINISH)/csf.gds
-	@$(call ENDPOINT_TABLES,$(LEAKAGE_FINISH)/csf.odb,$(LEAKAGE_FINISH)/csf.spef,$(LEAKAGE_FINISH))
-	@python3 $(LEAKAGE_ECO)/compare.py $(LEAKAGE_START) $(LEAKAGE_FINISH) | tee $(LEAKAGE_FINISH)/compare.txt
+	@cat $(LEAKAGE_FINISH)/compare.txt
 
 SURVEY = SURVEY_DB=$(1) SURVEY_SPEF=$(2) SURVEY_TABLE=$(3) $(LAYOUT_RUN) $(LEAKAGE_ECO)/survey.tcl > $(3).log 2>&1 \
          || { tail -20 $(3).log; exit 1; }
@@ -152,6 +166,69 @@ leakage-survey: $(LEAKAGE_FINISH)/csf.gds
 	@python3 $(LEAKAGE_ECO)/survey.py $(LEAKAGE_BUILD)/survey/before.tsv > $(LEAKAGE_BUILD)/survey/before.txt
 	@python3 $(LEAKAGE_ECO)/survey.py $(LEAKAGE_BUILD)/survey/after.tsv $(LEAKAGE_BUILD)/survey/before.tsv \
 	    | tee $(LEAKAGE_BUILD)/survey/after.txt
+
+# ------------------------------------------------------------------------------
+# Checks, sign-off, views and reports
+# ------------------------------------------------------------------------------
+
+# The checks read the 1.0 placement for the starting utilization and the 1.1
+# chain table. Two checks of the swap itself run on the project's root.
+LEAKAGE_CHECK_ARGS = PLACED_DEF=$(CURDIR)/$(BUILD)/4_place/csf.def OUTLINE=$(CURDIR)/$(BUILD)/2_floorplan/outline.txt \
+                     SCAN_CHAINS=$(CURDIR)/$(OVERRUN_BUILD)/6_edit/scan_chains.tsv
+
+leakage-checks: leakage-copy
+	@status=0; \
+	$(LEAKAGE_MAKE) checks $(LEAKAGE_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory leakage-check-swap || status=1; \
+	$(MAKE) --no-print-directory leakage-check-slack || status=1; \
+	exit $$status
+
+# Every changed cell is a flavour of equal geometry in its place, and no
+# clock cell changed
+leakage-check-swap:
+	@mkdir -p $(LEAKAGE_BUILD)/checks
+	@python3 $(LEAKAGE_ECO)/variants.py check $(START_FINISH)/csf.def $(LEAKAGE_FINISH)/csf.def $(CELL_LEFS) \
+	    > $(LEAKAGE_BUILD)/checks/swap.log 2>&1; status=$$?; \
+	grep '^FIGURE' $(LEAKAGE_BUILD)/checks/swap.log || tail -5 $(LEAKAGE_BUILD)/checks/swap.log; exit $$status
+
+# Every endpoint keeps its bounds against 1.1
+leakage-check-slack:
+	@mkdir -p $(LEAKAGE_BUILD)/checks
+	@python3 $(LEAKAGE_ECO)/compare.py $(LEAKAGE_START) $(LEAKAGE_FINISH) > $(LEAKAGE_BUILD)/checks/slack.log 2>&1; \
+	status=$$?; grep '^FIGURE' $(LEAKAGE_BUILD)/checks/slack.log || tail -5 $(LEAKAGE_BUILD)/checks/slack.log; \
+	exit $$status
+
+leakage-check-%: leakage-copy
+	@$(LEAKAGE_MAKE) check-$* $(LEAKAGE_CHECK_ARGS)
+
+leakage-signoff: leakage-layout
+	@status=0; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_leakage.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory leakage-checks || status=1; \
+	exit $$status
+
+leakage-views: leakage-copy
+	@$(LEAKAGE_MAKE) views
+
+views: leakage-views
+
+# The worst endpoints of each class, read from the last whole sign-off run of
+# the swapped layout
+leakage-paths:
+	@mkdir -p $(LEAKAGE_BUILD)/checks
+	python3 checks/worst_paths.py build/signoff/$(DESIGN)_leakage/timing $(LEAKAGE_BUILD)/checks/worst_paths.txt
+
+# The 1.1 and 1.2 layouts side by side, cells coloured by flavour
+leakage-picture: doc/leakage_flavours.png
+
+doc/leakage_flavours.png: $(LEAKAGE_FINISH)/csf.def $(LEAKAGE_ECO)/picture.tcl
+	@mkdir -p $(LEAKAGE_BUILD)/picture
+	PICTURE_DEF=$(START_FINISH)/csf.def PICTURE_PNG=$(LEAKAGE_BUILD)/picture/before.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) $(LEAKAGE_ECO)/picture.tcl > $(LEAKAGE_BUILD)/picture/before.log 2>&1
+	PICTURE_DEF=$(LEAKAGE_FINISH)/csf.def PICTURE_PNG=$(LEAKAGE_BUILD)/picture/after.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) $(LEAKAGE_ECO)/picture.tcl > $(LEAKAGE_BUILD)/picture/after.log 2>&1
+	convert $(LEAKAGE_BUILD)/picture/before.png $(LEAKAGE_BUILD)/picture/after.png -resize 600x +append \
+	    -colors 32 $@
 
 endif
 endif

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # Setup slack that a swap must leave at the slow corner, in ps
-set setup_margin_ps    20.0
+set setup_margin_ps    10.0
 set sram_margin_ps     90.0
 
 # Classes that may be swapped, and masters that never are

@@ -24,16 +24,18 @@ set start    [read_mode_slacks $::env(LEAKAGE_START_SLACKS)]
 # Candidates
 # ------------------------------------------------------------------------------
 
-# A cell is a candidate if it belongs to the data path or is a register, has a
-# slower flavour of equal geometry, and has setup slack above the margin. Each
-# round spends at most half of the slack above the margin. The cost of a swap
-# is the cell's delay on its latest arc, scaled by the ratio of the flavours'
-# mean delays. The farthest flavour that fits is taken.
+# A cell is a candidate if its class may be swapped, it has a slower flavour
+# of equal geometry, and it has setup slack above the margin. Each round
+# spends at most the round's share of the slack above the margin. The cost of
+# a swap is the cell's delay on its latest arc, scaled by the ratio of the
+# flavours' mean delays. The farthest flavour that fits is taken.
 set rank   {SL 0 L 1 R 2}
 set chosen {}
-dict for {name class} [cell_classes] {
+set classes [expr {$round eq "settle" ? {} : [cell_classes]}]
+dict for {db_name class} $classes {
     if {$class ni $swap_classes} continue
-    set inst   [$block findInst $name]
+    set inst   [$block findInst $db_name]
+    set name   [timing_name $db_name]
     set master [[$inst getMaster] getName]
     set vt     [vt_of $master]
     regexp {^(.*)_ASAP7_75t_} $master -> base
@@ -56,8 +58,18 @@ dict for {name class} [cell_classes] {
 }
 
 set round_start [endpoint_slacks max slow]
+if {$round eq "settle"} { set round_start [dict get $start setup_slow] }
 set chosen [lsort -real -decreasing -index 3 $chosen]
+# A settling round makes no new swap. It checks setup again after the hold
+# checks have taken swaps back, and every swap kept so far may be taken back,
+# smallest saving first.
 set ratio [dict create]
+if {$round eq "settle"} {
+    dict for {name entry} $swaps {
+        lassign $entry was now
+        dict set ratio $name [expr {[lindex [dict get $cells $was] 0] - [lindex [dict get $cells $now] 0]}]
+    }
+}
 foreach entry $chosen {
     lassign $entry name master target_master gain
     replace_cell [get_cells $name] [get_lib_cells */$target_master]
@@ -74,9 +86,11 @@ puts "round $round: [llength $chosen] cells swapped"
 # was lower.
 # Paths that start or end at an SRAM keep the larger SRAM margin. A missing
 # endpoint gets back the swaps of this round on its worst path, lowest gain
-# first, until it meets its bound. Then come those in the path's fan-in cone,
+# first, until it meets its bound. An SLVT cell taken to RVT first steps back
+# to LVT, which keeps most of its saving. Then come those in the path's fan-in cone,
 # nearest first, since a slower driver of another input slows a path cell's
-# output slew.
+# output slew, with the registers on the capture clock's leaf net, whose clock
+# pins load that leaf.
 proc setup_bound {pin start_slack} {
     global setup_margin_ps sram_margin_ps
     set margin $setup_margin_ps
@@ -91,6 +105,7 @@ proc setup_bound {pin start_slack} {
 }
 
 set reverted 0
+set stepped 0
 dict for {pin slack} [endpoint_slacks max slow] {
     if {$slack >= $sram_margin_ps} continue
     set bound [setup_bound $pin [dict get $start setup_slow $pin]]
@@ -98,21 +113,32 @@ dict for {pin slack} [endpoint_slacks max slow] {
     while {[get_property [endpoint_of $pin] slack_max] < $bound - $slack_tolerance_ps} {
         lassign [path_cells $pin max $cone_depth] on_path cone
         foreach name $on_path { dict set cone $name 0 }
+        foreach name [clock_siblings $pin] {
+            if {![dict exists $cone $name]} { dict set cone $name 1 }
+        }
         set mine [lsort -integer -index 1 [lsort -real -index 2 [lmap {name depth} $cone {
             if {![dict exists $ratio $name]} continue
             list $name $depth [dict get $ratio $name]
         }]]]
         if {![llength $mine]} {
-            if {[get_property [endpoint_of $pin] slack_max] >= $bound - $far_change_ps} break
+            if {$round ne "settle" && [get_property [endpoint_of $pin] slack_max] >= $bound - $far_change_ps} break
             error "$pin misses its setup bound of $bound ps with no swap of round $round on or beside its path"
         }
         set name [lindex $mine 0 0]
-        revert_swap $name 0
-        dict unset ratio $name
-        incr reverted
+        lassign [dict get $swaps $name] was now
+        if {[vt_of $was] eq "SL" && [vt_of $now] eq "R"} {
+            set middle [flavour_of $was L]
+            replace_cell [get_cells $name] [get_lib_cells */$middle]
+            dict set swaps $name [list $was $middle [lindex [dict get $swaps $name] 2]]
+            incr stepped
+        } else {
+            revert_swap $name 0
+            dict unset ratio $name
+            incr reverted
+        }
     }
 }
-puts "round $round: $reverted swaps reverted for setup"
+puts "round $round: $reverted swaps reverted and $stepped stepped back to LVT for setup"
 
 # ------------------------------------------------------------------------------
 # Hold at the slow corner
@@ -128,8 +154,8 @@ puts "round $round: $hold_reverted swaps reverted for hold"
 
 set kept [expr {[llength $chosen] - $reverted - $hold_reverted}]
 set channel [open $stage_dir/rounds.txt a]
-puts $channel [format "round %d  swapped %5d  setup reverted %4d  hold reverted %4d  kept %5d" \
-    $round [llength $chosen] $reverted $hold_reverted $kept]
+puts $channel [format "round %-6s swapped %5d  setup reverted %4d  stepped %4d  hold reverted %4d  kept %5d" \
+    $round [llength $chosen] $reverted $stepped $hold_reverted $kept]
 close $channel
 write_swaps $swap_file $swaps
 write_rejected $stage_dir/rejected.txt $rejected

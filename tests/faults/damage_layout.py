@@ -65,10 +65,29 @@ def tie_scan_input(text, chains, chain, position):
     return text[:match.start(1)] + "1'b0" + text[match.end(1):]
 
 
+# The first clock tree buffer changes flavour.
+def swap_clock_buffer(text):
+    text, count = re.subn(r"(- clkbuf_\S+ \S+_ASAP7_75t)_L ", r"\1_R ", text, count=1)
+    if not count:
+        sys.exit("damage_layout: no LVT clock buffer in the DEF")
+    return text
+
+
+# The first hold slack at the fast corner falls by 1 ps in an endpoint table.
+def lower_hold(text):
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == "hold_fast" and float(fields[2]) < 20.0:
+            lines[index] = "\t".join([fields[0], fields[1], f"{float(fields[2]) - 1.0:.3f}"])
+            return "\n".join(lines) + "\n"
+    sys.exit("damage_layout: no hold slack below 20 ps in the table")
+
+
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro DEF, "
-                 "or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
+        sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|swap-clock-buffer DEF, "
+                 "lower-hold ENDPOINT_TABLE, or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
     action, path = sys.argv[1], Path(sys.argv[2])
     text = path.read_text()
     if action == "keep-hold":
@@ -77,6 +96,10 @@ def main():
         text = all_slvt(text)
     elif action == "rotate-macro":
         text = rotate_macro(text)
+    elif action == "swap-clock-buffer":
+        text = swap_clock_buffer(text)
+    elif action == "lower-hold":
+        text = lower_hold(text)
     elif action == "tie-si" and len(sys.argv) == 6:
         text = tie_scan_input(text, *sys.argv[3:6])
     else:
