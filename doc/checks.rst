@@ -221,3 +221,29 @@ runs the testbench runs that carry the overrun cases, and fails on the
 released RTL (``OVERRUN_BENCH_RTL=rtl``, or the released files copied into
 the copy). Two faults of the ECO's sign-off configuration replay that failure
 and a new flop cut out of its chain at every release.
+
+12 ECO of release 1.2
+=====================
+
+``make leakage-checks`` runs every check of section 1 on the swapped layout,
+in the folder ``build/leakage``, which links to the patched 1.1 RTL,
+testbench and synthesis. The starting utilization is read from the 1.0
+placement and the scan shift check reads the 1.1 chain table, since the swap
+keeps both. Two checks of the swap itself run beside them, and the table
+lists them.
+
+=========================  ==============================  ==========  =================================  ================================
+Target                     Figure                          Limit       Input                              Seen to fail on
+=========================  ==============================  ==========  =================================  ================================
+``leakage-check-swap``     cells of the swapped layout     0           DEF of 1.1 and 1.2, the kit's      a DEF copy with one clock tree
+                           that moved, were added or                   three cell LEFs                    buffer swapped to RVT
+                           removed, changed to another
+                           cell or to a variant of other
+                           geometry, or are clock cells
+``leakage-check-slack``    endpoints below the setup       0           endpoint tables of 1.1 and 1.2,    a table copy with one hold slack
+                           margin or the hold floor, or                each corner and mode               at the fast corner 1 ps lower
+                           below their 1.1 slack where
+                           that was lower
+=========================  ==============================  ==========  =================================  ================================
+
+Both are replayed as faults of ``signoff/csf_leakage.toml`` at every release.

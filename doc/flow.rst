@@ -456,3 +456,18 @@ found by query, places them in free sites with every 1.0 cell locked, joins
 them to the nearest ungated clock leaves and scan chains, and routes the
 changed nets incrementally. ``eco/overrun/README.rst`` gives the edits and
 their placement, and the ECO record in ``runs/`` the result.
+
+13 Leakage recovery of release 1.2
+==================================
+
+Release 1.2 moves data-path cells of the finished 1.1 layout to a higher
+threshold voltage where timing allows, as an ECO that changes only cell
+masters. The three flavours of every cell used have the same size, pins and
+obstructions but for the implant layer, so no cell moves and no wire
+changes, and no placement or routing command runs. ``eco/leakage/swap.tcl``
+swaps in rounds at the slow corner, ``eco/leakage/hold.tcl`` checks hold at
+the fast corner and in the shift mode, each corner in a session of its own,
+and ``eco/leakage/finish.tcl`` writes the database, DEF, netlist and
+parasitics, from which the GDS is merged again. ``eco/leakage/README.rst``
+gives the survey, the rules and the goals, and the ECO record in ``runs/``
+the result.

@@ -31,7 +31,7 @@ SLOW_LIBS      := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 LEAKAGE_SCRIPTS = $(addprefix $(LEAKAGE_ECO)/,common.tcl settings.tcl swap.tcl hold.tcl hold_repair.tcl \
-                  endpoints.tcl finish.tcl cell_table.py variants.py) flow/settings.tcl
+                  endpoints.tcl finish.tcl cell_table.py variants.py compare.py) flow/settings.tcl
 
 .PHONY: leakage-copy leakage-start leakage-swap leakage-layout leakage-survey leakage-timing \
         leakage-checks leakage-check-swap leakage-check-slack leakage-signoff leakage-views \

@@ -70,10 +70,18 @@ if {$round eq "settle"} {
         dict set ratio $name [expr {[lindex [dict get $cells $was] 0] - [lindex [dict get $cells $now] 0]}]
     }
 }
+# A cell swapped in an earlier round keeps its start master in the table, and
+# its entry before this round is kept for a take-back.
+set earlier [dict create]
 foreach entry $chosen {
     lassign $entry name master target_master gain
+    set start_master $master
+    if {[dict exists $swaps $name]} {
+        dict set earlier $name [dict get $swaps $name]
+        set start_master [lindex [dict get $swaps $name] 0]
+    }
     replace_cell [get_cells $name] [get_lib_cells */$target_master]
-    dict set swaps $name [list $master $target_master $round]
+    dict set swaps $name [list $start_master $target_master $round]
     dict set ratio $name $gain
 }
 puts "round $round: [llength $chosen] cells swapped"
@@ -126,11 +134,18 @@ dict for {pin slack} [endpoint_slacks max slow] {
         }
         set name [lindex $mine 0 0]
         lassign [dict get $swaps $name] was now
-        if {[vt_of $was] eq "SL" && [vt_of $now] eq "R"} {
+        set prior $was
+        if {[dict exists $earlier $name]} { set prior [lindex [dict get $earlier $name] 1] }
+        if {[vt_of $prior] eq "SL" && [vt_of $now] eq "R"} {
             set middle [flavour_of $was L]
             replace_cell [get_cells $name] [get_lib_cells */$middle]
-            dict set swaps $name [list $was $middle [lindex [dict get $swaps $name] 2]]
+            dict set swaps $name [list $was $middle $round]
             incr stepped
+        } elseif {[dict exists $earlier $name]} {
+            replace_cell [get_cells $name] [get_lib_cells */$prior]
+            dict set swaps $name [dict get $earlier $name]
+            dict unset ratio $name
+            incr reverted
         } else {
             revert_swap $name 0
             dict unset ratio $name
