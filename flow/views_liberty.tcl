@@ -54,3 +54,32 @@ read_spef $view_dir/csf_[dict get {slow slow typical slow fast fast} $corner].sp
 # ------------------------------------------------------------------------------
 
 write_timing_model -library_name csf_$corner $view_dir/csf_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Leakage
+# ------------------------------------------------------------------------------
+
+# The timing model carries no power, so the block's leakage at this corner,
+# from the views of its cells and SRAMs without activity, is written into the
+# cell group for the top's power budget.
+report_power -format json -digits 6 > $view_log/power_$corner.json
+set channel [open $view_log/power_$corner.json]
+set power [read $channel]
+close $channel
+if {![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-0-9.e+]+)} $power -> leakage_w]} {
+    error "no total leakage in $view_log/power_$corner.json"
+}
+
+set channel [open $view_dir/csf_$corner.lib]
+set model [read $channel]
+close $channel
+set leakage_line [format "    cell_leakage_power : %.1f;" [expr {$leakage_w * 1e12}]]
+if {![regexp {leakage_power_unit\s*:\s*"?1pW"?\s*;} $model]} {
+    error "csf_$corner.lib does not give leakage in pW"
+}
+if {![regsub {(\n\s*cell\s*\(\s*"?csf"?\s*\)\s*\{\n\s*area\s*:[^;]*;)} $model "\\1\n$leakage_line" model]} {
+    error "no area line in the cell group of csf_$corner.lib"
+}
+set channel [open $view_dir/csf_$corner.lib w]
+puts -nonewline $channel $model
+close $channel
