@@ -263,3 +263,55 @@ SDC         the same clocks, budgets and exceptions. The written SDC takes
 SPEF, GDS   written from the ECO's layout.
 ==========  ======================================================================
 
+
+11 Release 1.2
+==============
+
+Release 1.2 is the 1.1 block with 4,411 standard cells of the data path moved
+to a higher threshold voltage, made as an ECO on the finished 1.1 layout.
+Function, ports, pins, pin order, outline, placement, clock tree, scan chains
+and wires are those of 1.1, and every port keeps its budget. The chip's
+software sees no change. The table gives the leakage and idle power that the
+top can budget, from run 20, against release 1.1.
+
+=======================================  ==============  ==============
+Figure                                   1.1             1.2
+=======================================  ==============  ==============
+leakage at the workload, slow corner     3.470 mW        3.375 mW
+of which the standard cells              0.376 mW        0.282 mW
+of which the 24 SRAM views               3.094 mW        3.094 mW
+idle power, slow corner                  1.516 mW        1.389 mW
+idle over full load, typical corner      8.8%            8.7%
+idle over full load, slow corner         11.7%           10.9%
+idle over full load, fast corner         8.6%            8.6%
+SLVT cells                               8.9%            4.6%
+=======================================  ==============  ==============
+
+The hand-off views of release 1.2 are built by the same ``make views`` under
+``build/leakage/build/csf/handoff/``. The table states what changed against
+the 1.1 views.
+
+==========  ======================================================================
+View        Change
+==========  ======================================================================
+LEF         the same outline, pins, pin shapes and obstructions on M1 to M9.
+            Only the implant layers of the swapped cells differ.
+Liberty     the same pins and arcs. The clock-to-output arc of
+            ``gl_switch_req`` rises by 119 ps at the slow corner (724 to
+            843 ps) and by 34 ps at the fast corner, and that of
+            ``gl_gain_ack`` by 25 ps and 7 ps. The setup arcs of
+            ``s_axi_wvalid``, ``s_axi_awvalid`` and ``s_axi_bready`` rise by
+            10 ps at the slow corner, and the hold arc of ``s_axi_bready``
+            falls by 6 ps. The minimum period rises from 977 to 990 ps at the
+            slow corner. Other arcs move by less than 1 ps. The model now
+            gives the block's leakage (``cell_leakage_power``): 3.330 mW slow,
+            3.123 mW typical and 3.112 mW fast, without activity.
+Netlist     4,411 cells change master and none is added or removed.
+SDC         unchanged.
+SPEF        the same nets and capacitances, extracted again.
+GDS         the swapped cells draw their own implant layers.
+==========  ======================================================================
+
+From this release the Liberty models of every layout carry the
+``cell_leakage_power`` line, those of 1.0 and 1.1 included when they are
+built again.
