@@ -20,7 +20,9 @@ committed as 6c18591, and those of run 13 as 504c69a to cb7fab8, of which
 2719183 rebuilds the last layout of run 13 unchanged. The changes of run 16 were
 committed as e4e69ff to f5b8adf. From run 16 on, the figures are those of
 the ECO's layout of release 1.1, and run 17 rebuilt the 1.0 layout with the
-figures of run 14.
+figures of run 14. From run 20 on, they are those of the swapped layout of
+release 1.2, and the changes of run 20 were committed as efc4b1b to
+e37863d.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -44,6 +46,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 17   whole sign-off, 1.0 and 1.1   +27.2      0       +8.3       0           0      6,728        f5b8adf
 18   release 1.1 (FAIL, faults)    +27.2      0       +8.3       0           0      6,728        f5b8adf
 19   release 1.1 (PASS)            +27.2      0       +8.3       0           0      6,728        02aedb6
+20   ECO, leakage recovery         +14.3      0       +8.3       0           0      6,728        e3355b7+
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -81,4 +84,7 @@ The records are these:
   failed on a fault entry;
 * ``19_release_1_1.rst``, the whole sign-off and the release run of version
   1.1 on one clean clone, and its hand-off views;
+* ``20_leakage_eco.rst``, the threshold-voltage swap on the finished 1.1
+  layout, its attempts and two sign-off runs, leakage by flavour and the
+  worst paths against the margins;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

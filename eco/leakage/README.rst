@@ -165,10 +165,12 @@ links to the patched 1.1 RTL and synthesis.
    variant table, and the endpoint slack of the 1.1 layout at each corner and
    mode, one session each (``endpoints.tcl``).
 2. ``6_swap``: rounds of ``swap.tcl`` at the slow corner and ``hold.tcl`` at
-   the fast corner, then ``hold.tcl`` in the shift mode at both corners.
+   the fast corner, then ``hold.tcl`` in the shift mode at both corners, a
+   settling round of ``swap.tcl`` and the hold checks once more.
 3. ``7_finish``: database, DEF, netlist and parasitics (``finish.tcl``), and
    the GDS merged again.
 
-No placement or routing command runs. ``make leakage-timing`` compares every
-endpoint with 1.1 (``compare.py``), and ``make leakage-survey`` repeats the
-tables above on the swapped layout.
+No placement or routing command runs. The stage fails unless every endpoint
+meets its bounds against 1.1 (``compare.py``), and ``make leakage-survey``
+repeats the tables above on the swapped layout. Run 20 records the attempts
+and the result, and design review section 7 the review of this plan.
