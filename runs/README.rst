@@ -47,6 +47,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 18   release 1.1 (FAIL, faults)    +27.2      0       +8.3       0           0      6,728        f5b8adf
 19   release 1.1 (PASS)            +27.2      0       +8.3       0           0      6,728        02aedb6
 20   ECO, leakage recovery         +14.3      0       +8.3       0           0      6,728        e3355b7+
+21   release 1.2 (PASS)            +14.3      0       +8.3       0           0      6,728        e37863d
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -87,4 +88,6 @@ The records are these:
 * ``20_leakage_eco.rst``, the threshold-voltage swap on the finished 1.1
   layout, its attempts and two sign-off runs, leakage by flavour and the
   worst paths against the margins;
+* ``21_release_1_2.rst``, the whole sign-off of the three releases and the
+  release run of version 1.2 on one clean clone, and its hand-off views;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

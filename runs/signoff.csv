@@ -18,6 +18,26 @@ csf,setup_slack_ns,0.027161
 csf,synth_cells,36823
 csf,timed_endpoints,37122
 csf,wire_length_um,224871
+csf_leakage,bench_cycles_per_output_bw100,8
+csf_leakage,bench_cycles_per_output_bw20,32
+csf_leakage,bench_idle_end_ns,7040
+csf_leakage,bench_idle_start_ns,4439
+csf_leakage,bench_load_end_ns,4239
+csf_leakage,bench_load_start_ns,1615
+csf_leakage,cell_area_um2,6727.82
+csf_leakage,cell_leakage_power_mw,0.281499
+csf_leakage,core_area_um2,19105.6
+csf_leakage,die_area_um2,19719.2
+csf_leakage,excepted_endpoints,28
+csf_leakage,exceptions,8
+csf_leakage,hold_slack_ns,0.008302
+csf_leakage,max_delays_ns,11
+csf_leakage,period_ns,1
+csf_leakage,power_mw,128.251
+csf_leakage,setup_slack_ns,0.014318
+csf_leakage,synth_cells,36469
+csf_leakage,timed_endpoints,37134
+csf_leakage,wire_length_um,225501
 csf_overrun,bench_cycles_per_output_bw100,8
 csf_overrun,bench_cycles_per_output_bw20,32
 csf_overrun,bench_idle_end_ns,7040
