@@ -272,13 +272,13 @@ to a higher threshold voltage, made as an ECO on the finished 1.1 layout.
 Function, ports, pins, pin order, outline, placement, clock tree, scan chains
 and wires are those of 1.1, and every port keeps its budget. The chip's
 software sees no change. The table gives the leakage and idle power that the
-top can budget, from run 20, against release 1.1.
+top can budget, from runs 20 and 21, against release 1.1.
 
 =======================================  ==============  ==============
 Figure                                   1.1             1.2
 =======================================  ==============  ==============
 leakage at the workload, slow corner     3.470 mW        3.375 mW
-of which the standard cells              0.376 mW        0.282 mW
+of which the standard cells              0.376 mW        0.2815 mW
 of which the 24 SRAM views               3.094 mW        3.094 mW
 idle power, slow corner                  1.516 mW        1.389 mW
 idle over full load, typical corner      8.8%            8.7%
@@ -305,7 +305,8 @@ Liberty     the same pins and arcs. The clock-to-output arc of
             falls by 6 ps. The minimum period rises from 977 to 990 ps at the
             slow corner. Other arcs move by less than 1 ps. The model now
             gives the block's leakage (``cell_leakage_power``): 3.330 mW slow,
-            3.123 mW typical and 3.112 mW fast, without activity.
+            3.123 mW typical and 3.112 mW fast, without activity, against
+            3.406, 3.135 and 3.119 mW for the 1.1 layout (run 21).
 Netlist     4,411 cells change master and none is added or removed.
 SDC         unchanged.
 SPEF        the same nets and capacitances, extracted again.

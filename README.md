@@ -15,19 +15,65 @@ standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 
 ## Status
 
-This is release 1.1 of the block. It adds the sticky status bit
-`STATUS.OVERRUN`, which flags an input faster than one sample in four cycles,
-as a functional ECO on the routed layout of release 1.0
-(`eco/overrun/README.rst`). Nothing else changes at the ports or registers.
-The figures of 1.1 come from commit 02aedb6: on a clean clone of it,
-`make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** on both sign-off
-configurations, `signoff/csf.toml` for the 1.0 layout and
-`signoff/csf_overrun.toml` for the ECO, with every one of the project's own
-checks passing on both layouts, and the release run of the ECO's
-configuration, `signoff run signoff/csf_overrun.toml --release`, then passed
-on the same clone (run 19). `signoff/pending` holds no row. Release 1.0
-(commit dda62fe, runs 14 and 15) stands as it was, and make rebuilds its
-layout unchanged.
+This is release 1.2 of the block. It cuts the leakage of the standard cells
+by a quarter, by moving 4,411 cells of the data path of the finished 1.1
+layout to a higher threshold voltage where timing allows, as an ECO that
+changes only cell masters (`eco/leakage/README.rst`). Function, ports,
+placement, clock tree and wires are those of release 1.1. The figures of 1.2
+come from commit e37863d: on a clean clone of it,
+`make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** on all three
+sign-off configurations, `signoff/csf.toml` for the 1.0 layout,
+`signoff/csf_overrun.toml` for 1.1 and `signoff/csf_leakage.toml` for 1.2,
+with every one of the project's own checks passing on all three layouts, and
+the release run of the new configuration,
+`signoff run signoff/csf_leakage.toml --release`, then passed on the same
+clone (run 21). `signoff/pending` holds no row. Releases 1.0 (commit
+dda62fe) and 1.1 (commit 02aedb6) stand as they were, and make rebuilds
+their layouts unchanged.
+
+### Release 1.2
+
+The swapped layout is built by `make leakage-layout` from the finished 1.1
+layout, under `build/leakage/`, and signed off by `make leakage-signoff`. Of
+the 3.470 mW of leakage that sign-off reads on 1.1, 3.094 mW is that of the
+24 SRAM views, which no swap reaches, so the goal of a quarter less is set on
+the standard cells' part (`cell_leakage_power_mw`).
+
+![Cells by threshold voltage, 1.1 left and 1.2 right: SLVT red, LVT yellow](doc/leakage_flavours.png)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Leakage, SS, at the workload | 3.40 mW (ECO plan) | 3.375 mW (3.470 mW in 1.1) | sign-off `goals`, run 21 |
+| Leakage of the standard cells | 0.282 mW, a quarter below 1.1 (ECO plan) | 0.2815 mW (0.376 mW in 1.1) | sign-off `goals`, run 21 |
+| Cells resized by the ECO | 6,000 (ECO plan) | 4,411 | sign-off `frozen`, run 21 |
+| Cells added, removed, moved; nets routed again | 0, 0, 0; 0 | 0, 0, 0; 0 | sign-off `frozen`, run 21 |
+| Ports, pins, pin order, outline, placement, clock tree, logic, every routing layer and via | unchanged | unchanged | sign-off `frozen`, run 21 |
+| Every changed cell a flavour of equal geometry, no clock cell changed | no fault | 0 faults | `make leakage-check-swap`, run 21 |
+| Setup at SS against 1.1, every endpoint | 10 ps or the 1.1 slack (ECO plan) | met, 0 faults | `make leakage-check-slack`, run 21 |
+| Hold at SS and FF against 1.1, both modes | not lower on a path with a swapped cell; 20 ps or the 1.1 slack elsewhere (ECO plan) | met, 0 faults | `make leakage-check-slack`, run 21 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.3 ps | sign-off `slack`, run 21 |
+| Hold slack, SS and FF, both modes | 0 ps or more | +8.3 ps (FF), +24.5 ps (SS) | sign-off `slack`, run 21 |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 25.5 ps (SS), 50.3 ps (FF) | `make leakage-checks`, run 21 |
+| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | 286.1 ps and 284.0 ps (SS) | `make leakage-checks`, run 21 |
+| Hold buffers | under 10% of cell area | 1.44% | `make leakage-checks`, run 21 |
+| Idle over full-load standard-cell power | 15% at each corner | 8.7% (TT), 10.9% (SS), 8.6% (FF) | `make leakage-checks`, run 21 |
+| Idle power, SS | none | 1.389 mW (1.516 mW in 1.1) | `make leakage-checks`, run 21 |
+| SLVT cells | 32% | 4.6% (8.9% in 1.1) | `make leakage-checks`, run 21 |
+| Static drop per rail, slow corner | 3% | 2.53% VDD | sign-off `ir`, run 21 |
+| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench, run 21 |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 21 |
+| Mutants caught, all and control | 85% and 70% | 100% and 90% | sign-off `mutants`, run 21 |
+| Scan shift through all 8 chains | no failure | 0 chains fail | `make leakage-checks`, run 21 |
+| Unknown control outputs after reset, unknown start | none | 0 cycles, 0 errors | `make leakage-checks`, run 21 |
+| Equivalence with the 1.1 netlist | proved | all 8,644 registers | sign-off `equiv`, run 21 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 21 |
+
+Standard-cell leakage by flavour, from the stage's survey at the slow corner
+without activity (run 20): SLVT 3,659 cells and 171.7 uW before, 1,892 and
+104.5 uW after; LVT 8,972 and 89.8 uW before, 7,169 and 77.7 uW after; RVT
+28,671 and 50.8 uW before, 32,241 and 54.1 uW after. `make leakage-paths`
+lists the worst endpoints of each class against the ECO's margins, and run 20
+gives them beside those of 1.1.
 
 ### Release 1.1
 
@@ -118,7 +164,13 @@ The closure work fixed these at their cause:
 - Each own check's bad input is replayed as a fault at every release.
 - Release 1.1 flags an input faster than one sample in four cycles in
   `STATUS.OVERRUN`, made as an ECO of 23 cells on the routed 1.0 layout with
-  no 1.0 cell moved or removed. Its new testbench cases fail on the 1.0 RTL.
+  no 1.0 cell moved or removed. Its new testbench cases fail on the 1.0 RTL,
+  and four faults of the flag planted in the patched RTL (clear winning over
+  set, a history one cycle short, a register reset that clears the bit, a
+  late read) each fail them at every release of 1.1.
+- Release 1.2 recovers a quarter of the standard cells' leakage with a
+  threshold-voltage swap that changes no cell place and no wire, checked
+  endpoint by endpoint against 1.1 at both corners and in both modes.
 
 These stay open, each with its figure and reason:
 
@@ -149,8 +201,27 @@ These stay open, each with its figure and reason:
   idle at the slow corner, against 0.324 mW without the gate).
 - The other 142 register port flops stay on the register clock and are
   clocked in the idle window.
-- At the slow corner leakage is 0.47 of the 1.51 mW of idle power, and the
-  SLVT cells draw more than half of it. No leakage recovery was run.
+- A quarter below the 1.1 figure of `leakage_power_mw` (2.60 mW) is out of
+  reach of any threshold swap, because the 24 SRAM views alone leak
+  3.094 mW. The goal of a quarter less is met on the standard cells' part
+  (0.2815 against 0.282 mW), with little to spare.
+- The registers (94 uW of the cells' 236 uW after the swap, at the slow
+  corner without activity) and the clock tree (22 uW) were not swapped. A
+  trial that swapped the registers recovered less (run 20).
+- The hold rule of the leakage ECO is read as follows: no endpoint with a
+  swapped cell on its hold path loses hold, and other endpoints keep 20 ps or
+  their 1.1 slack. A swapped cell's lower input capacitance speeds up the
+  driver ahead of it, so 3,008 endpoints without a swapped cell on their path
+  lost up to 1.2 ps at the fast corner and 3.3 ps at the slow corner (run 20).
+  Holding every endpoint at its 1.1 slack kept fewer than half of the swaps.
+- The own slack check reads endpoint tables only, so the rule for endpoints
+  with a swapped cell on their hold path rests on the stage, and the stage
+  does not time the typical corner.
+- Setup slack at SS fell from +27.2 ps to +14.3 ps, since the swap spends
+  slack down to its 10 ps margin in the stage's timer.
+- The plan's estimate of the swaps charged each cell the whole slack of its
+  worst path, so it overstated the saving (27% against 25.1% reached,
+  design review section 7).
 
 ## Hand-off views
 
@@ -164,7 +235,10 @@ insertion figures and the idle power at each corner. Each view is checked
 against the database that it came from. `doc/flow.rst`, section 11, lists how
 each was made and what it leaves out. The same target builds the views of the
 release 1.1 layout under `build/overrun/build/csf/handoff/`, and the
-integration notes, section 10, say what changed in them.
+integration notes, section 10, say what changed in them. It also builds the
+views of release 1.2 under `build/leakage/build/csf/handoff/`, whose changes
+are in section 11 of the integration notes. From release 1.2 every Liberty
+model carries the block's leakage at its corner.
 
 ## Documents
 
@@ -177,6 +251,7 @@ integration notes, section 10, say what changed in them.
 | [doc/flow.rst](doc/flow.rst) | floorplan, grid, scan, clock tree, ECO and the hand-off views |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks of the targets that sign-off does not measure |
 | [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1: logic, netlist edits, placement, targets |
+| [eco/leakage/README.rst](eco/leakage/README.rst) | the leakage recovery of release 1.2: survey, variants, rules, margins and goals |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
@@ -189,15 +264,20 @@ sign-off command `signoff`, which is the project's sign-off and is required.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: model, vectors, testbench with mutants, flow through placement, placed-design check, equivalence, early sign-off |
+| `bash .ci/run` | the test command: model, vectors, testbench with mutants, the 1.1 ECO's testbench, the 1.2 configuration, flow through placement, placed-design check, equivalence, early sign-off |
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage of both releases from a clean checkout, both sign-off runs and the own checks on both layouts |
+| `make signoff` | every stage of the three releases from a clean checkout, the three sign-off runs and the own checks on the three layouts |
 | `make worst-paths` | the five worst sign-off endpoints of each path class |
 | `make overrun-layout` | the ECO of release 1.1 on the routed 1.0 database, under `build/overrun/` |
 | `make overrun-checks` | the own checks on the ECO's layout |
 | `make overrun-paths` | the worst paths through the ECO's new logic |
-| `make views` | the hand-off views of both releases |
+| `make leakage-layout` | the leakage recovery of release 1.2 on the finished 1.1 layout, under `build/leakage/` |
+| `make leakage-checks` | the own checks on the swapped layout, with the swap and slack checks against 1.1 |
+| `make leakage-survey` | cells and leakage by flavour, class and slack band, before and after |
+| `make leakage-paths` | the worst sign-off endpoints of each class of the swapped layout |
+| `make views` | the hand-off views of the three releases |
+| `signoff run signoff/csf_leakage.toml --release` | the release run of 1.2, with every fault replayed |
 | `signoff run signoff/csf_overrun.toml --release` | the release run of 1.1, with every fault replayed |
 | `signoff run signoff/csf.toml --release` | the release run of 1.0 |
