@@ -16,7 +16,8 @@ configuration and built the hand-off views, in that order:
 
 1. ``make signoff SIGNOFF_ARGS=--record`` (65 minutes),
 2. ``signoff run signoff/csf_leakage.toml --release``,
-3. ``make views``.
+3. ``make views``,
+4. ``signoff run signoff/csf_overrun.toml --release``.
 
 2 Sign-off
 ==========
@@ -58,6 +59,14 @@ on the rows written by the sign-off run::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS csf_leakage: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
+After the views, ``signoff run signoff/csf_overrun.toml --release`` ran on the
+same clone, so that the four faults of the overrun flag planted in the
+patched RTL were replayed by the command. It gave SIGNOFF PASS, 30 passed,
+with all six faults of that configuration caught::
+
+    PASS  faults       6 of 6 items passed, 26 s
+    SIGNOFF PASS csf_overrun: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 4 Views
 =======
 
@@ -81,8 +90,5 @@ fast       3.119 mW        3.112 mW
 =============
 
 The lock was not compared in this run, since a clean clone has no locked
-copy beside it. ``signoff lock`` passed on the checkout. The release run
-replays the faults of ``signoff/csf_leakage.toml`` only. Those of the 1.1
-configuration, the four planted faults of the overrun flag among them, were
-each seen to fail by hand in a clean clone, and are replayed by that
-configuration's release run, which this run did not repeat.
+copy beside it. ``signoff lock`` passed on the checkout. The release run of
+1.0 was not repeated, since nothing of its configuration changed.
