@@ -6,6 +6,10 @@
 DESIGN     := csf
 BUILD      := build/$(DESIGN)
 COLUMNS    ?= 4
+export COLUMNS
+
+# The product's sign-off name: csf at four columns, csf_c3 at three
+PRODUCT    := $(if $(filter 4,$(COLUMNS)),$(DESIGN),$(DESIGN)_c$(COLUMNS))
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -168,7 +172,7 @@ equiv: $(BUILD)/4_place/csf.v
 	$(EQUIV_RUN)
 
 early: $(BUILD)/4_place/csf.def
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml --early $<
+	$(SIGNOFF_TOOL) run signoff/$(PRODUCT).toml --early $<
 
 # ------------------------------------------------------------------------------
 # Function
@@ -190,9 +194,9 @@ tools-present:
 
 # The drop analysis feeds each rail at the bumps over the block. The feed
 # points are found on the finished layout's straps.
-power-feeds: signoff/$(DESIGN).power.toml
+power-feeds: signoff/$(PRODUCT).power.toml
 
-signoff/$(DESIGN).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl flow/settings.tcl \
+signoff/$(PRODUCT).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl flow/settings.tcl \
         | $(BUILD)/7_finish/csf.odb
 	$(LAYOUT_RUN) flow/bumps.tcl > $(BUILD)/7_finish/bumps.log 2>&1 || { tail -20 $(BUILD)/7_finish/bumps.log; exit 1; }
 	@tail -1 $(BUILD)/7_finish/bumps.log
@@ -201,7 +205,7 @@ signoff/$(DESIGN).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl flo
 # either fails. SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/7_finish/csf.gds signoff/$(DESIGN).power.toml
+signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -220,3 +224,4 @@ include checks/checks.mk
 include flow/views.mk
 include eco/overrun/overrun.mk
 include eco/leakage/leakage.mk
+include derivative/c3/c3.mk

@@ -213,12 +213,23 @@ foreach path {0 1} {
 }
 set clock_x [expr {([[lindex [[$block findBTerm clk_core] getBBox] 0] xMin] +
                     [[lindex [[$block findBTerm clk_core] getBBox] 0] xMax]) / 2}]
+# With an odd column count the clock enters through the channel of the
+# middle south cluster, which holds cells and is not blocked.
+if {$columns % 2 == 0} {
+    set entry "the south gap"
+} else {
+    set middle [expr {$columns / 2}]
+    set coef   [$macro(1,$middle,coef) getBBox]
+    set front  [$macro(1,$middle,front) getBBox]
+    set south_gaps [list [list [expr {min([$coef xMax], [$front xMax])}] [expr {max([$coef xMin], [$front xMin])}]]]
+    set entry "the middle south channel"
+}
 set in_gap 0
 foreach gap $south_gaps {
     if {$clock_x >= [lindex $gap 0] && $clock_x <= [lindex $gap 1]} { set in_gap 1 }
 }
-if {!$in_gap} { lappend misses "clk_core at x [um $clock_x] is over no blocked gap of the south row" }
-verdict keep-outs $misses "[llength $blockages] keep-outs empty, narrow channels closed, clk_core over the south gap"
+if {!$in_gap} { lappend misses "clk_core at x [um $clock_x] is not over $entry" }
+verdict keep-outs $misses "[llength $blockages] keep-outs empty, narrow channels closed, clk_core over $entry"
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -102,8 +102,20 @@ set core_llx  $core_margin
 set core_lly  $core_margin
 set core_urx  [expr {$core_margin + $core_width}]
 set core_ury  [expr {$core_margin + $core_height}]
-set row_start [snap [expr {$core_urx - $east_zone - $south_gap - $columns * $cluster_w}] $site_width]
 set half      [expr {$columns / 2}]
+
+# With an even column count the south row splits at its middle, and the clock
+# enters through a gap between two clusters. With an odd count a cluster stands
+# at the middle, so the clock enters through that cluster's channel instead,
+# and the row has no gap.
+if {$columns % 2 == 0} {
+    set gap_width $south_gap
+    set gap_after $half
+} else {
+    set gap_width 0.0
+    set gap_after $columns
+}
+set row_start [snap [expr {$core_urx - $east_zone - $gap_width - $columns * $cluster_w}] $site_width]
 
 proc put_macro {name x y orient} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -117,14 +129,19 @@ for {set column 0} {$column < $columns} {incr column} {
     put_macro $macro(0,$column,coef) [expr {$north_x + $hist_w + $cluster_channel}] \
         [expr {$core_ury - $coef_h}] R0
 
-    set south_x [expr {$row_start + $column * $cluster_w + ($column >= $half ? $south_gap : 0)}]
+    set south_x [expr {$row_start + $column * $cluster_w + ($column >= $gap_after ? $gap_width : 0)}]
     put_macro $macro(1,$column,coef) $south_x $core_lly R180
     set stack_x [expr {$south_x + $coef_w + $cluster_channel}]
     put_macro $macro(1,$column,front)  $stack_x $core_lly MX
     put_macro $macro(1,$column,mirror) $stack_x [expr {$core_lly + $hist_h}] MX
 }
-set gap_llx [expr {$row_start + $half * $cluster_w}]
-set gap_urx [expr {$gap_llx + $south_gap}]
+if {$columns % 2 == 0} {
+    set gap_llx [expr {$row_start + $half * $cluster_w}]
+    set gap_urx [expr {$gap_llx + $south_gap}]
+} else {
+    set gap_llx [expr {$row_start + $half * $cluster_w + $coef_w}]
+    set gap_urx [expr {$gap_llx + $cluster_channel}]
+}
 
 set core_box [$block getCoreArea]
 set placed_boxes {}
@@ -274,8 +291,8 @@ proc port_names {patterns} {
     return $names
 }
 
-# The clock enters at the middle of the south gap, with the resets and scan
-# ports beside it.
+# The clock enters at the middle of the south gap, or of the middle cluster's
+# channel, with the resets and scan ports beside it.
 set gap_middle [expr {($gap_llx + $gap_urx) / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_v -location [list $gap_middle 0] -force_to_die_boundary
 

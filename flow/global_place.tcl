@@ -20,14 +20,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+set gap   ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box yMin] == [$core yMin]} { set gap $box }
 }
 set site_step [expr {round($site_width * $dbu)}]
 set row_step  [expr {round($row_height * $dbu)}]
-set root_x    [expr {([$gap xMin] + [$gap xMax]) / 2}]
-set root_y    [expr {[$core yMin] + (([$gap yMax] - [$core yMin]) / $row_step + 3) * $row_step}]
+if {$gap ne ""} {
+    set root_x [expr {([$gap xMin] + [$gap xMax]) / 2}]
+    set top    [$gap yMax]
+} else {
+    # With an odd column count the clock enters through the channel of the
+    # middle south cluster, and the band starts above that row's macros.
+    set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set top     [$core yMin]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] == [$core yMin]} { set top [expr {max($top, [$box yMax])}] }
+    }
+}
+set root_y    [expr {[$core yMin] + (($top - [$core yMin]) / $row_step + 3) * $row_step}]
 set gates     [lsort [lmap inst [$block getInsts] {
     expr {[regexp $root_gate_pattern [$inst getName]] ? $inst : [continue]}
 }]]

@@ -54,9 +54,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 # here in micrometres. Clear both figures to size it from the netlist again.
 set core_utilization   0.54
 set core_aspect        1.5
-set core_width         168.48
-set core_height        113.40
 set core_margin        1.08
+
+# Tap columns of each filter path: four in csf, three in the derivative csf_c3
+set tap_columns        [expr {[info exists ::env(COLUMNS)] ? $::env(COLUMNS) : 4}]
+switch -- $tap_columns {
+    4       { set core_width 168.48; set core_height 113.40 }
+    3       { set core_width 152.28; set core_height 100.44 }
+    default { error "no outline for $tap_columns columns" }
+}
 
 set site               asap7sc7p5t
 set row_height         0.270
@@ -159,7 +165,7 @@ set bump_pitch         50.0
 set bump_pad           16.0
 set feed_layer         M9
 set feed_step          4.0
-set power_feed_file    signoff/csf.power.toml
+set power_feed_file    signoff/[expr {$tap_columns == 4 ? "csf" : "csf_c$tap_columns"}].power.toml
 
 # ------------------------------------------------------------------------------
 # Common steps
