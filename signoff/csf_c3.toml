@@ -28,3 +28,155 @@ gds   = "build/c3/leakage/build/csf/7_finish/csf.gds"
 figure = "die_area_um2"
 min    = 15845
 max    = 15846
+
+# ------------------------------------------------------------------------------
+# Frozen against the layout before the swap
+# ------------------------------------------------------------------------------
+
+# The last stage changes only cell flavours on the finished layout, fill
+# included, so every routing layer and via must stay as it was.
+[frozen]
+start  = "build/c3/build/csf/7_finish/csf.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "threshold-voltage swap on the finished layout: same cells in the same places, same wires"
+
+# ------------------------------------------------------------------------------
+# Leakage
+# ------------------------------------------------------------------------------
+
+# Fixed from a trial round of the stage on the derivative's layout before the
+# first sign-off run. The stage's survey at the slow corner read 284.9 uW of
+# cell leakage before and 203.7 uW after 4,114 swaps (28.5% less). Sign-off
+# reads about 1.2 times the survey's figure under the workload's activity
+# (1.20 on 1.1 and 1.19 on 1.2), so the cells are expected near 0.245 mW. The
+# 18 SRAM views leak 2.3202 mW (128.9 uW each), which no swap changes.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 2.571
+
+[[goal]]
+figure = "cell_leakage_power_mw"
+value  = "leakage_power_mw - 2.3202"
+max    = 0.250
+
+[[goal]]
+figure = "cells_resized"
+max    = 4500
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# Each own check is shown at every release to fail on the derivative's
+# layout with the bad input on which it was first seen to fail on csf.
+[[fault]]
+name    = "c3_start_utilization_60"
+build   = "sed -i 's/^utilization .*/utilization             0.600/' build/c3/build/csf/2_floorplan/outline.txt"
+command = "make c3-check-utilization"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_rotated_macro"
+build   = "python3 tests/faults/damage_layout.py rotate-macro build/c3/build/csf/4_place/csf.def"
+command = "make c3-check-floorplan"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_skew_without_tree"
+build   = "cp build/c3/build/csf/4_place/csf.def build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-skew"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_insertion_without_tree"
+build   = "cp build/c3/build/csf/4_place/csf.def build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-insertion"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_hold_buffers_alone"
+build   = "python3 tests/faults/damage_layout.py keep-hold build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-hold"
+says    = "FAIL"
+needs   = ["build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_every_cell_slvt"
+build   = "python3 tests/faults/damage_layout.py all-slvt build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-slvt"
+says    = "FAIL"
+needs   = ["build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "c3_idle_window_at_load"
+build   = "cp build/c3/leakage/build/csf/checks/power/load_pins.saif build/c3/leakage/build/csf/checks/power/idle_pins.saif"
+command = "make c3-check-power-figures"
+says    = "FAIL"
+needs   = ["build/c3/leakage/build/csf/7_finish/csf.def", "build/c3/leakage/build/csf/checks/routed.spef",
+           "build/c3/leakage/build/csf/checks/power/load_pins.saif",
+           "build/c3/leakage/build/csf/checks/power/idle_pins.saif"]
+release = true
+
+[[fault]]
+name    = "c3_broken_scan_chain"
+build   = "python3 tests/faults/damage_layout.py tie-si build/c3/leakage/build/csf/7_finish/csf.v build/c3/build/csf/3_scan_stitch/scan_chains.tsv 3 100"
+command = "make c3-check-scan"
+says    = "FAIL"
+needs   = ["build/c3/leakage/build/csf/7_finish/csf.v", "build/c3/build/csf/3_scan_stitch/scan_chains.tsv",
+           "build/c3/leakage/build/csf/checks/cells.v"]
+release = true
+
+# The RTL faults are planted in the released RTL, from which the derivative's
+# copy is made again before the check.
+[[fault]]
+name    = "c3_bvalid_without_reset"
+patch   = "tests/faults/bvalid_without_reset.patch"
+command = "make c3-check-reset"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/1_synth/csf.v", "build/c3/leakage/build/csf/checks/cells.v"]
+release = true
+
+[[fault]]
+name    = "c3_core_leaves_reset_early"
+patch   = "tests/faults/core_leaves_reset_early.patch"
+build   = "make c3-synth"
+command = "make c3-check-xstart FINAL_NETLIST=build/csf/1_synth/csf.v FINAL_STAGE=synthesized"
+says    = "BENCH FAIL"
+needs   = ["build/c3/leakage/build/csf/checks/cells.v"]
+release = true
+
+[[fault]]
+name    = "c3_clock_buffer_swapped"
+build   = "python3 tests/faults/damage_layout.py swap-clock-buffer build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-swap"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/7_finish/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+release = true

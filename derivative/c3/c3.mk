@@ -64,6 +64,87 @@ c3-place: $(C3)/design.json
 c3-base-layout: $(C3)/design.json
 	@$(C3_MAKE) gds
 
+# The leakage stage of release 1.2 runs on the finished layout in a copy of
+# its own under build/c3/leakage, with the derivative's start and checks. No
+# script of the stage or of the checks depends on the column count.
+C3_LEAKAGE       := $(C3)/leakage
+C3_LEAKAGE_BUILD := $(C3_LEAKAGE)/build/$(DESIGN)
+C3_CHECK_ARGS     = PLACED_DEF=$(CURDIR)/$(C3_BUILD)/4_place/csf.def OUTLINE=$(CURDIR)/$(C3_BUILD)/2_floorplan/outline.txt \
+                    SCAN_CHAINS=$(CURDIR)/$(C3_BUILD)/3_scan_stitch/scan_chains.tsv
+C3_LEAKAGE_MAKE   = $(MAKE) --no-print-directory START_COPY=$(C3) START_BUILD=$(C3_BUILD) \
+                    START_LAYOUT=c3-base-layout LEAKAGE=$(C3_LEAKAGE) LEAKAGE_CHECK_ARGS="$(C3_CHECK_ARGS)"
+
+c3-layout: $(C3)/design.json
+	@$(C3_LEAKAGE_MAKE) leakage-layout
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# Testbench, coverage and mutants on the patched RTL at three columns
+c3-function: $(C3)/design.json
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/c3_function
+
+# ------------------------------------------------------------------------------
+# Checks, sign-off and views
+# ------------------------------------------------------------------------------
+
+# The floorplan check reads the placed layout. The other own checks, and the
+# two checks of the swap, read the final one.
+c3-check-floorplan: $(C3)/design.json
+	@$(C3_MAKE) check-floorplan
+
+c3-checks: $(C3)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory c3-check-floorplan || status=1; \
+	$(C3_LEAKAGE_MAKE) leakage-checks || status=1; \
+	exit $$status
+
+c3-check-%: $(C3)/design.json
+	@$(C3_LEAKAGE_MAKE) leakage-check-$*
+
+c3-signoff: c3-layout signoff/$(DESIGN)_c3.power.toml
+	@status=0; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory c3-checks || status=1; \
+	exit $$status
+
+# The feed points come from the straps of the layout before the swap, which
+# keeps them.
+signoff/$(DESIGN)_c3.power.toml: c3-base-layout
+	@$(C3_MAKE) power-feeds
+
+c3-views: $(C3)/design.json
+	@$(C3_LEAKAGE_MAKE) leakage-views
+
+views: c3-views
+
+# ------------------------------------------------------------------------------
+# Early checks, equivalence, paths and picture
+# ------------------------------------------------------------------------------
+
+c3-early: c3-place
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml --early $(C3_BUILD)/4_place/csf.def --out build/signoff/c3_early
+
+c3-equiv: $(C3)/design.json
+	@$(C3_MAKE) equiv
+
+# The worst endpoints of each class, read from the last whole sign-off run of
+# the derivative
+c3-paths:
+	@mkdir -p $(C3_LEAKAGE_BUILD)/checks
+	python3 checks/worst_paths.py build/signoff/$(DESIGN)_c3/timing $(C3_LEAKAGE_BUILD)/checks/worst_paths.txt
+
+# The finished derivative, drawn large and shrunk
+c3-picture: doc/c3_layout.png
+
+doc/c3_layout.png: $(C3_LEAKAGE_BUILD)/7_finish/csf.def flow/picture.tcl
+	@mkdir -p $(C3_LEAKAGE_BUILD)/picture
+	PICTURE_DEF=$< PICTURE_PNG=$(C3_LEAKAGE_BUILD)/picture/full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) flow/picture.tcl > $(C3_LEAKAGE_BUILD)/picture/run.log 2>&1
+	convert $(C3_LEAKAGE_BUILD)/picture/full.png -resize 620x -colors 16 $@
+
 endif
 endif
 endif

@@ -6,7 +6,9 @@
 # The swapped layout is built in a copy under build/leakage that links to the
 # patched 1.1 RTL and synthesis and to the checkout's scripts, so that the
 # checks and views run in it unchanged, on its own build folder. The make run
-# inside the copy sets LEAKAGE_COPY.
+# inside the copy sets LEAKAGE_COPY. The links into the build folder are
+# relative, so that a copy of the project with its build folder, as the
+# sign-off command makes for a fault, reads its own RTL and netlist.
 ifndef LEAKAGE_COPY
 ifndef OVERRUN_COPY
 
@@ -20,8 +22,12 @@ LEAKAGE_LINKS  := Makefile checks eco flow model tests tools
 LEAKAGE_MAKE    = $(MAKE) --no-print-directory -C $(LEAKAGE) LEAKAGE_COPY=1 OVERRUN_COPY=1
 LEAKAGE_ROUNDS := 8
 
-# The 1.1 layout that the swap starts from
-START_FINISH   := $(OVERRUN_BUILD)/7_finish
+# The 1.1 layout that the swap starts from, and the target that builds it.
+# The derivative runs the same stage on its own layout by naming others.
+START_COPY     := $(OVERRUN)
+START_BUILD    := $(OVERRUN_BUILD)
+START_LAYOUT   := overrun-layout
+START_FINISH   := $(START_BUILD)/7_finish
 START_DB       := $(START_FINISH)/csf.odb
 START_SPEF     := $(START_FINISH)/csf.spef
 
@@ -43,12 +49,12 @@ LEAKAGE_SCRIPTS = $(addprefix $(LEAKAGE_ECO)/,common.tcl settings.tcl swap.tcl h
 
 leakage-copy: $(LEAKAGE)/copy.done
 
-$(LEAKAGE)/copy.done: | $(OVERRUN)/design.json
+$(LEAKAGE)/copy.done: | $(START_COPY)/design.json
 	@mkdir -p $(LEAKAGE_BUILD)
 	@for link in $(LEAKAGE_LINKS); do ln -sfn $(CURDIR)/$$link $(LEAKAGE)/$$link; done
-	@ln -sfn $(CURDIR)/$(OVERRUN)/rtl $(LEAKAGE)/rtl
-	@ln -sfn $(CURDIR)/$(OVERRUN)/tb $(LEAKAGE)/tb
-	@ln -sfn $(CURDIR)/$(OVERRUN_BUILD)/1_synth $(LEAKAGE_BUILD)/1_synth
+	@ln -sfn $$(realpath -m --relative-to=$(LEAKAGE) $(START_COPY)/rtl) $(LEAKAGE)/rtl
+	@ln -sfn $$(realpath -m --relative-to=$(LEAKAGE) $(START_COPY)/tb) $(LEAKAGE)/tb
+	@ln -sfn $$(realpath -m --relative-to=$(LEAKAGE_BUILD) $(START_BUILD)/1_synth) $(LEAKAGE_BUILD)/1_synth
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -57,7 +63,7 @@ $(LEAKAGE)/copy.done: | $(OVERRUN)/design.json
 
 # The stage runs again when the content of the 1.1 layout or of a script
 # changes. A new start clears the later stages.
-$(LEAKAGE_START)/inputs.sha256: overrun-layout FORCE
+$(LEAKAGE_START)/inputs.sha256: $(START_LAYOUT) FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(THREADS) $(LEAKAGE_ROUNDS)'; sha256sum $(START_DB) $(START_SPEF) $(START_FINISH)/csf.def \
 	   $(LEAKAGE_SCRIPTS) flow/csf_func.sdc flow/csf_shift.sdc; } | sha256sum > $@.new
