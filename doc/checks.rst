@@ -240,10 +240,89 @@ Target                     Figure                          Limit       Input    
                            removed, changed to another
                            cell or to a variant of other
                            geometry, or are clock cells
-``leakage-check-slack``    endpoints below the setup       0           endpoint tables of 1.1 and 1.2,    a table copy with one hold slack
-                           margin or the hold floor, or                each corner and mode               at the fast corner 1 ps lower
-                           below their 1.1 slack where
-                           that was lower
+``leakage-check-slack``    endpoints that miss their       0           DEF and SPEF of 1.1 and 1.2,       a DEF copy with one more logic
+                           setup or hold bound against                 timed at the slow, fast and        cell on a hold path made SLVT
+                           1.1, in either mode                         typical corners                    (12 faults), and a SPEF copy
+                                                                                                          with a tenth of the capacitance
+                                                                                                          on one hold path (6 faults)
 =========================  ==============================  ==========  =================================  ================================
 
-Both are replayed as faults of ``signoff/csf_leakage.toml`` at every release.
+Both are replayed as faults of ``signoff/csf_leakage.toml`` at every release,
+the slack check twice.
+
+12.1 Slack check
+----------------
+
+The slack check times both layouts itself and reads none of the stage's
+tables or its swap list. Each layout is read from its DEF, with the kit's
+LEFs and its own SPEF, in a session for each corner and mode. Setup is timed
+at the slow corner, and hold at the slow, fast and typical corners. The
+typical corner reads the kit's TT cell views and the slow corner's
+parasitics, because the extraction rules have a single model, and the SRAMs
+keep their single view. The twelve sessions run one after the other with the
+make run's threads and take about 30 s in all at four threads. Their tables
+are written to ``checks/slack`` in the stage's build folder. Every path is
+taken from the stage's make variables (``START_FINISH``, ``START_SPEF``,
+``LEAKAGE_FINISH`` and ``LEAKAGE_BUILD``), so the derivative checks its own
+layouts by naming others.
+
+A swapped cell is an instance whose master differs between the two DEF
+files. For each endpoint the table lists the cells of its worst hold path in
+the swapped layout, from the clock pin of the launching register, or the
+input port, to the capture register. The clock paths are not searched,
+because clock cells are never swapped, which the swap check holds. Each
+endpoint is then held to the bound that the table gives. The margins are
+read from the stage's settings.
+
+=================================  ===========================================
+Endpoint                           Bound against 1.1
+=================================  ===========================================
+setup, functional mode             setup margin, or the 1.1 slack where that
+                                   was lower
+setup, shift mode                  0 ps, or the 1.1 slack where that was lower
+hold, swapped cell on the path     the 1.1 slack
+hold, no swapped cell on the path  hold floor, or the 1.1 slack where that was
+                                   lower, less the far-change allowance
+=================================  ===========================================
+
+The check writes its report to ``checks/slack.log`` and fails on an endpoint
+that misses its bound, on an endpoint timed in one layout only, and on a
+missing or unread table or a session that stops. The table gives the
+figures of the 1.2 layout, in which 4,411 cells differ from 1.1. No endpoint
+misses its bound.
+
+=====  =========  ===============  ===========  ===========  ========  ============
+Mode   Corner     Swapped cell     Worst hold   Worst hold   Hold      Largest hold
+                  on the path      before (ps)  after (ps)   lower     loss (ps)
+=====  =========  ===============  ===========  ===========  ========  ============
+func   slow       1,688            24.311       24.311       2,802     3.328
+func   fast       1,691            8.392        8.392        3,008     1.229
+func   typical    1,691            15.109       15.109       2,958     1.848
+shift  slow       1,689            24.311       24.311       2,802     3.328
+shift  fast       1,692            6.887        6.887        3,008     1.229
+shift  typical    1,692            15.109       15.109       2,958     1.848
+=====  =========  ===============  ===========  ===========  ========  ============
+
+Of the 18,562 hold endpoints, every one with a swapped cell on its path kept
+or gained hold, by at least 0.093 ps at the fast corner. The losses fall on
+endpoints without one, and the nearest to its bound is
+``u_cascade.g_stage[2].middle_q[1]$_DFF_P_/D`` at the fast corner, 19.071 ps
+before and 19.062 ps after. At the typical corner 26 endpoints in the
+functional mode and 25 in the shift mode lie below the hold floor, all of
+them as in 1.1. Worst setup at the slow corner falls from 16.001 ps to
+9.998 ps in the functional mode, which meets the margin within the rounding
+of the tables.
+
+The layouts differ in eight cells more than the stage's own swap list holds,
+each taken from SLVT to LVT. They lie on the hold paths of three to five
+endpoints at each corner, which keep their 1.1 slack.
+
+The two faults damage the swapped layout. One takes an unswapped logic cell
+on the tightest fast-corner hold path between 25 and 50 ps, found in the
+check's own table, to its SLVT flavour (``_42235_``, OA332x1 from RVT). Its
+endpoint falls from 25.002 ps to 16.899 ps at the fast corner, and a second
+endpoint behind the same cell from 40.833 ps to 37.904 ps, which only the
+swapped-cell bound catches. The other keeps a tenth of the capacitance of
+the nets on the hold path below the floor that carries the most, with no
+swapped cell on it, and its endpoint falls from 18.034 ps to -0.143 ps at
+the fast corner.

@@ -80,11 +80,29 @@ says    = "FAIL"
 needs   = ["build/overrun/build/csf/7_finish/csf.def", "build/leakage/build/csf/7_finish/csf.def"]
 release = true
 
-# An endpoint that loses 1 ps of hold at the fast corner fails the slack check.
+# The nets of a fast-corner hold path below the floor, with no swapped cell on
+# it, keep a tenth of their capacitance in the swapped layout's parasitics.
+# Its endpoint loses hold, which fails the slack check.
 [[fault]]
 name    = "leakage_hold_lost"
-build   = "python3 tests/faults/damage_layout.py lower-hold build/leakage/build/csf/7_finish/func_fast.tsv"
+build   = "python3 tests/faults/damage_layout.py light-path-nets build/leakage/build/csf/7_finish/csf.spef build/leakage/build/csf/checks/slack/swap_func_fast.tsv build/overrun/build/csf/7_finish/csf.def build/leakage/build/csf/7_finish/csf.def"
 command = "make leakage-check-slack"
 says    = "FAIL"
-needs   = ["build/leakage/build/csf/0_start/func_fast.tsv", "build/leakage/build/csf/7_finish/func_fast.tsv"]
+needs   = ["build/overrun/build/csf/7_finish/csf.def", "build/overrun/build/csf/7_finish/csf.spef",
+           "build/leakage/build/csf/7_finish/csf.def", "build/leakage/build/csf/7_finish/csf.spef",
+           "build/leakage/build/csf/checks/slack/swap_func_fast.tsv"]
+release = true
+
+# An unswapped logic cell on a fast-corner hold path between 25 and 50 ps
+# takes its SLVT flavour in the swapped DEF. The path then holds a swapped
+# cell and its endpoints lose hold, which fails the slack check even where
+# they stay above the floor.
+[[fault]]
+name    = "leakage_hold_path_swapped"
+build   = "python3 tests/faults/damage_layout.py faster-path-cell build/leakage/build/csf/7_finish/csf.def build/leakage/build/csf/checks/slack/swap_func_fast.tsv build/overrun/build/csf/7_finish/csf.def"
+command = "make leakage-check-slack"
+says    = "FAIL"
+needs   = ["build/overrun/build/csf/7_finish/csf.def", "build/overrun/build/csf/7_finish/csf.spef",
+           "build/leakage/build/csf/7_finish/csf.def", "build/leakage/build/csf/7_finish/csf.spef",
+           "build/leakage/build/csf/checks/slack/swap_func_fast.tsv"]
 release = true

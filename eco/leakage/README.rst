@@ -174,3 +174,31 @@ No placement or routing command runs. The stage fails unless every endpoint
 meets its bounds against 1.1 (``compare.py``), and ``make leakage-survey``
 repeats the tables above on the swapped layout. Run 20 records the attempts
 and the result, and design review section 7 the review of this plan.
+
+7. Check
+--------
+
+``make leakage-check-slack`` holds the swapped layout to the margins of
+section 4 without the stage's tables or its swap list. It times the 1.1 and
+the swapped layout again from their DEF and parasitics, at the slow, fast and
+typical corners in both modes, one session each, and takes as swapped every
+cell whose master differs between the two DEF files. An endpoint whose worst
+hold path in the swapped layout runs through such a cell must keep its 1.1
+hold slack at every corner. Every other endpoint must keep the hold floor, or
+its 1.1 slack where that was lower, less the far-change allowance. Setup is
+judged at the slow corner as in section 4. The sessions and the full figures
+are given in Pulsatilla-CSF own checks, section 12.1.
+
+On the 1.2 layout no endpoint misses its bound. The layouts differ in 4,411
+cells, eight more than the stage's swap list holds, and the check counts all
+of them. The table gives the hold endpoints with a swapped cell on their
+worst path, and the worst hold at the typical corner, which the stage itself
+never times.
+
+=====  ==================  ==================  ==================  ===================
+Mode   Swapped cell on     Swapped cell on     Swapped cell on     Worst hold, typical
+       the path, slow      the path, fast      the path, typical   1.1 and 1.2 (ps)
+=====  ==================  ==================  ==================  ===================
+func   1,688               1,691               1,691               15.109, 15.109
+shift  1,689               1,692               1,692               15.109, 15.109
+=====  ==================  ==================  ==================  ===================

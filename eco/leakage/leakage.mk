@@ -18,7 +18,7 @@ LEAKAGE_ECO    := eco/leakage
 LEAKAGE_START  := $(LEAKAGE_BUILD)/0_start
 LEAKAGE_SWAP   := $(LEAKAGE_BUILD)/6_swap
 LEAKAGE_FINISH := $(LEAKAGE_BUILD)/7_finish
-LEAKAGE_LINKS  := Makefile checks eco flow model tests tools
+LEAKAGE_LINKS  := Makefile checks derivative eco flow model tests tools
 LEAKAGE_MAKE    = $(MAKE) --no-print-directory -C $(LEAKAGE) LEAKAGE_COPY=1 OVERRUN_COPY=1
 LEAKAGE_ROUNDS := 8
 
@@ -197,10 +197,24 @@ leakage-check-swap:
 	    > $(LEAKAGE_BUILD)/checks/swap.log 2>&1; status=$$?; \
 	grep '^FIGURE' $(LEAKAGE_BUILD)/checks/swap.log || tail -5 $(LEAKAGE_BUILD)/checks/swap.log; exit $$status
 
-# Every endpoint keeps its bounds against 1.1
+# Every endpoint keeps its bounds against the start. Both layouts are timed
+# again from their DEF and parasitics, one corner and mode a session, and the
+# swapped cells are those whose master differs between the two DEF files.
+SLACK_CHECK = $(LEAKAGE_BUILD)/checks/slack
+
+SLACK_TABLES = for mode in func shift; do for corner in slow fast typical; do \
+	    table=$(SLACK_CHECK)/$(1)_$${mode}_$$corner; \
+	    SLACK_DEF=$(2) SLACK_SPEF=$(3) SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_TABLE=$$table.tsv \
+	        $(LAYOUT_RUN) $(LEAKAGE_ECO)/slack_paths.tcl > $$table.log 2>&1 || \
+	        { tail -20 $$table.log; echo "leakage-check-slack: session $(1) $$mode $$corner stopped"; exit 1; }; \
+	done; done
+
 leakage-check-slack:
-	@mkdir -p $(LEAKAGE_BUILD)/checks
-	@python3 $(LEAKAGE_ECO)/compare.py $(LEAKAGE_START) $(LEAKAGE_FINISH) > $(LEAKAGE_BUILD)/checks/slack.log 2>&1; \
+	@rm -rf $(SLACK_CHECK) && mkdir -p $(SLACK_CHECK)
+	@$(call SLACK_TABLES,start,$(START_FINISH)/csf.def,$(START_SPEF))
+	@$(call SLACK_TABLES,swap,$(LEAKAGE_FINISH)/csf.def,$(LEAKAGE_FINISH)/csf.spef)
+	@python3 $(LEAKAGE_ECO)/slack_check.py $(START_FINISH)/csf.def $(LEAKAGE_FINISH)/csf.def $(SLACK_CHECK) \
+	    > $(LEAKAGE_BUILD)/checks/slack.log 2>&1; \
 	status=$$?; grep '^FIGURE' $(LEAKAGE_BUILD)/checks/slack.log || tail -5 $(LEAKAGE_BUILD)/checks/slack.log; \
 	exit $$status
 

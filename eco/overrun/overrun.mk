@@ -12,7 +12,7 @@ ifndef OVERRUN_COPY
 OVERRUN        := build/overrun
 OVERRUN_BUILD  := $(OVERRUN)/build/$(DESIGN)
 OVERRUN_ECO    := eco/overrun
-OVERRUN_LINKS  := Makefile checks eco flow model tests tools
+OVERRUN_LINKS  := Makefile checks derivative eco flow model tests tools
 OVERRUN_MAKE    = $(MAKE) --no-print-directory -C $(OVERRUN) OVERRUN_COPY=1
 
 .PHONY: overrun-copy overrun-synth overrun-start overrun-edit overrun-layout overrun-checks \

@@ -73,21 +73,126 @@ def swap_clock_buffer(text):
     return text
 
 
-# The first hold slack at the fast corner falls by 1 ps in an endpoint table.
-def lower_hold(text):
-    lines = text.splitlines()
-    for index, line in enumerate(lines):
+# ------------------------------------------------------------------------------
+# Hold paths of the leakage recovery
+# ------------------------------------------------------------------------------
+
+HOLD_FLOOR_PS = 20.0
+REGISTER = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|TIE)")
+
+
+# DEF name and master of each component, under the timer's names
+def masters(text):
+    start, end = components(text)
+    return {name.replace("\\", ""): (name, master)
+            for name, master in re.findall(r"^\s+- (\S+) (\S+) ", text[start.end():end.start()], re.M)}
+
+
+# Worst hold paths at the fast corner from the slack check's table, tightest
+# first, as slack, endpoint and the cells of the data path
+def fast_hold_paths(table):
+    rows = []
+    for line in Path(table).read_text().splitlines()[1:]:
         fields = line.split("\t")
-        if fields[0] == "hold_fast" and float(fields[2]) < 20.0:
-            lines[index] = "\t".join([fields[0], fields[1], f"{float(fields[2]) - 1.0:.3f}"])
-            return "\n".join(lines) + "\n"
-    sys.exit("damage_layout: no hold slack below 20 ps in the table")
+        if len(fields) != 4:
+            sys.exit(f"damage_layout: unparsed line in {table}: {line}")
+        if fields[0] == "hold_fast":
+            rows.append((float(fields[2]), fields[1], fields[3].split()))
+    if not rows:
+        sys.exit(f"damage_layout: no hold path at the fast corner in {table}")
+    return sorted(rows)
+
+
+# The tightest fast-corner hold path between 25 and 50 ps without a swapped
+# cell gets one unswapped logic cell in its SLVT flavour. Its endpoint then
+# loses hold with a swapped cell on the path while it stays above the floor.
+def faster_path_cell(text, table, start_def):
+    start = masters(Path(start_def).read_text())
+    final = masters(text)
+    for slack, endpoint, cells in fast_hold_paths(table):
+        if not HOLD_FLOOR_PS + 5.0 <= slack <= 50.0:
+            continue
+        if any(cell not in final or cell not in start for cell in cells):
+            sys.exit(f"damage_layout: a cell on the path to {endpoint} is missing from a DEF")
+        if any(start[cell][1] != final[cell][1] for cell in cells):
+            continue
+        for cell in cells[1:-1]:
+            name, master = final[cell]
+            if REGISTER.match(master) or not re.search(r"_ASAP7_75t_(R|L)$", master):
+                continue
+            faster = re.sub(r"_(R|L)$", "_SL", master)
+            text, count = re.subn(rf"^(\s+- {re.escape(name)} ){re.escape(master)} ", rf"\g<1>{faster} ",
+                                  text, count=1, flags=re.M)
+            if count != 1:
+                sys.exit(f"damage_layout: no component line of {name}")
+            print(f"damage_layout: {cell} from {master} to {faster}, on the hold path to {endpoint} "
+                  f"({slack:.3f} ps at the fast corner)")
+            return text
+    sys.exit("damage_layout: no hold path of 25 to 50 ps with an unswapped logic cell")
+
+
+# The nets of the fast-corner hold path below the floor whose nets carry the
+# most capacitance, without a swapped cell, keep a tenth of their ground
+# capacitance in the parasitics. Its endpoint then falls further below the
+# floor with no swapped cell on the path.
+def light_path_nets(text, table, start_def, final_def):
+    start = masters(Path(start_def).read_text())
+    final = masters(Path(final_def).read_text())
+    name_map = re.search(r"^\*NAME_MAP\n(.*?)\n\n", text, re.M | re.S)
+    if not name_map:
+        sys.exit("damage_layout: no name map in the parasitics")
+    names = {}
+    for line in name_map.group(1).splitlines():
+        key, name = line.split(" ", 1)
+        names[key] = name.replace("\\", "")
+
+    # Net driven by each cell
+    driven = {}
+    for net in re.finditer(r"^\*D_NET (\S+) (\S+)\n\*CONN\n(.*?)^\*END$", text, re.M | re.S):
+        for line in net.group(3).split("*CAP")[0].splitlines():
+            words = line.split()
+            if words[:1] == ["*I"] and words[2] == "O":
+                cell = words[1].rsplit(":", 1)[0]
+                driven[names.get(cell, cell)] = (float(net.group(2)), net.start(), net.end())
+
+    # Path with the most net capacitance
+    best = None
+    for slack, endpoint, cells in fast_hold_paths(table):
+        if slack >= HOLD_FLOOR_PS:
+            break
+        if any(start.get(cell) != final.get(cell) for cell in cells):
+            continue
+        nets = sorted({driven[cell] for cell in cells[:-1] if cell in driven}, key=lambda net: net[1])
+        load = sum(net[0] for net in nets)
+        if nets and (best is None or load > best[0]):
+            best = (load, slack, endpoint, nets)
+    if best is None:
+        sys.exit("damage_layout: no hold path below the floor without a swapped cell")
+
+    load, slack, endpoint, nets = best
+    for _, begin, end in reversed(nets):
+        lines = text[begin:end].split("\n")
+        words = lines[0].split()
+        lines[0] = f"{words[0]} {words[1]} {float(words[2]) * 0.1:g}"
+        section = None
+        for index, line in enumerate(lines):
+            if line.startswith("*"):
+                section = line.split()[0]
+                continue
+            fields = line.split()
+            if section == "*CAP" and len(fields) == 3:
+                lines[index] = f"{fields[0]} {fields[1]} {float(fields[2]) * 0.1:g}"
+        text = text[:begin] + "\n".join(lines) + text[end:]
+    print(f"damage_layout: {len(nets)} nets of {load * 1000:.2f} fF on the hold path to {endpoint} "
+          f"({slack:.3f} ps at the fast corner) keep a tenth of their capacitance")
+    return text
 
 
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|swap-clock-buffer DEF, "
-                 "lower-hold ENDPOINT_TABLE, or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
+                 "faster-path-cell DEF SLACK_TABLE START_DEF, light-path-nets SPEF SLACK_TABLE START_DEF DEF, "
+                 "or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
     action, path = sys.argv[1], Path(sys.argv[2])
     text = path.read_text()
     if action == "keep-hold":
@@ -98,8 +203,10 @@ def main():
         text = rotate_macro(text)
     elif action == "swap-clock-buffer":
         text = swap_clock_buffer(text)
-    elif action == "lower-hold":
-        text = lower_hold(text)
+    elif action == "faster-path-cell" and len(sys.argv) == 5:
+        text = faster_path_cell(text, *sys.argv[3:5])
+    elif action == "light-path-nets" and len(sys.argv) == 6:
+        text = light_path_nets(text, *sys.argv[3:6])
     elif action == "tie-si" and len(sys.argv) == 6:
         text = tie_scan_input(text, *sys.argv[3:6])
     else:
