@@ -370,3 +370,125 @@ L8    The comment above the candidate loop of   low       The comment now refers
       alone and 35%.
 ====  ========================================  ========  ========================================  ============================
 
+
+8 Review of the three-column derivative
+=======================================
+
+The derivative csf_c3 was reviewed from the requirements, its plan
+(*Three-column derivative csf_c3*), the floorplan and clocking sections of the
+specification, the integration notes and the flow scripts that the plan relies
+on, together with the first complete layout of the derivative and the 1.0
+layout for comparison. The placed and finished DEF files were measured by
+script, the clock tree was traced through the finished netlist, and sessions of
+the layout tool timed the SRAM paths and the root gate enables at the slow and
+fast corners on the extracted parasitics. The static drop analysis of sign-off
+was repeated with the same solver, first on the 1.0 layout, where it gave the
+sign-off figures again, and then on the derivative. A short simulation of the
+RTL made register and coefficient accesses at three and four columns. The
+sign-off command, the testbench and the own checks were not run on the
+derivative. Distances below are Manhattan.
+
+The pins fit their edges at the flow's minimum distance of two tracks (96 nm
+on M4 and M5). The 114 north pins have 43.2 um over the west zone (899 M5
+tracks, 228 needed) and were placed within 12.8 um. The 20 south pins other
+than ``clk_core`` have the 15.8 um of the middle channel (329 tracks, 40
+needed) and were placed within 3.3 um, with ``clk_core`` at x = 93.42 um. The
+29 west and 37 east pins take 16.9 and 39.6 um of their 100.4 um edges.
+
+Each cluster is 30.64 um wide (6.08 um history stack, 16.2 um channel and
+8.36 um coefficient macro). The band between the coefficient macros of the two
+rows is 100.44 - 2 x 42 = 16.44 um high (29.40 um in csf) and widens to
+33.24 um between the history stacks. The column logic of both paths was
+placed. Over the rows outside the macros and their halos, the placed
+utilization is 55.2% in the band (56.2% in csf), 54.9% over the clusters,
+24.9% to 61.0% in the three south channels and 52.1% over the core, and the
+band reaches 56.5% after the clock tree and repair. Four of 127 bins of 10 by
+10 um exceed 70%, the highest 78% in the west zone. Global routing ends with
+one overflow on M6 and detailed routing with no violation.
+
+The tree places its root buffer at the clock pin, and a 42 um trunk up the
+middle channel reaches the root gates at y = 43.74 um (x = 89.4 to 95.9 um),
+two buffer levels from the pin for the path and cascade gates and three for
+the crossfade and register clock gates. At the slow corner the clk_core flops
+see 255.7 to 284.9 ps and the SRAM internal clock points (pin arrival plus 40
+or 70 ps) 263.1 to 283.0 ps, so the skew is 29.2 ps against 80 ps and the
+insertion 284.9 ps against 350 ps. The clk_reg flops see 264.5 to 279.1 ps
+against 420 ps. The root gate enables keep at least 231.6 ps of setup and
+172.8 ps of hold.
+
+The drop analysis gives the 1.0 layout 2.53% on VDD and 2.14% on VSS, as its
+sign-off did. With the derivative's feed points and the 1.0 power of each
+instance of the same name, or else of the same master (98.4 mW, of which
+86.5 mW in the 18 SRAMs, against 128.5 mW), the derivative reads 2.48% on VDD
+(15.6 mV, over the front history macro of path 1 column 1) and 1.91% on VSS.
+The lattice of the plan puts six of the nine VDD bumps (rows at y = 1.3 and
+101.3 um) and four of the eight VSS bumps (x = 2.2 and 152.2 um) at the die
+edge with half a pad over the block. Moved by 12.5 or 25 um in either
+direction, the lattice gives at most 2.84% (VSS). These figures are estimates,
+because the activity is that of the 1.0 workload and the SRAM power rests on
+the estimates of the specification.
+
+The SRAM reads are registered at the macros. At the slow corner the 218 ps
+access reads 239.8 ps with the SRAM derate of 1.10, the wire to the read
+register adds 0.3 ps, and the slack is at least 707.6 ps. From the read
+registers to the pre-adders the slack is at least 74.2 ps (path 0 column 1,
+17.6 um), and the longest spread (52.2 um in path 1 column 0) keeps 193.9 ps.
+At the fast corner the macro outputs meet hold at their read registers by at
+least 131.0 ps, the flops that drive the macro inputs by at least 16.0 ps, and
+the read registers at their next flops by at least 13.7 ps. The SRAM path
+figures are estimates, because the SRAM views have a typical corner only. The
+whole layout meets setup by 22.98 ps and hold by 7.72 ps.
+
+At three columns the RTL decodes column 3 of the coefficient window as outside
+the map. The simulation read ``ID`` as 0x43534601, wrote and read back a word
+of column 2 with OKAY, and got SLVERR with data 0 for a read and SLVERR for a
+write at column 3, after which the column 2 word was unchanged. The same
+accesses at four columns got OKAY.
+
+The 7,544 scan flops form eight chains of exactly 943, and no chain ends on a
+flop of the reset logic. Both ends of every chain lie within 16.6 um of the
+south edge and 4 to 94 um from their pins (13 to 100 um in 1.0). The longest
+chain runs 1.70 mm, and hold in the shift mode is met by 7.72 ps at the fast
+corner.
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ============================
+D1    The testbench patch of the plan keeps     medium    The testbench patch moves those accesses  runs ``core_reset`` and
+      the accesses of runs ``core_reset`` and             to column C-1 and indexes the words by    ``registers`` at three
+      ``registers`` to column 3                           C. The ``registers`` run reads and        columns (``make
+      (``coef_address(3, 5, 2)``,                         writes column 3 and expects SLVERR, data  c3-function``), vector check
+      ``coef_address(3, 13, 9)`` and                      0 and no change in columns 0 to 2, and    in CI
+      ``core_reset_during_write(3, 2, 2)``)               ``core_reset`` writes column 3 of set 5
+      and the word index of four columns (``64            and runs the set. The vectors are
+      * set``). csf_c3 answers each access                generated at three columns into
+      with SLVERR, so both runs fail. The plan            ``tests/cases/c3``.
+      lists a fourth-column access that the
+      patch does not hold, and no vectors at
+      three columns are in the checkout.
+D2    ``ID`` reads 0x43534601 in both           low       The derivative's RTL patch sets ``ID``    runs ``registers`` and
+      products, so software can tell them                 to 0x43534603, and the interface states   ``phase`` at three columns,
+      apart only by an access that gets SLVERR            both values. The block's ``ID`` stays as  which read ``ID``
+      (a read at 0x1C00), which many hosts                released.
+      take as a bus fault. A driver that
+      trusts ``ID`` and loads a 64-tap set
+      into csf_c3 gets SLVERR on the 16 words
+      of column 3 and a 48-tap filter of the
+      outer 24 tap pairs, whose mirror taps
+      fall at other ages.
+D3    The plan puts the reach of the gated      low       None in the layout. The tree balances     own skew and insertion
+      branches at about 60 um and of the                  the branches to 29.2 ps of skew, and the  checks on the derivative
+      ungated ones at about 50 um, and the                divider's path to its gate keeps 518 ps.
+      register clock divider within a few                 The plan now gives the measured reach.
+      micrometres of the entry. In the first
+      layout the sinks lie up to 102.7 um
+      (path 0), 85.0 um (path 1), 112.5 um
+      (cascade) and 94.4 um (crossfade) from
+      the root gates, the ungated ones up to
+      135.2 um (median 91.1 um against 42.0
+      and 46.2 um for the paths), and the
+      divider flop 72 um from the register
+      clock gate.
+====  ========================================  ========  ========================================  ============================

@@ -139,7 +139,7 @@ named read as 0.
 =======  ================  ======  ===========  ===========================================
 Offset   Name              Access  Reset        Fields
 =======  ================  ======  ===========  ===========================================
-0x000    ID                RO      0x43534601   block identifier
+0x000    ID                RO      0x43534601   block identifier (0x43534603 in ``csf_c3``, 4.4)
 0x004    CTRL              RW      0x00000400   [0] ENABLE, [1] CLASS_OVERRIDE,
                                                 [7:4] CLASS_VALUE, [11:8] XFADE_SHIFT
 0x008    STATUS            RO/W1C  0x00000000   see 4.3
@@ -213,9 +213,29 @@ reset and kept through a register reset that meets no clearing write.
 ----------------------
 
 The coefficient window spans 0x1000 to 0x1FFF. Address bits 11:10 give the
-column, bits 9:6 the set and bits 5:2 the word (0 to 15) within the set. A
-column beyond ``COLUMNS`` - 1 gets SLVERR. The word layout is given in the
-specification, section 3.3.
+column, bits 9:6 the set and bits 5:2 the word (0 to 15) within the set. The
+word layout is given in the specification, section 3.3. The block has four
+columns and its derivative ``csf_c3`` three, so the columns in the map differ
+as the table shows.
+
+======  ================  ===========  ==============
+Column  Addresses         csf (C = 4)  csf_c3 (C = 3)
+======  ================  ===========  ==============
+0       0x1000 to 0x13FF  in the map   in the map
+1       0x1400 to 0x17FF  in the map   in the map
+2       0x1800 to 0x1BFF  in the map   in the map
+3       0x1C00 to 0x1FFF  in the map   outside
+======  ================  ===========  ==============
+
+A column beyond ``COLUMNS`` - 1 is outside the map, whatever its set, word,
+byte strobes and set owner. A read of it gets SLVERR and returns 0. A write
+gets SLVERR and changes nothing, neither a coefficient of either path's copy
+nor a register. Neither reaches a coefficient macro, so each is answered like
+a register access (4.1).
+
+The ``ID`` register tells the products apart by its low byte. It reads
+0x43534601 in the block and 0x43534603 in ``csf_c3``, so a driver reads the
+column count before it loads a set.
 
 5 Requests that meet
 ====================

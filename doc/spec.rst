@@ -246,6 +246,33 @@ each in a free cycle of its own path, and the write response follows the
 later of the two. A coefficient read returns the word of path 0's copy. Each
 path therefore holds a full copy of all 16 sets.
 
+4.4 Column count
+----------------
+
+The column count C is the number of tap columns in each path. Every column
+has the same logic and macros, and the schedule, the coefficient word layout
+and the registers outside the coefficient window do not depend on C. The taps
+at each setting are given in section 2, and the coefficient window of each
+product in *Pulsatilla-CSF interface*, section 4.4. The table compares the
+block with its three-column derivative ``csf_c3``.
+
+==================================  ===============  ===============
+Quantity                            C = 4 (csf)      C = 3 (csf_c3)
+==================================  ===============  ===============
+Columns of each path                0 to 3           0 to 2
+History macros (fakeregfile_32x46)  16               12
+Coefficient macros                  8                6
+(fakeram7_256x32)
+==================================  ===============  ===============
+
+Front half c and mirror half c exist for c = 0 to C-1, each with the 32
+history slots of section 4.2, and the last front half (c = C-1) feeds the
+last mirror half. A coefficient macro holds the words ``16 * set + i/2`` of
+its own column at every C. The partial-sum chain of section 4.1 has one
+stage fewer at C = 3, so the pipeline cycles of section 5.6 are one fewer at
+every ratio (26, 39, 60 and 65, as simulated at ``COLUMNS`` = 3). The group
+delay follows from the tap count in the same way as at C = 4.
+
 5 Sets, switching and the gain loop
 ===================================
 

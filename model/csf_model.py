@@ -113,6 +113,18 @@ def coefficient_address(set_index, local_pair):
     return 16 * set_index + local_pair // 2
 
 
+def set_line(set_index, column, word, columns=COLUMNS_DEFAULT):
+    if not 0 <= column < columns:
+        raise ValueError("column beyond the block's columns")
+    return SET_WORDS * (columns * set_index + column) + word
+
+
+def set_columns(words, set_index, columns=COLUMNS_DEFAULT):
+    base = set_line(set_index, 0, 0, columns)
+    return [words[base + SET_WORDS * column:base + SET_WORDS * (column + 1)]
+            for column in range(columns)]
+
+
 # ------------------------------------------------------------------------------
 # Filter path
 # ------------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # Generator of the filter test vectors
 # ------------------------------------------------------------------------------
 
+import argparse
 import filecmp
 import math
 import os
@@ -15,12 +16,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import csf_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 
-COLUMNS = 4
+# Vector folder of each column count
+#            columns  folder
+PRODUCTS = {
+    4:       "tests/cases",
+    3:       "tests/cases/c3",
+}
 
 DETECTOR_WINDOW = 6
 
+# Tap counts are those at four columns. With fewer columns every count is
+# scaled by the same ratio, so the full sets keep their full length.
 # Cut-off in cycles per stream sample, at the -6 dB point of the sinc
 #          set  code  taps  cutoff
 SET_TABLE = [
@@ -65,25 +72,30 @@ def design_low_pass(taps, cutoff):
     return half + half[::-1]
 
 
-def build_sets():
+def scaled_taps(taps, columns):
+    return taps * columns // 4
+
+
+def build_sets(columns):
     sets = {}
     for set_index, code, taps, cutoff in SET_TABLE:
-        length = model.tap_count(model.ratio_of_code(code), COLUMNS)
+        taps = scaled_taps(taps, columns)
+        length = model.tap_count(model.ratio_of_code(code), columns)
         padding = (length - taps) // 2
         coefficients = [0] * padding + design_low_pass(taps, cutoff) + [0] * padding
         sets[set_index] = (code, coefficients)
     return sets
 
 
-def set_words(sets):
+def set_words(sets, columns):
     words = []
     for set_index in range(model.SETS):
         if set_index in sets:
             code, coefficients = sets[set_index]
-            columns = model.pack_coefficients(coefficients, model.ratio_of_code(code), COLUMNS)
+            packed = model.pack_coefficients(coefficients, model.ratio_of_code(code), columns)
         else:
-            columns = [[0] * model.SET_WORDS for _ in range(COLUMNS)]
-        for column_words in columns:
+            packed = [[0] * model.SET_WORDS for _ in range(columns)]
+        for column_words in packed:
             words.extend(column_words)
     return words
 
@@ -98,18 +110,17 @@ def descriptors(sets):
     return values
 
 
-def check_sets(sets, words):
+def check_sets(sets, words, columns):
+    assert len(words) == model.SETS * columns * model.SET_WORDS
     for set_index, (code, coefficients) in sets.items():
         ratio = model.ratio_of_code(code)
         assert coefficients == coefficients[::-1]
         assert sum(coefficients) == 32768
         assert all(model.sat(value, 16) == value for value in coefficients)
 
-        base = model.SET_WORDS * COLUMNS * set_index
-        columns = [words[base + model.SET_WORDS * column:base + model.SET_WORDS * (column + 1)]
-                   for column in range(COLUMNS)]
-        assert model.unpack_coefficients(columns, ratio, COLUMNS) == coefficients
-        for column_words in columns:
+        packed = model.set_columns(words, set_index, columns)
+        assert model.unpack_coefficients(packed, ratio, columns) == coefficients
+        for column_words in packed:
             assert not any(column_words[model.pairs_per_column(ratio) // 2:])
 
 
@@ -146,8 +157,8 @@ def tone(count, numerator, denominator, amplitude, start=0):
     return samples_i, samples_q
 
 
-def sign_pattern(coefficients, hold):
-    pattern = []
+def sign_pattern(coefficients, hold, lead=0):
+    pattern = [0] * lead
     for polarity in (1, -1):
         pattern.extend([0] * PATTERN_GAP)
         for value in coefficients:
@@ -158,9 +169,26 @@ def sign_pattern(coefficients, hold):
     return pattern
 
 
+# The half-band stages smear each held level into its neighbours, so the
+# output peak depends on the pattern's phase against the decimation. The
+# pattern is delayed by the fewest input samples that still reach both limits.
+def pattern_lead(code, coefficients):
+    ratio = model.ratio_of_code(code)
+    for lead in range(2 * ratio):
+        stream = model.cascade(sign_pattern(coefficients, ratio, lead))[code]
+        output = model.path_filter(stream, coefficients)
+        if 32767 in output and -32768 in output:
+            return lead
+    raise ValueError("the tap-sign pattern reaches no output limit at any phase")
+
+
 def noise_case(sets):
     code, coefficients = sets[PATTERN_SET]
-    pattern = sign_pattern(coefficients, model.ratio_of_code(code))
+    lead = pattern_lead(code, coefficients)
+    pattern = sign_pattern(coefficients, model.ratio_of_code(code), lead)
+
+    # The pattern starts on a multiple of the largest ratio, as in the search
+    pattern.extend([0] * (-len(pattern) % 8))
     count = NOISE_SAMPLES - SQUARE_SAMPLES - len(pattern)
 
     generator = Xorshift(0x2545F491)
@@ -219,12 +247,12 @@ def pack_pairs(values_i, values_q, bits):
             for i, q in zip(values_i, values_q)]
 
 
-def generate(folder):
+def generate(folder, columns):
     written = []
 
-    sets = build_sets()
-    words = set_words(sets)
-    check_sets(sets, words)
+    sets = build_sets(columns)
+    words = set_words(sets, columns)
+    check_sets(sets, words, columns)
     written.append(write_lines(folder, "sets.hex", words, 8))
     written.append(write_lines(folder, "desc.hex", descriptors(sets), 3))
 
@@ -241,15 +269,17 @@ def generate(folder):
             output_i, output_q = model.path_complex(streams_i[code], streams_q[code], coefficients)
 
             # Cross-check against the column schedule and the stored word layout
-            base = model.SET_WORDS * COLUMNS * set_index
-            columns = [words[base + model.SET_WORDS * column:base + model.SET_WORDS * (column + 1)]
-                       for column in range(COLUMNS)]
+            packed = model.set_columns(words, set_index, columns)
             ratio = model.ratio_of_code(code)
-            assert model.path_filter_by_columns(streams_i[code], columns, ratio, COLUMNS) == output_i
-            assert model.path_filter_by_columns(streams_q[code], columns, ratio, COLUMNS) == output_q
+            assert model.path_filter_by_columns(streams_i[code], packed, ratio, columns) == output_i
+            assert model.path_filter_by_columns(streams_q[code], packed, ratio, columns) == output_q
 
+            # Only the tap-sign pattern reaches the output limits
+            limits = {32767, -32768} & set(output_i + output_q)
             if case == "noise" and set_index == PATTERN_SET:
-                assert 32767 in output_i and -32768 in output_i
+                assert limits == {32767, -32768}
+            else:
+                assert not limits
 
             written.append(write_lines(folder, f"{case}_set{set_index}.hex", pack_pairs(output_i, output_q, 16), 8))
 
@@ -272,39 +302,59 @@ def stale_files(folder, written):
 # ------------------------------------------------------------------------------
 
 
-def main(arguments):
-    if arguments not in ([], ["--check"]):
-        print("usage: gen_cases.py [--check]", file=sys.stderr)
-        return 2
+def write_product(columns):
+    folder = os.path.join(REPOSITORY, PRODUCTS[columns])
+    os.makedirs(folder, exist_ok=True)
+    written = generate(folder, columns)
+    for name in stale_files(folder, written):
+        os.remove(os.path.join(folder, name))
+    print(f"wrote {len(written)} files to {PRODUCTS[columns]}")
 
-    if not arguments:
-        os.makedirs(CASES_FOLDER, exist_ok=True)
-        written = generate(CASES_FOLDER)
-        for name in stale_files(CASES_FOLDER, written):
-            os.remove(os.path.join(CASES_FOLDER, name))
-        print(f"wrote {len(written)} files to tests/cases")
-        return 0
 
-    if not os.path.isdir(CASES_FOLDER):
-        print("FAIL: tests/cases does not exist")
-        return 1
+def check_product(columns):
+    folder = os.path.join(REPOSITORY, PRODUCTS[columns])
+    if not os.path.isdir(folder):
+        print(f"missing: {PRODUCTS[columns]}")
+        return False
 
     with tempfile.TemporaryDirectory() as scratch:
-        written = generate(scratch)
-        _, mismatch, missing = filecmp.cmpfiles(CASES_FOLDER, scratch, written, shallow=False)
-        extra = stale_files(CASES_FOLDER, written)
+        written = generate(scratch, columns)
+        _, mismatch, missing = filecmp.cmpfiles(folder, scratch, written, shallow=False)
+        extra = stale_files(folder, written)
 
     for name in mismatch:
-        print(f"differs: {name}")
+        print(f"differs: {PRODUCTS[columns]}/{name}")
     for name in missing:
-        print(f"missing: {name}")
+        print(f"missing: {PRODUCTS[columns]}/{name}")
     for name in extra:
-        print(f"not generated: {name}")
+        print(f"not generated: {PRODUCTS[columns]}/{name}")
 
     if mismatch or missing or extra:
-        print("FAIL: tests/cases differs from the generator")
+        return False
+    print(f"{PRODUCTS[columns]}: {len(written)} files match the generator at {columns} columns")
+    return True
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Write or check the filter test vectors.")
+    parser.add_argument("--columns", type=int, choices=sorted(PRODUCTS),
+                        help="only the vectors at this column count (default: every column count)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the committed vectors with the generator's output")
+    options = parser.parse_args(arguments)
+    products = [options.columns] if options.columns else sorted(PRODUCTS, reverse=True)
+
+    if not options.check:
+        for columns in products:
+            write_product(columns)
+        return 0
+
+    # Every product is compared, so that one report lists all differences
+    results = [check_product(columns) for columns in products]
+    if not all(results):
+        print("FAIL: the vectors differ from the generator")
         return 1
-    print(f"PASS: {len(written)} files match the generator")
+    print("PASS: the vectors match the generator")
     return 0
 
 

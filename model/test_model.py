@@ -76,7 +76,7 @@ class PathTest(unittest.TestCase):
 
     def test_sizes(self):
         self.assertEqual([model.tap_count(1 << code) for code in range(4)], [64, 128, 256, 256])
-        self.assertEqual(model.tap_count(1, columns=3), 48)
+        self.assertEqual([model.tap_count(1 << code, columns=3) for code in range(4)], [48, 96, 192, 192])
 
     def test_impulse_gives_coefficients(self):
         taps = ramp_taps(64)
@@ -120,20 +120,39 @@ class PathTest(unittest.TestCase):
         self.assertEqual(model.unpack_coefficients(words, 1), taps)
         self.assertEqual(model.coefficient_address(5, 7), 0x53)
 
+    def test_word_layout_at_three_columns(self):
+        taps = list(range(-12, 12)) + list(range(11, -13, -1))
+        words = model.pack_coefficients(taps, 1, columns=3)
+        self.assertEqual(len(words), 3)
+        self.assertEqual(words[0][0], 0xFFF5FFF4)
+        self.assertEqual(words[2][3], 0x000B000A)
+        self.assertEqual(model.unpack_coefficients(words, 1, columns=3), taps)
+        with self.assertRaises(ValueError):
+            model.pack_coefficients(taps, 1)
+
+    def test_set_lines(self):
+        self.assertEqual(model.set_line(5, 2, 7), 16 * 22 + 7)
+        self.assertEqual(model.set_line(5, 2, 7, columns=3), 16 * 17 + 7)
+        with self.assertRaises(ValueError):
+            model.set_line(0, 3, 0, columns=3)
+        words = list(range(16 * 16 * 3))
+        self.assertEqual(model.set_columns(words, 1, columns=3)[2][0], 80)
+
     def test_columns_match_direct_form(self):
         state = 12345
         stream = []
         for _ in range(300):
             state = (1103515245 * state + 12345) % (1 << 31)
             stream.append((state >> 8) % 16384 - 8192)
-        for code in range(4):
-            ratio = 1 << code
-            count = model.tap_count(ratio)
-            half = [((k * 7919) % 65536) - 32768 for k in range(count // 2)]
-            taps = half + half[::-1]
-            words = model.pack_coefficients(taps, ratio)
-            self.assertEqual(model.path_filter_by_columns(stream, words, ratio),
-                             model.path_filter(stream, taps))
+        for columns in (4, 3):
+            for code in range(4):
+                ratio = 1 << code
+                count = model.tap_count(ratio, columns)
+                half = [((k * 7919) % 65536) - 32768 for k in range(count // 2)]
+                taps = half + half[::-1]
+                words = model.pack_coefficients(taps, ratio, columns)
+                self.assertEqual(model.path_filter_by_columns(stream, words, ratio, columns),
+                                 model.path_filter(stream, taps))
 
 
 # ------------------------------------------------------------------------------
