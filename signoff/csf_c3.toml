@@ -180,3 +180,27 @@ command = "make c3-check-swap"
 says    = "FAIL"
 needs   = ["build/c3/build/csf/7_finish/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
 release = true
+
+# A hold path below the floor with no swapped cell on it, whose nets keep a
+# tenth of their capacitance, fails the slack check.
+[[fault]]
+name    = "c3_hold_lost"
+build   = "python3 tests/faults/damage_layout.py light-path-nets build/c3/leakage/build/csf/7_finish/csf.spef build/c3/leakage/build/csf/checks/slack/swap_func_fast.tsv build/c3/build/csf/7_finish/csf.def build/c3/leakage/build/csf/7_finish/csf.def"
+command = "make c3-check-slack"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/7_finish/csf.def", "build/c3/build/csf/7_finish/csf.spef",
+           "build/c3/leakage/build/csf/7_finish/csf.def", "build/c3/leakage/build/csf/7_finish/csf.spef",
+           "build/c3/leakage/build/csf/checks/slack/swap_func_fast.tsv"]
+release = true
+
+# An unswapped cell on a hold path that takes its SLVT flavour fails the
+# slack check, since a swapped cell on a hold path must not lose hold.
+[[fault]]
+name    = "c3_hold_path_swapped"
+build   = "python3 tests/faults/damage_layout.py faster-path-cell build/c3/leakage/build/csf/7_finish/csf.def build/c3/leakage/build/csf/checks/slack/swap_func_fast.tsv build/c3/build/csf/7_finish/csf.def"
+command = "make c3-check-slack"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/7_finish/csf.def", "build/c3/build/csf/7_finish/csf.spef",
+           "build/c3/leakage/build/csf/7_finish/csf.def", "build/c3/leakage/build/csf/7_finish/csf.spef",
+           "build/c3/leakage/build/csf/checks/slack/swap_func_fast.tsv"]
+release = true
