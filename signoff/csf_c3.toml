@@ -47,19 +47,22 @@ reason = "threshold-voltage swap on the finished layout: same cells in the same 
 # ------------------------------------------------------------------------------
 
 # Fixed from a trial round of the stage on the derivative's layout before the
-# first sign-off run. The stage's survey at the slow corner read 284.9 uW of
-# cell leakage before and 203.7 uW after 4,114 swaps (28.5% less). Sign-off
-# reads about 1.2 times the survey's figure under the workload's activity
-# (1.20 on 1.1 and 1.19 on 1.2), so the cells are expected near 0.245 mW. The
-# 18 SRAM views leak 2.3202 mW (128.9 uW each), which no swap changes.
+# first sign-off run. On the layout with the derivative's own identifier, the
+# stage's survey at the slow corner read 307.1 uW of cell leakage before and
+# 222.0 uW after 4,219 swaps (27.7% less). Sign-off reads about 1.2 times the
+# survey's figure under the workload's activity (1.20 on 1.1 and 1.19 on
+# 1.2), so the cells are expected near 0.266 mW. The 18 SRAM views leak
+# 2.3202 mW (128.9 uW each), which no swap changes. The first trial, on the
+# layout before the identifier changed, read 284.9 and 203.7 uW, since
+# synthesis then gave 3,196 SLVT cells after repair instead of 3,624.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 2.571
+max    = 2.593
 
 [[goal]]
 figure = "cell_leakage_power_mw"
 value  = "leakage_power_mw - 2.3202"
-max    = 0.250
+max    = 0.272
 
 [[goal]]
 figure = "cells_resized"
