@@ -326,3 +326,25 @@ swapped-cell bound catches. The other keeps a tenth of the capacitance of
 the nets on the hold path below the floor that carries the most, with no
 swapped cell on it, and its endpoint falls from 18.034 ps to -0.143 ps at
 the fast corner.
+
+13 Derivative csf_c3
+====================
+
+``make c3-checks`` runs every check of the block on the derivative. The
+placement check (``flow/check_placed.tcl``) reads the placed layout under
+``build/c3/build/csf``. With an odd column count it requires ``clk_core``
+over the channel of the middle south cluster, since that row has no gap.
+The checks of section 1 and the swap and slack checks of section 12 then run
+on the swapped layout in the folder ``build/c3/leakage``, with the
+derivative's outline, placement and chain table, and against its layout
+before the swap. ``signoff/csf_c3.toml`` replays a bad input for each of
+them at every release, the same bad inputs on which each check was first
+seen to fail on the block. The mutant proof of section 10 is not run on the
+derivative, since its miter is written for four columns.
+
+The derivative's figures of run 23 are these: utilization 53.7% at the
+start and 60.3% routed, skew 26.8 ps (SS) and 41.9 ps (FF), insertion
+275.4 ps (clk_core) and 279.6 ps (clk_reg) at the slow corner, hold buffers
+1.68%, SLVT 5.2%, idle over full load 12.0%, 14.4% and 11.8% at the typical,
+slow and fast corners, 0 chains failing, 0 unknown cycles, 0 errors from an
+unknown start, 0 swap faults and 0 slack faults.

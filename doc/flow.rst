@@ -471,3 +471,38 @@ and ``eco/leakage/finish.tcl`` writes the database, DEF, netlist and
 parasitics, from which the GDS is merged again. ``eco/leakage/README.rst``
 gives the survey, the rules and the goals, and the ECO record in ``runs/``
 the result.
+
+14 Three-column derivative
+==========================
+
+The derivative ``csf_c3`` is laid out by the same scripts as the block, with
+the column count that make passes (``COLUMNS``, exported to every stage).
+The scripts find the macros, clusters and channels by query, and only the
+settings below depend on the count.
+
+==================  =======================  =======================
+Setting             ``COLUMNS`` = 4 (csf)    ``COLUMNS`` = 3 (csf_c3)
+==================  =======================  =======================
+core, W x H         168.48 x 113.40 um       152.28 x 100.44 um
+south row           gap of 5.40 um after     no gap
+                    column 1
+clock entry         middle of the gap        middle of column 1's
+                                             channel (x = 93.42 um)
+root gates          three rows above the     three rows above the
+                    gap                      south macros
+supply feed points  ``csf.power.toml``        ``csf_c3.power.toml``
+==================  =======================  =======================
+
+The outline of the derivative was derived by the rule of section 1 from its
+first synthesis: 4,909.9 um2 of cells and 3,332.4 um2 of SRAMs give
+15,263 um2 of core at 54%, a height of 100.44 um and a width of 152.28 um.
+With an odd column count a cluster stands at the middle of the south row, so
+the clock and the south pins enter through that cluster's channel, which is
+16.2 um wide and holds cells. The placement check accepts the clock pin over
+the south gap or, with an odd count, over the middle channel.
+
+The flow runs in the patched copy under ``build/c3`` (``derivative/c3/c3.mk``),
+and the leakage stage of section 13 then runs in a copy of its own under
+``build/c3/leakage``, with the derivative's finished layout as its start.
+After the changes to the shared scripts the 1.0 layout was built again, and
+its DEF and netlist were byte for byte those of before (run 22).
