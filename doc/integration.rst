@@ -316,3 +316,58 @@ GDS         the swapped cells draw their own implant layers.
 From this release the Liberty models of every layout carry the
 ``cell_leakage_power`` line, those of 1.0 and 1.1 included when they are
 built again.
+
+12 Derivative csf_c3
+====================
+
+The derivative ``csf_c3`` is the 1.1 block with three tap columns in each
+path, laid out in an outline of its own, and with the leakage recovery of
+release 1.2. Its ports, port budgets, clocks, modes, resets and scan ports
+are those of the block, so it drops into the same place in the receive chain
+on a smaller footprint. The table gives what differs for chip integration,
+from the layout of run 23 and its hand-off views.
+
+==================================  ======================  ======================
+Item                                csf (1.2)               csf_c3
+==================================  ======================  ======================
+Die                                 170.64 x 115.56 um      154.44 x 102.60 um
+Core                                168.48 x 113.40 um      152.28 x 100.44 um
+SRAM macros                         24                      18
+Taps at 100 MHz, at 20 MHz          64, 256                 48, 192
+``ID``                              0x43534601              0x43534603
+Coefficient window                  columns 0 to 3          columns 0 to 2, column
+                                                            3 gets SLVERR
+``clk_core`` pin, from the west     middle of the south     93.42 um, in the
+edge                                gap                     middle south channel
+North pins                          over the west zone      over the west zone,
+                                                            within 43 um
+Mean clk_core arrival, SS / FF      253 / 143 ps            242 / 139 ps
+Mean clk_reg arrival, SS / FF       257 / 146 ps            254 / 150 ps
+Skew at the port registers          9.1 ps                  12.4 ps
+``clk_core`` tree path in the       240.8 / 177.4 /         250.3 / 184.8 /
+models, SS / TT / FF                143.0 ps                148.0 ps
+Leakage in the models, SS / TT /    3.330 / 3.123 /         2.542 / 2.348 /
+FF, no activity                     3.112 mW                2.337 mW
+Power at the workload, SS           \-                      97.2 mW, of which
+                                                            86.5 mW SRAMs
+Idle power, SS                      1.389 mW                1.513 mW
+Bumps, 50 um lattice per rail       9 VDD, 8 VSS            9 VDD, 8 VSS
+Static drop, VDD / VSS              2.53 / 2.14%            2.50 / 1.94%
+==================================  ======================  ======================
+
+The west, east and north pins keep their layers (M4 west and east, M5 north
+and south), their order and their edges. The pin positions along each edge
+differ, since the edges are shorter, so the top's routing to the block
+follows the derivative's LEF. The bumps stand on the same lattice, centred on
+the die, and six of the nine VDD bumps and four of the eight VSS bumps fall
+at the die's edge with half a pad over the block.
+
+Software reads ``ID`` to tell the products apart before it loads a set. A
+set written for four columns cannot be loaded into the derivative: the
+words of column 3 get SLVERR, and a 48-tap set must be designed for it.
+
+The hand-off views are built by ``make views`` under
+``build/c3/leakage/build/csf/handoff/``, with the same files as the block's:
+database, DEF, GDS and netlist, SDC of each mode, SPEF, LEF, Liberty models
+at the slow, typical and fast corners, and the clock report with the
+insertion to each of the 18 SRAM clock pins and the idle power.

@@ -22,7 +22,9 @@ committed as e4e69ff to f5b8adf. From run 16 on, the figures are those of
 the ECO's layout of release 1.1, and run 17 rebuilt the 1.0 layout with the
 figures of run 14. From run 20 on, they are those of the swapped layout of
 release 1.2, and the changes of run 20 were committed as efc4b1b to
-e37863d.
+e37863d. From run 22 on, they are those of the three-column derivative
+csf_c3: run 22 gives its layout before the swap, and run 23 the swapped
+layout. The changes of run 22 were committed as 651c5e3 to 7fa3c99.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -48,6 +50,8 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 19   release 1.1 (PASS)            +27.2      0       +8.3       0           0      6,728        02aedb6
 20   ECO, leakage recovery         +14.3      0       +8.3       0           0      6,728        e3355b7+
 21   release 1.2 (PASS)            +14.3      0       +8.3       0           0      6,728        e37863d
+22   derivative, layouts, trials   +22.3      0       +7.6       0           0      5,786        b603f5f+
+23   derivative, sign-off (FAIL)   +13.2      0       +7.5       0           0      5,786        7fa3c99
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -90,4 +94,9 @@ The records are these:
   worst paths against the margins;
 * ``21_release_1_2.rst``, the whole sign-off of the three releases and the
   release run of version 1.2 on one clean clone, and its hand-off views;
+* ``22_derivative_layouts.rst``, the outline and first layouts of the
+  three-column derivative, the 1.0 layout rebuilt unchanged by the shared
+  scripts, and the leakage trials that set its goals;
+* ``23_derivative_signoff.rst``, the first sign-off run of the derivative,
+  which failed only on its missing record;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

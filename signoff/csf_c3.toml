@@ -106,6 +106,16 @@ says    = "FAIL"
 needs   = ["build/c3/build/csf/4_place/csf.def"]
 release = true
 
+# The clock pin moved off the middle channel of the south row fails the
+# placement check's clock entry rule for an odd column count.
+[[fault]]
+name    = "c3_clock_pin_off_entry"
+build   = "python3 tests/faults/damage_layout.py move-clock-pin build/c3/build/csf/4_place/csf.def"
+command = "make c3-check-floorplan"
+says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def"]
+release = true
+
 [[fault]]
 name    = "c3_skew_without_tree"
 build   = "cp build/c3/build/csf/4_place/csf.def build/c3/leakage/build/csf/7_finish/csf.def"

@@ -90,10 +90,11 @@ c3-function: $(C3)/design.json
 # Checks, sign-off and views
 # ------------------------------------------------------------------------------
 
-# The floorplan check reads the placed layout. The other own checks, and the
-# two checks of the swap, read the final one.
+# The floorplan check reads the placed layout and never rebuilds it. The
+# other own checks, and the two checks of the swap, read the final one.
 c3-check-floorplan: $(C3)/design.json
-	@$(C3_MAKE) check-floorplan
+	@test -s $(C3_BUILD)/4_place/csf.def || { echo "FAIL: $(C3_BUILD)/4_place/csf.def is missing"; exit 1; }
+	cd $(C3) && COLUMNS=3 PLACED_DEF=build/$(DESIGN)/4_place/csf.def $(CHECK_RUN) flow/check_placed.tcl
 
 c3-checks: $(C3)/design.json
 	@status=0; \

@@ -48,6 +48,16 @@ def rotate_macro(text):
     return text
 
 
+# The clock pin moves 20 um east along the south edge, off its entry.
+def move_clock_pin(text):
+    text, count = re.subn(r"(- clk_core \+ NET clk_core .*?\+ FIXED \( )(\d+) (\d+ \) N ;)",
+                          lambda match: f"{match.group(1)}{int(match.group(2)) + 20000} {match.group(3)}",
+                          text, count=1, flags=re.S)
+    if not count:
+        sys.exit("damage_layout: no clk_core pin in the DEF")
+    return text
+
+
 # The scan input of one flop, found in the chain table, is tied low, which
 # breaks its chain.
 def tie_scan_input(text, chains, chain, position):
@@ -190,7 +200,7 @@ def light_path_nets(text, table, start_def, final_def):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|swap-clock-buffer DEF, "
+        sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|move-clock-pin|swap-clock-buffer DEF, "
                  "faster-path-cell DEF SLACK_TABLE START_DEF, light-path-nets SPEF SLACK_TABLE START_DEF DEF, "
                  "or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
     action, path = sys.argv[1], Path(sys.argv[2])
@@ -201,6 +211,8 @@ def main():
         text = all_slvt(text)
     elif action == "rotate-macro":
         text = rotate_macro(text)
+    elif action == "move-clock-pin":
+        text = move_clock_pin(text)
     elif action == "swap-clock-buffer":
         text = swap_clock_buffer(text)
     elif action == "faster-path-cell" and len(sys.argv) == 5:
