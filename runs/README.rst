@@ -52,6 +52,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 21   release 1.2 (PASS)            +14.3      0       +8.3       0           0      6,728        e37863d
 22   derivative, layouts, trials   +22.3      0       +7.6       0           0      5,786        b603f5f+
 23   derivative, sign-off (FAIL)   +13.2      0       +7.5       0           0      5,786        7fa3c99
+24   derivative, release (FAIL)    +13.2      0       +7.5       0           0      5,786        e4b3ba3
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -99,4 +100,7 @@ The records are these:
   scripts, and the leakage trials that set its goals;
 * ``23_derivative_signoff.rst``, the first sign-off run of the derivative,
   which failed only on its missing record;
+* ``24_derivative_release_trial.rst``, the release run of the derivative on
+  the working build, which caught 12 of its 13 faults, and the fix of the
+  placement check's target;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
