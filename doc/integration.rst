@@ -198,7 +198,13 @@ VSS   8 (80 feed points)     2.14% (13.5 mV)      0.86%
 
 To keep the block within its share, the chip must land a bump of each rail
 every 50 um over each instance, each with a pad of at least 16 um on the
-block's M9 straps, or an equivalent feed onto those straps. Any resistance
+block's M9 straps, or an equivalent feed onto those straps. The bumps must
+also stand on the analysed lattice, centred on the block
+(``signoff/csf.power.toml`` gives the feed points). The review of the
+derivative repeated the analysis with the same solver and the 1.0 power of
+each instance, and with the lattice moved 25 um north or south it read 3.11%
+on VDD, above the share. The feed points are therefore part of the block's
+integration requirement, not only their pitch. Any resistance
 between the bump and the M9 straps counts against the headroom in the table,
 about 3 mV on VDD. The SRAM power of the analysis (1.5 mW per 256x32 and
 1.0 mW per 32x46, added to the power of the kit's views) is an estimate.
