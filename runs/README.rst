@@ -53,6 +53,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 22   derivative, layouts, trials   +22.3      0       +7.6       0           0      5,786        b603f5f+
 23   derivative, sign-off (FAIL)   +13.2      0       +7.5       0           0      5,786        7fa3c99
 24   derivative, release (FAIL)    +13.2      0       +7.5       0           0      5,786        e4b3ba3
+25   release 1.3 (PASS)            +13.2      0       +7.5       0           0      5,786        627ba25
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -103,4 +104,6 @@ The records are these:
 * ``24_derivative_release_trial.rst``, the release run of the derivative on
   the working build, which caught 12 of its 13 faults, and the fix of the
   placement check's target;
+* ``25_release_1_3.rst``, the whole sign-off of the four layouts and the
+  release run of the derivative on one clean clone, and its hand-off views;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

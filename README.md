@@ -11,25 +11,69 @@ The block is one flat level, `csf`, with 24 SRAM macros and about 41,000
 standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C).
 
-![Layout](doc/layout.png)
+`csf`, with four tap columns in each path, is the block. Its derivative
+product `csf_c3` has three: 48 taps at the 100 MHz setting, 192 at 20 MHz and
+below, 18 SRAM macros and about 35,000 standard cells, laid out from its own
+synthesis in an outline of its own at the same targets.
+
+![Layout of csf](doc/layout.png)
 
 ## Status
 
-This is release 1.2 of the block. It cuts the leakage of the standard cells
-by a quarter, by moving 4,411 cells of the data path of the finished 1.1
-layout to a higher threshold voltage where timing allows, as an ECO that
-changes only cell masters (`eco/leakage/README.rst`). Function, ports,
-placement, clock tree and wires are those of release 1.1. The figures of 1.2
-come from commit e37863d: on a clean clone of it,
-`make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** on all three
-sign-off configurations, `signoff/csf.toml` for the 1.0 layout,
-`signoff/csf_overrun.toml` for 1.1 and `signoff/csf_leakage.toml` for 1.2,
-with every one of the project's own checks passing on all three layouts, and
-the release run of the new configuration,
-`signoff run signoff/csf_leakage.toml --release`, then passed on the same
-clone (run 21). `signoff/pending` holds no row. Releases 1.0 (commit
-dda62fe) and 1.1 (commit 02aedb6) stand as they were, and make rebuilds
-their layouts unchanged.
+This is release 1.3. It adds the derivative `csf_c3`, built from the RTL
+of release 1.1 at three columns with its own identifier, through every stage
+of the block's flow and the leakage recovery of release 1.2
+(`derivative/c3/README.rst`). The figures of 1.3 come from commit 627ba25:
+on a clean clone of it, `make signoff SIGNOFF_ARGS=--record` gave
+**SIGNOFF PASS** on all four sign-off configurations, `signoff/csf.toml` for
+the 1.0 layout, `signoff/csf_overrun.toml` for 1.1,
+`signoff/csf_leakage.toml` for 1.2 and `signoff/csf_c3.toml` for the
+derivative, with every one of the project's own checks passing on all four
+layouts, and the release run of the new configuration,
+`signoff run signoff/csf_c3.toml --release`, then passed on the same clone
+(run 25). `signoff/pending` holds one row, of the project's own: the
+equivalence checker's job on the derivative's placed netlist ends with no
+proof (`make c3-equiv`, section Closed and open). Releases 1.0 (commit dda62fe),
+1.1 (commit 02aedb6) and 1.2 (commit e37863d) stand as they were, and make
+rebuilds their layouts unchanged.
+
+### Release 1.3: the derivative csf_c3
+
+The derivative is built by `make c3-layout` in a patched copy under
+`build/c3/`, and signed off by `make c3-signoff`. Its outline was derived from
+its first synthesis by the block's rule (3:2, 54% of cells and SRAMs at the
+start) and frozen before its first placement. The clock enters through the
+channel of the middle south cluster, since with three clusters a cluster
+stands at the middle of the south row.
+
+![Layout of csf_c3, at the scale of the block's picture](doc/c3_layout.png)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Die area, outline from the first synthesis | 15,845 to 15,846 um2 | 15,845.5 um2 (154.44 x 102.60 um), 80.4% of the block's 19,719.2 um2 | sign-off `goals`, run 25 |
+| Cells | 62,000 | 31,586 synthesized, 35,426 placed (block: 36,823 and 41,279) | sign-off `size`, run 25 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +13.2 ps | sign-off `slack`, run 25 |
+| Hold slack, SS and FF, both modes | 0 ps or more | +7.5 ps (FF), +23.3 ps (SS), +12.9 ps (TT) | sign-off `slack`, run 25 |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 26.8 ps (SS), 41.9 ps (FF) | `make c3-checks`, run 25 |
+| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | 275.4 ps and 279.6 ps (SS) | `make c3-checks`, run 25 |
+| Hold buffers | under 10% of cell area | 1.68% | `make c3-checks`, run 25 |
+| Idle over full-load standard-cell power | 15% at each corner | 12.0% (TT), 14.4% (SS), 11.8% (FF) | `make c3-checks`, run 25 |
+| Idle power, SS | none | 1.513 mW (block 1.2: 1.389 mW) | `make c3-checks`, run 25 |
+| Leakage, SS, at the workload | 2.593 mW (trial round) | 2.580 mW (block 1.2: 3.375 mW) | sign-off `goals`, run 25 |
+| Leakage of the standard cells | 0.272 mW (trial round) | 0.2601 mW | sign-off `goals`, run 25 |
+| Cells resized by the leakage stage; added, removed, moved; nets routed again | 4,500; 0, 0, 0; 0 | 4,219; 0, 0, 0; 0 | sign-off `frozen`, run 25 |
+| Setup and hold against the layout before the swap, every endpoint, SS, FF and TT | 10 ps or the start slack; not lower on a hold path with a swapped cell, 20 ps or the start slack elsewhere | met, 0 faults | `make c3-check-slack`, run 25 |
+| SLVT cells | 32% | 5.2% | `make c3-checks`, run 25 |
+| Static drop per rail, bumps every 50 um, slow corner | 3% | 2.50% VDD, 1.94% VSS | sign-off `ir`, run 25 |
+| Utilization at the start | 54% | 53.7% of the frozen core | `make c3-checks`, run 25 |
+| Cycles per output, 100 MHz (48 taps) and 20 MHz (192 taps) | 8 and 32 | 8.0 and 32.0 | testbench, run 25 |
+| Fourth-column access | SLVERR, data 0, no change | as specified | testbench `registers` and `core_reset`, run 25 |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 25 |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | sign-off `mutants`, run 25 |
+| Scan shift through all 8 chains | no failure | 0 chains fail (943 flops each) | `make c3-checks`, run 25 |
+| Unknown control outputs after reset, unknown start | none | 0 cycles, 0 errors | `make c3-checks`, run 25 |
+| Equivalence with the derivative's netlist | proved | all 7,550 registers | sign-off `equiv`, run 25 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 25 |
 
 ### Release 1.2
 
@@ -171,6 +215,13 @@ The closure work fixed these at their cause:
 - Release 1.2 recovers a quarter of the standard cells' leakage with a
   threshold-voltage swap that changes no cell place and no wire, checked
   endpoint by endpoint against 1.1 at both corners and in both modes.
+- Release 1.3 lays out the three-column derivative with the block's own
+  flow scripts, which take the column count, while the 1.0 layout rebuilds
+  with the same DEF and netlist (run 22). The review of its plan (design
+  review, section 8) found a testbench patch that still addressed column 3,
+  an identifier that did not tell the products apart, and a wrong reach of
+  the clock branches in the plan. Each was fixed, and the derivative reads
+  `ID` 0x43534603.
 
 These stay open, each with its figure and reason:
 
@@ -214,14 +265,48 @@ These stay open, each with its figure and reason:
   driver ahead of it, so 3,008 endpoints without a swapped cell on their path
   lost up to 1.2 ps at the fast corner and 3.3 ps at the slow corner (run 20).
   Holding every endpoint at its 1.1 slack kept fewer than half of the swaps.
-- The own slack check reads endpoint tables only, so the rule for endpoints
-  with a swapped cell on their hold path rests on the stage, and the stage
-  does not time the typical corner.
+- The swap stage itself does not time the typical corner. From release 1.3
+  the own slack check times both layouts itself at the slow, fast and
+  typical corners, finds the swapped cells on each endpoint's worst hold
+  path and holds the whole rule. On the 1.2 layout it passes with 0 faults,
+  and hold at the typical corner stays at 15.1 ps.
 - Setup slack at SS fell from +27.2 ps to +14.3 ps, since the swap spends
   slack down to its 10 ps margin in the stage's timer.
 - The plan's estimate of the swaps charged each cell the whole slack of its
   worst path, so it overstated the saving (27% against 25.1% reached,
-  design review section 7).
+  design review section 7). The derivative's goals came from a trial round
+  of the stage instead.
+- The derivative's idle ratio at the slow corner, 14.4% against 15%, has
+  little margin. With three columns the gated filter paths are a smaller
+  share of the full load, and leakage is 0.326 mW of its 1.513 mW of idle
+  power there.
+- The derivative's leakage goals were set twice before its first sign-off
+  run: from the trial on its first layout, and again from the trial on the
+  layout with its own identifier, which held 428 more SLVT cells after
+  repair (run 22).
+- The equivalence checker's own job on the derivative's placed netlist
+  (`make c3-equiv`, outside CI and sign-off) ends after 13 minutes with no
+  proof, pairing none of 1,172 reference registers, and stays a failing
+  target (`tools/README.rst`). The same job proves the block's placed
+  netlist in CI. For the derivative, sign-off's `equiv` proves all 7,550
+  registers of the layout against the synthesized netlist, and its `rtl`
+  check the synthesized netlist against the RTL, with 771 of 24,257 compare
+  points by random runs, as for the block.
+- At three columns the filter path reads `coef_word` with the register
+  port's two-bit column field, so a column field of 3 would read past the
+  array's three entries, where the netlist may give any value. The register
+  that takes the word loads only two cycles after a macro access, which a
+  fourth-column access never starts, and the testbench's fourth-column read
+  returns 0 as specified. No proof covers it.
+- The drop limit holds only with the bumps on the analysed lattice, centred
+  on the block. The review of the derivative's plan repeated the drop
+  analysis on the 1.0 layout with the lattice moved 25 um north or south and
+  read 3.11% on VDD, and at most 2.84% on the derivative with its lattice
+  moved by 12.5 or 25 um. The integration notes make the feed points a
+  requirement on the chip.
+- The derivative's SRAM path figures, like the block's, rest on typical-only
+  SRAM views and are estimates. Its drop figures rest on the specification's
+  SRAM power.
 
 ## Hand-off views
 
@@ -238,7 +323,9 @@ release 1.1 layout under `build/overrun/build/csf/handoff/`, and the
 integration notes, section 10, say what changed in them. It also builds the
 views of release 1.2 under `build/leakage/build/csf/handoff/`, whose changes
 are in section 11 of the integration notes. From release 1.2 every Liberty
-model carries the block's leakage at its corner.
+model carries the block's leakage at its corner. The views of the derivative
+are built under `build/c3/leakage/build/csf/handoff/`, and section 12 of the
+integration notes gives its outline, pins and what differs for the chip.
 
 ## Documents
 
@@ -252,6 +339,7 @@ model carries the block's leakage at its corner.
 | [doc/checks.rst](doc/checks.rst) | the project's own checks of the targets that sign-off does not measure |
 | [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1: logic, netlist edits, placement, targets |
 | [eco/leakage/README.rst](eco/leakage/README.rst) | the leakage recovery of release 1.2: survey, variants, rules, margins and goals |
+| [derivative/c3/README.rst](derivative/c3/README.rst) | the three-column derivative csf_c3: patches, size, outline, floorplan, clock entry, grid and scan |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
@@ -264,11 +352,11 @@ sign-off command `signoff`, which is the project's sign-off and is required.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: model, vectors, testbench with mutants, the 1.1 ECO's testbench, the 1.2 configuration, flow through placement, placed-design check, equivalence, early sign-off |
+| `bash .ci/run` | the test command: model, vectors, testbench with mutants, the 1.1 ECO's testbench, the 1.2 configuration, the derivative's function, configuration and early sign-off, flow through placement, placed-design check, equivalence, early sign-off |
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage of the three releases from a clean checkout, the three sign-off runs and the own checks on the three layouts |
+| `make signoff` | every stage of the four layouts from a clean checkout, the four sign-off runs and the own checks on the four layouts |
 | `make worst-paths` | the five worst sign-off endpoints of each path class |
 | `make overrun-layout` | the ECO of release 1.1 on the routed 1.0 database, under `build/overrun/` |
 | `make overrun-checks` | the own checks on the ECO's layout |
@@ -277,7 +365,12 @@ sign-off command `signoff`, which is the project's sign-off and is required.
 | `make leakage-checks` | the own checks on the swapped layout, with the swap and slack checks against 1.1 |
 | `make leakage-survey` | cells and leakage by flavour, class and slack band, before and after |
 | `make leakage-paths` | the worst sign-off endpoints of each class of the swapped layout |
-| `make views` | the hand-off views of the three releases |
+| `make c3-layout` | the derivative csf_c3 from synthesis to its swapped layout, under `build/c3/` |
+| `make c3-checks` | the own checks on the derivative, with its placement check and the swap and slack checks |
+| `make c3-function` | the sign-off command's function checks on the derivative's RTL and testbench |
+| `make c3-paths` | the worst sign-off endpoints of each class of the derivative |
+| `make views` | the hand-off views of the three releases and of the derivative |
+| `signoff run signoff/csf_c3.toml --release` | the release run of the derivative, with every fault replayed |
 | `signoff run signoff/csf_leakage.toml --release` | the release run of 1.2, with every fault replayed |
 | `signoff run signoff/csf_overrun.toml --release` | the release run of 1.1, with every fault replayed |
 | `signoff run signoff/csf.toml --release` | the release run of 1.0 |
