@@ -106,3 +106,15 @@ max    = 8.0
 [[goal]]
 figure = "bench_cycles_per_output_bw20"
 max    = 32.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the derivative's outline, fixed from its first synthesis at three
+# columns: a 152.28 x 100.44 um core, 3:2 on the row grid at 54% starting
+# utilization, with a 1.08 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+min    = 15845
+max    = 15846

@@ -17,19 +17,6 @@ def   = "build/c3/leakage/build/csf/7_finish/csf.def"
 gds   = "build/c3/leakage/build/csf/7_finish/csf.gds"
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# Derived from the first synthesis at three columns before the first
-# placement: 4,909.9 um2 of cells and 3,332.4 um2 of SRAMs at 54% give a
-# 152.28 x 100.44 um core at 3:2 on the row grid, with a 1.08 um margin on
-# each side.
-[[goal]]
-figure = "die_area_um2"
-min    = 15845
-max    = 15846
-
-# ------------------------------------------------------------------------------
 # Frozen against the layout before the swap
 # ------------------------------------------------------------------------------
 
