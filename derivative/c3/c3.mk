@@ -20,7 +20,7 @@ C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3
 C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 
 .PHONY: c3-copy c3-synth c3-place c3-base-layout c3-layout c3-function c3-bench c3-checks c3-signoff \
-        c3-views c3-paths c3-picture c3-early c3-equiv c3-check-floorplan
+        c3-views c3-paths c3-picture c3-early c3-equiv c3-check-floorplan c3-xcheck
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -85,6 +85,27 @@ c3-layout: $(C3)/design.json
 c3-function: $(C3)/design.json
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/c3_function
+
+# ------------------------------------------------------------------------------
+# Four-state check
+# ------------------------------------------------------------------------------
+
+# The xcheck run, with the checker of xcheck.sv bound into the top, must end
+# with both pass lines. Its second pass holds the column field at 3 through
+# one coefficient read, which must then return 0.
+C3_XCHECK_LOGS := $(CURDIR)/$(C3_BUILD)/checks
+
+c3-xcheck: $(C3)/design.json $(CELL_MODELS)
+	@mkdir -p $(C3_XCHECK_LOGS)
+	@failed=""; \
+	for pass in plain column_upset; do \
+	    log=$(C3_XCHECK_LOGS)/xcheck_$$pass.log; \
+	    (cd $(C3) && $(SIM_RUN) --top csf_tb $(CURDIR)/$(CELL_MODELS) $(MACRO_MODELS) $(RTL) $(BENCH) \
+	        $(C3_PLAN)/xcheck.sv +test=xcheck +$$pass) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && grep -q '^XCHECK PASS' $$log || failed="$$failed $$pass"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "XCHECK FAIL:$$failed ($(C3_XCHECK_LOGS))"; exit 1; fi; \
+	echo "XCHECK PASS plain column_upset ($(C3_XCHECK_LOGS))"
 
 # ------------------------------------------------------------------------------
 # Checks, sign-off and views
