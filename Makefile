@@ -8,6 +8,10 @@ BUILD      := build/$(DESIGN)
 COLUMNS    ?= 4
 export COLUMNS
 
+# Spare-cell islands, which the derivative sets
+SPARE_CELLS ?= 0
+export SPARE_CELLS
+
 # The product's sign-off name: csf at four columns, csf_c3 at three
 PRODUCT    := $(if $(filter 4,$(COLUMNS)),$(DESIGN),$(DESIGN)_c$(COLUMNS))
 FLOW_HOME  ?= /opt/orfs/flow
@@ -53,9 +57,9 @@ $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 endef
 
 $(eval $(call stamp,1_synth,$(RTL) tools/synth.tcl tools/tools.mk flow/csf_func.sdc,$(COLUMNS) $(THREADS)))
-$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth/inputs.sha256 flow/floorplan.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth/inputs.sha256 flow/floorplan.tcl flow/spares.tcl $(COMMON),$(THREADS) $(SPARE_CELLS)))
 $(eval $(call stamp,3_global_place,$(BUILD)/2_floorplan/inputs.sha256 flow/global_place.tcl $(COMMON),$(THREADS)))
-$(eval $(call stamp,3_scan_stitch,$(BUILD)/3_global_place/inputs.sha256 flow/scan_stitch.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,3_scan_stitch,$(BUILD)/3_global_place/inputs.sha256 flow/scan_stitch.tcl flow/spares.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,4_place,$(BUILD)/3_scan_stitch/inputs.sha256 flow/place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,5_cts,$(BUILD)/4_place/inputs.sha256 flow/cts.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,5_shift_hold,$(BUILD)/5_cts/inputs.sha256 flow/shift_hold.tcl flow/csf_shift.sdc \

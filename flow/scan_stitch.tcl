@@ -10,6 +10,12 @@ read_design_db $build_dir/3_global_place/csf.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The spare flops take their clocks before they join the chains.
+if {$spare_cells} {
+    source flow/spares.tcl
+    clock_spares
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by place
 # ------------------------------------------------------------------------------

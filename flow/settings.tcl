@@ -91,6 +91,27 @@ set pin_layer_h        M4
 set pin_layer_v        M5
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Islands of spare cells for fixes in the metal layers, set by the derivative
+# (SPARE_CELLS=1). The mix, flavour, count and places follow the spare-cell
+# plan of the derivative's README.
+set spare_cells        [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"}]
+set spare_prefix       spare_
+set spare_vt           R
+set spare_mix          {INVx1 3 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XNOR2x1 1 BUFx2 1}
+set spare_flop         SDFHx1
+set spare_flops        2
+set spare_tie          TIELOx1
+set spare_tie_fanout   10
+set spare_west         {3 4}
+set spare_east         {1 4}
+set spare_channel      2
+set spare_reach_max    22.0
+set control_flops      {^(u_controller|u_regs|u_crossfade|u_detector_(upper|lower)|u_clock_reset)\.|^u_path[01]\.[^g]|^u_path[01]\.g_column\\?\[[0-9]+\\?\]\.u_column\.(fetch|issue|front_out|mirror_out|multiply|operand|partial_first|partial_last|product_first|product_last|sum_out_valid|sum_ready)}
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 

@@ -16,7 +16,7 @@ C3             := build/c3
 C3_BUILD       := $(C3)/build/$(DESIGN)
 C3_PLAN        := derivative/c3
 C3_LINKS       := Makefile checks derivative eco flow model signoff tests tools
-C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3
+C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3 SPARE_CELLS=1
 C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 
 .PHONY: c3-copy c3-synth c3-place c3-base-layout c3-layout c3-function c3-bench c3-checks c3-signoff \
@@ -115,7 +115,7 @@ c3-xcheck: $(C3)/design.json $(CELL_MODELS)
 # other own checks, and the two checks of the swap, read the final one.
 c3-check-floorplan: $(C3)/design.json
 	@test -s $(C3_BUILD)/4_place/csf.def || { echo "FAIL: $(C3_BUILD)/4_place/csf.def is missing"; exit 1; }
-	cd $(C3) && COLUMNS=3 PLACED_DEF=build/$(DESIGN)/4_place/csf.def $(CHECK_RUN) flow/check_placed.tcl
+	cd $(C3) && COLUMNS=3 SPARE_CELLS=1 PLACED_DEF=build/$(DESIGN)/4_place/csf.def $(CHECK_RUN) flow/check_placed.tcl
 
 c3-checks: $(C3)/design.json
 	@status=0; \

@@ -27,7 +27,8 @@ proc flavour_of {master vt} {
 # Every standard cell that has a logic function, by class. Clock cells drive a
 # clock net or are clock gates. Hold buffers carry the repair's name. The scan
 # enable class is the buffer tree behind the scan_en port. Registers are the
-# scan flops. Cells inside an SRAM wrapper form a class of their own.
+# scan flops. Cells inside an SRAM wrapper form a class of their own, and the
+# spare cells of the derivative's islands another, which is never swapped.
 proc cell_classes {} {
     set block [ord::get_db_block]
     set enable_nets [dict create]
@@ -62,7 +63,9 @@ proc cell_classes {} {
             set net [$iterm getNet]
             if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
         }
-        if {$drives_clock || [string match ICG* $master_name]} {
+        if {[string match spare_* $name]} {
+            set class spare
+        } elseif {$drives_clock || [string match ICG* $master_name]} {
             set class clock
         } elseif {[regexp {^hold[0-9]+$} $name]} {
             set class hold

@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 VTS = ("SL", "L", "R")
-CLASSES = ("data", "sram_wrapper", "register", "scan_enable", "hold", "clock")
+CLASSES = ("data", "sram_wrapper", "register", "scan_enable", "hold", "clock", "spare")
 BANDS = ((-math.inf, 20), (20, 50), (50, 100), (100, 200), (200, math.inf))
 COLUMNS = ("instance", "master", "vt", "class", "leakage_nw", "setup_ps", "hold_ps")
 
@@ -92,6 +92,8 @@ def main():
     slvt = sum(1 for row in rows if row["vt"] == "SL")
     print(f"FIGURE cell_leakage_uw {total:.2f}")
     print(f"FIGURE slvt_cells {slvt} of {len(rows)} ({100.0 * slvt / len(rows):.2f}%)")
+    spares = [row for row in rows if row["class"] == "spare"]
+    print(f"FIGURE spare_cells {len(spares)}, {sum(row['leakage_nw'] for row in spares) / 1000:.2f} uW")
     if len(sys.argv) == 3:
         before = {row["instance"]: row for row in read(sys.argv[2])}
         swapped = [row for row in rows if row["instance"] in before
