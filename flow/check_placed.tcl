@@ -341,6 +341,172 @@ if {[llength $lengths] == $scan_chains &&
 verdict scan $misses "[llength $lengths] chains of [join [lsort -unique $lengths] { or }] flops, [dict size $on_chain] flops in all"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# With the derivative's setting on, the layout is held to the spare-cell plan
+# of the derivative's README: the planned islands, each with the planned mix,
+# every spare fixed, every input on a tie cell of its island within the tie
+# fanout, every output open, the spare flops on a gated clock and in the
+# chains, and every control flop within reach of an island. The planned
+# island count is counted here from the macro rows, apart from the flow's
+# query.
+if {$spare_cells} {
+    set misses {}
+    set planned_islands [expr {[lindex $spare_west 0] * [lindex $spare_west 1] +
+                               [lindex $spare_east 0] * [lindex $spare_east 1] + $columns + 1}]
+    foreach path {0 1} {
+        set row {}
+        foreach key [array names macro $path,*] { lappend row [list [$macro($key) getBBox]] }
+        set row [lsort -command {apply {{a b} { expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]} }}} $row]
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set gap [um [expr {[[lindex $row $i 0] xMin] - [[lindex $row [expr {$i - 1}] 0] xMax]}]]
+            if {$gap >= $narrow_channel} { incr planned_islands $spare_channel }
+        }
+    }
+    set planned_mix {}
+    dict for {cell count} $spare_mix {
+        for {set i 0} {$i < $count} {incr i} { lappend planned_mix ${cell}_ASAP7_75t_$spare_vt }
+    }
+    for {set i 0} {$i < $spare_flops} {incr i} { lappend planned_mix ${spare_flop}_ASAP7_75t_$spare_vt }
+    set planned_mix [lsort $planned_mix]
+
+    # Spares by island
+    set by_island [dict create]
+    set by_master [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $spare_prefix* $name]} continue
+        if {![regexp "^${spare_prefix}(\[a-z\]\[0-9\]+)_(tie)?\[0-9\]+\$" $name -> island tie]} {
+            lappend misses "$name is a spare of no island"
+            continue
+        }
+        dict lappend by_island $island $inst
+        dict incr by_master [[$inst getMaster] getName]
+        if {![$inst isFixed]} { lappend misses "$name is not fixed" }
+    }
+    if {[dict size $by_island] != $planned_islands} {
+        lappend misses "[dict size $by_island] islands, the plan has $planned_islands"
+    }
+
+    set reach_islands {}
+    set spare_flop_count 0
+    dict for {island insts} $by_island {
+        set cells {}
+        set ties {}
+        set tie_nets {}
+        set xs {}
+        set ys {}
+        foreach inst $insts {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[string match ${spare_tie}_* [[$inst getMaster] getName]]} {
+                lappend ties $inst
+                set net NULL
+                foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+                if {$net eq "NULL"} { lappend misses "[$inst getName] drives nothing"; continue }
+                lappend tie_nets [$net getName]
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$loads > $spare_tie_fanout} { lappend misses "[$inst getName] drives $loads pins, over $spare_tie_fanout" }
+            } else {
+                lappend cells $inst
+            }
+        }
+        set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
+        if {$masters ne $planned_mix} { lappend misses "island $island holds [llength $masters] cells not of the planned mix" }
+        set inputs 0
+        foreach inst $cells {
+            set name [$inst getName]
+            set flop [[$inst getMaster] isSequential]
+            if {$flop} { incr spare_flop_count }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    # A gate's output is open. A flop's output is open or
+                    # feeds the next scan input only, which the scan check
+                    # follows.
+                    if {$net eq "NULL"} continue
+                    set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                    if {!$flop && $others > 0} { lappend misses "$name/$pin drives $others pins" }
+                    if {$flop && ![dict exists $on_chain $name] && $others > 0} { lappend misses "$name/$pin drives logic" }
+                    continue
+                }
+                if {$flop && $pin eq "CLK"} {
+                    set driver ""
+                    if {$net ne "NULL"} {
+                        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] } }
+                    }
+                    if {$driver eq "" || ![string match ICG* [$driver getName]]} {
+                        lappend misses "$name/CLK is not on the leaf of a clock gate"
+                    }
+                    continue
+                }
+                if {$flop && $pin in {SE SI}} {
+                    if {$net eq "NULL"} { lappend misses "$name/$pin is open" }
+                    continue
+                }
+                incr inputs
+                if {$net eq "NULL" || [$net getName] ni $tie_nets} {
+                    lappend misses "$name/$pin is not tied in island $island"
+                }
+            }
+        }
+        set needed [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+        if {[llength $ties] != $needed} {
+            lappend misses "island $island has [llength $ties] tie cells for $inputs inputs, the plan $needed"
+        }
+        lappend reach_islands [list $island [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                                            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    }
+    if {$spare_flop_count} {
+        set chained 0
+        dict for {island insts} $by_island {
+            foreach inst $insts { if {[dict exists $on_chain [$inst getName]]} { incr chained } }
+        }
+        if {$chained != $spare_flop_count} {
+            lappend misses "[expr {$spare_flop_count - $chained}] of $spare_flop_count spare flops are on no chain"
+        }
+    }
+
+    # Reach: the Manhattan distance from each control flop's centre to the
+    # centre of its nearest island.
+    set reach 0.0
+    set reach_text "no control flop"
+    set control 0
+    if {[llength $reach_islands]} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![[$inst getMaster] isSequential] || [string match $spare_prefix* $name]} continue
+            if {![regexp $control_flops $name]} continue
+            incr control
+            set box [$inst getBBox]
+            set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            foreach entry $reach_islands {
+                lassign $entry island ix iy
+                set distance [um [expr {abs($fx - $ix) + abs($fy - $iy)}]]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $island] }
+            }
+            if {[lindex $best 0] > $reach} {
+                set reach [lindex $best 0]
+                set reach_text "$name to [lindex $best 1]"
+            }
+        }
+    }
+    if {$control == 0} { lappend misses "no control flop matches the plan's pattern" }
+    if {$reach > $spare_reach_max} {
+        lappend misses "[format %.1f $reach] um from $reach_text, over $spare_reach_max um"
+    }
+    set counts [join [lmap master [lsort [dict keys $by_master]] {
+        format "%s %d" [regsub {_ASAP7_75t_.*} $master {}] [dict get $by_master $master] }] ", "]
+    verdict spares $misses "[dict size $by_island] islands, [llength [concat {*}[dict values $by_island]]] cells ($counts), $spare_flop_count flops on chains, $control control flops within [format %.1f $reach] um ($reach_text)"
+}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

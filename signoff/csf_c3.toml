@@ -33,27 +33,27 @@ reason = "threshold-voltage swap on the finished layout: same cells in the same 
 # Leakage
 # ------------------------------------------------------------------------------
 
-# Fixed from a trial round of the stage on the derivative's layout before the
-# first sign-off run. On the layout with the derivative's own identifier, the
-# stage's survey at the slow corner read 307.1 uW of cell leakage before and
-# 222.0 uW after 4,219 swaps (27.7% less). Sign-off reads about 1.2 times the
-# survey's figure under the workload's activity (1.20 on 1.1 and 1.19 on
-# 1.2), so the cells are expected near 0.266 mW. The 18 SRAM views leak
-# 2.3202 mW (128.9 uW each), which no swap changes. The first trial, on the
-# layout before the identifier changed, read 284.9 and 203.7 uW, since
-# synthesis then gave 3,196 SLVT cells after repair instead of 3,624.
+# Fixed from a trial round of the stage on the derivative's 1.4 layout (fixed
+# coefficient read, 608 spare cells) before the first sign-off run that reads
+# leakage. The stage's survey at the slow corner read 318.2 uW of cell
+# leakage before and 231.8 uW after 4,357 swaps (27.2% less); the spares
+# leak 0.71 uW and are never swapped. Sign-off read 1.17 to 1.20 times the
+# survey's figure under the workload's activity on 1.1, 1.2 and 1.3, so the
+# cells are expected near 0.271 to 0.278 mW. The 18 SRAM views leak 2.3202 mW
+# (128.9 uW each), which no swap changes. Release 1.3's layout read 307.1 and
+# 222.0 uW with 4,219 swaps.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 2.593
+max    = 2.604
 
 [[goal]]
 figure = "cell_leakage_power_mw"
 value  = "leakage_power_mw - 2.3202"
-max    = 0.272
+max    = 0.284
 
 [[goal]]
 figure = "cells_resized"
-max    = 4500
+max    = 4650
 
 [[goal]]
 figure = "cells_added"
@@ -90,6 +90,16 @@ name    = "c3_rotated_macro"
 build   = "python3 tests/faults/damage_layout.py rotate-macro build/c3/build/csf/4_place/csf.def"
 command = "make c3-check-floorplan"
 says    = "FAIL"
+needs   = ["build/c3/build/csf/4_place/csf.def"]
+release = true
+
+# A spare island taken out of the placed layout fails the placement check's
+# hold on the spare-cell plan (and breaks a scan chain).
+[[fault]]
+name    = "c3_spare_island_removed"
+build   = "python3 tests/faults/damage_layout.py remove-island build/c3/build/csf/4_place/csf.def b1"
+command = "make c3-check-floorplan"
+says    = "FAIL spares"
 needs   = ["build/c3/build/csf/4_place/csf.def"]
 release = true
 

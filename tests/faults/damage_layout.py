@@ -83,6 +83,21 @@ def swap_clock_buffer(text):
     return text
 
 
+# Every cell of one spare island goes, with its pins on the nets.
+def remove_island(text, island):
+    start, end = components(text)
+    entries = re.findall(r"^\s+- .*?;$", text[start.end():end.start()], re.M | re.S)
+    prefix = f"spare_{island}_"
+    kept = [entry for entry in entries if not re.match(rf"\s+- {re.escape(prefix)}\S+ ", entry)]
+    if len(kept) == len(entries):
+        sys.exit(f"damage_layout: no spare island {island} in the DEF")
+    text = (text[:start.start()] + f"COMPONENTS {len(kept)} ;\n" + "\n".join(kept) + "\n"
+            + text[end.start():])
+    text, pins = re.subn(rf" \( {re.escape(prefix)}\S+ \S+ \)", "", text)
+    print(f"damage_layout: island {island} removed, {len(entries) - len(kept)} cells and {pins} pins")
+    return text
+
+
 # ------------------------------------------------------------------------------
 # Hold paths of the leakage recovery
 # ------------------------------------------------------------------------------
@@ -202,7 +217,7 @@ def main():
     if len(sys.argv) < 3:
         sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|move-clock-pin|swap-clock-buffer DEF, "
                  "faster-path-cell DEF SLACK_TABLE START_DEF, light-path-nets SPEF SLACK_TABLE START_DEF DEF, "
-                 "or tie-si NETLIST CHAIN_TABLE CHAIN POSITION")
+                 "tie-si NETLIST CHAIN_TABLE CHAIN POSITION, or remove-island DEF ISLAND")
     action, path = sys.argv[1], Path(sys.argv[2])
     text = path.read_text()
     if action == "keep-hold":
@@ -221,6 +236,8 @@ def main():
         text = light_path_nets(text, *sys.argv[3:6])
     elif action == "tie-si" and len(sys.argv) == 6:
         text = tie_scan_input(text, *sys.argv[3:6])
+    elif action == "remove-island" and len(sys.argv) == 4:
+        text = remove_island(text, sys.argv[3])
     else:
         sys.exit(f"damage_layout: unknown action {action}")
     path.write_text(text)
