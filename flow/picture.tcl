@@ -19,6 +19,9 @@ set controls {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible true
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    }
     gui::fit
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }

@@ -158,12 +158,13 @@ c3-paths:
 	@mkdir -p $(C3_LEAKAGE_BUILD)/checks
 	python3 checks/worst_paths.py build/signoff/$(DESIGN)_c3/timing $(C3_LEAKAGE_BUILD)/checks/worst_paths.txt
 
-# The finished derivative, drawn large and shrunk
+# The finished derivative, drawn large and shrunk, with the spare islands
+# highlighted
 c3-picture: doc/c3_layout.png
 
 doc/c3_layout.png: $(C3_LEAKAGE_BUILD)/7_finish/csf.def flow/picture.tcl
 	@mkdir -p $(C3_LEAKAGE_BUILD)/picture
-	PICTURE_DEF=$< PICTURE_PNG=$(C3_LEAKAGE_BUILD)/picture/full.png PICTURE_WIDTH=1400 \
+	PICTURE_DEF=$< PICTURE_PNG=$(C3_LEAKAGE_BUILD)/picture/full.png PICTURE_WIDTH=1400 PICTURE_HIGHLIGHT='spare_*' \
 	    $(PICTURE_RUN) flow/picture.tcl > $(C3_LEAKAGE_BUILD)/picture/run.log 2>&1
 	convert $(C3_LEAKAGE_BUILD)/picture/full.png -resize 620x -colors 16 $@
 
