@@ -377,3 +377,56 @@ The hand-off views are built by ``make views`` under
 database, DEF, GDS and netlist, SDC of each mode, SPEF, LEF, Liberty models
 at the slow, typical and fast corners, and the clock report with the
 insertion to each of the 18 SRAM clock pins and the idle power.
+
+12.1 Spare islands
+------------------
+
+From release 1.4 the derivative carries 32 islands of spare cells in its base
+layers for fixes in the metal layers, on the plan of the derivative's README
+(Spare cells). Every island holds the same 19 RVT cells, fixed in place:
+3 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1,
+XNOR2x1, BUFx2, 2 SDFHx1 and 3 TIELOx1. The cells are named
+``spare_<island>_<n>`` and the tie cells ``spare_<island>_tie<g>``. Gate
+inputs and flop D pins are tied low, gate outputs are open, and each spare
+flop is clocked from a gated leaf of ``clk_core`` and sits in a scan chain.
+The table gives each island's centre from the die's lower left corner, as
+the floorplan writes it (``build/c3/build/csf/2_floorplan/spares.tsv``).
+Half of an island stands in the row nearest its centre and half in the next
+row with room.
+
+========  =========  ========  ========
+Island    Zone       x (um)    y (um)
+========  =========  ========  ========
+w00       west       8.44      13.63
+w01       west       8.44      38.74
+w02       west       8.44      63.85
+w03       west       8.44      88.96
+w10       west       23.17     13.63
+w11       west       23.17     38.74
+w12       west       23.17     63.85
+w13       west       23.17     88.96
+w20       west       37.89     13.63
+w21       west       37.89     38.74
+w22       west       37.89     63.85
+w23       west       37.89     88.96
+e00       east       146.35    13.63
+e01       east       146.35    38.74
+e02       east       146.35    63.85
+e03       east       146.35    88.96
+n00       channel    60.51     70.02
+n01       channel    60.51     91.02
+n10       channel    91.15     70.02
+n11       channel    91.15     91.02
+n20       channel    121.79    70.02
+n21       channel    121.79    91.02
+s00       channel    62.79     11.58
+s01       channel    62.79     32.58
+s10       channel    93.43     11.58
+s11       channel    93.43     32.58
+s20       channel    124.07    11.58
+s21       channel    124.07    32.58
+b0        band       46.33     51.30
+b1        band       76.97     51.30
+b2        band       107.61    51.30
+b3        band       138.25    51.30
+========  =========  ========  ========
