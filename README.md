@@ -284,20 +284,22 @@ These stay open, each with its figure and reason:
   run: from the trial on its first layout, and again from the trial on the
   layout with its own identifier, which held 428 more SLVT cells after
   repair (run 22).
-- The equivalence checker's own job on the derivative's placed netlist
-  (`make c3-equiv`, outside CI and sign-off) ends after 13 minutes with no
-  proof, pairing none of 1,172 reference registers, and stays a failing
-  target (`tools/README.rst`). The same job proves the block's placed
-  netlist in CI. For the derivative, sign-off's `equiv` proves all 7,550
-  registers of the layout against the synthesized netlist, and its `rtl`
-  check the synthesized netlist against the RTL, with 771 of 24,257 compare
-  points by random runs, as for the block.
-- At three columns the filter path reads `coef_word` with the register
-  port's two-bit column field, so a column field of 3 would read past the
-  array's three entries, where the netlist may give any value. The register
-  that takes the word loads only two cycles after a macro access, which a
-  fourth-column access never starts, and the testbench's fourth-column read
-  returns 0 as specified. No proof covers it.
+- In release 1.3 the equivalence checker's own job on the derivative's
+  placed netlist (`make c3-equiv`) ended after 13 minutes with no proof:
+  288 registers had no partner and 1,172 reference registers stayed unknown
+  (`tools/README.rst`). The cause was the read past the coefficient array's
+  end below. With it fixed in 1.4 the unchanged, strict job proves the
+  derivative's placed netlist in 10 s, and it runs in CI (run 26).
+- At three columns the filter path read `coef_word` with the register
+  port's two-bit column field, so a column field of 3 read past the array's
+  three entries in release 1.3. From 1.4 the read selects among the existing
+  columns only, and a field of 3 reads 0 at either column count
+  (`derivative/c3/rtl.patch`). The four-state check `make c3-xcheck`, in CI,
+  runs fourth-column register accesses in mid-traffic and, in a second pass,
+  forces the field to 3 through one read. It failed on the 1.3 patch (18
+  unknown samples of the word) and passes on 1.4. Its plain pass alone never
+  failed on 1.3, because the register decode refuses column 3, so only the
+  forced pass shows the fault.
 - The drop limit holds only with the bumps on the analysed lattice, centred
   on the block. The review of the derivative's plan repeated the drop
   analysis on the 1.0 layout with the lattice moved 25 um north or south and
