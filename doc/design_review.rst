@@ -492,3 +492,117 @@ D3    The plan puts the reach of the gated      low       None in the layout. Th
       divider flop 72 um from the register
       clock gate.
 ====  ========================================  ========  ========================================  ============================
+
+9 Review of the spare cells
+===========================
+
+The spare-cell plan (*Three-column derivative csf_c3*, section Spare cells)
+was reviewed from the requirements, the plan and the derivative's trial
+layout of run 26. The review did not run before the first placement, as it
+should have: one trial placement ran while the flow scripts were being
+debugged, the trial layout of run 26 followed, and the review worked its
+cases on that layout while the release run of 1.4 (run 27) was under way.
+Its findings therefore did not reach the 1.4 layout, and those of high
+severity stay open in release 1.4. Slacks are those of the finished layout after the leakage
+stage, from OpenROAD with the slow Liberty, the DEF, the functional SDC and
+the slow-corner SPEF. The delay of an added gate was estimated, not timed.
+Each wire runs from the flop to the centre of the nearest island and back
+at 0.173 fF and 32.3 ohm per micrometre. The gate's delay is read from the
+slow RVT Liberty at that load and at 40 ps input slew or the path's slew if
+larger. The upstream driver's extra delay is taken at 6.5 ps/fF, and the sum
+carries the 1.05 late derate. Zone utilization and static IR drop near the
+islands were not computed.
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Case                                      Severity  Finding or fix                            Covered by
+====  ========================================  ========  ========================================  ============================
+P1    An extra term in a register write         none      The fix fits. ``class_override`` keeps    estimate of this review
+      enable (``u_regs.class_override``,                  about 142 ps and the worst register
+      island w22 at 6.9 um).                              endpoint (``desc_ratio[27]``) about
+                                                          34 ps on the 2 ns register clock.
+P2    An inverted select in the crossfade       high      An INVx1 at island b3 leaves about        trial layout, timing at SS
+      (``u_crossfade.select_set``, 15.9 ps                -46 ps. The held flag at                  after the leakage stage
+      slack, island b3 at 14.6 um).                       ``switch_done`` (225.8 ps) fits. The
+                                                          plan must keep a stated setup reserve
+                                                          on crossfade control endpoints, or
+                                                          exclude the leakage swap from them.
+P3    One changed threshold compare bit         high      XNOR2 with NAND2 costs about 100 ps       trial layout, timing at SS
+      (``u_detector_upper.level[0]`` 15.7 ps,             and leaves -92 and -83 ps. The leakage    after the leakage stage
+      ``u_detector_lower.level[0]`` 15.1 ps).             stage took 16 to 23 ps from these
+                                                          endpoints. A reserve of about 110 ps
+                                                          on the level flops is needed.
+P4    Tie cells and their load.                 low       Every one of the 96 tie nets has exactly  placement check, and the
+                                                          10 pins and 7.0 to 9.4 fF, so every       SPEF read of the sign-off
+                                                          spare input is tied. The review found no  command
+                                                          max_capacitance for TIELOx1 in the slow
+                                                          Liberty. The platform's slow RVT view
+                                                          that the flow reads gives 46.08 fF, so
+                                                          the plan's limit stands. Each tie net
+                                                          has the name of
+                                                          its tie cell, and the SPEF read gives
+                                                          more than 1,000 unmatched-pin warnings.
+                                                          The nets need names of their own.
+P5    A held flag in the controller, register   high      No spare flop is on the ungated branch.   the review's trace of the
+      port or detectors, and spare flop                   Of 64 spare flops, 25 are behind          spare flop clocks on run 26's
+                                                                                                    layout
+      timing and scan.                                    function-enable gates (23 from synthesis
+                                                          and the register settings gate), so
+                                                          such a flop captures only when an
+                                                          unrelated register loads. The flops of
+                                                          the west and east islands must be
+                                                          clocked from root-gate leaves of the
+                                                          branch that they serve, with some on
+                                                          the ungated branch.
+P6    Utilization of the fullest zone with and  open      Not computed in this review. The static   not covered
+      without spares, and static IR drop near             IR drop near the west islands was not
+      the islands.                                        computed either.
+====  ========================================  ========  ========================================  ============================
+
+The endpoints, islands and estimates are given below.
+
+=========================================  ======  =======  =========  ========  ========
+Endpoint                                   Island  Wire um  Slack ps   Added ps  Left ps
+=========================================  ======  =======  =========  ========  ========
+``u_regs.class_override`` (NAND2)          w22     13.8     193.7      52        142
+``u_regs.desc_ratio[27]`` (NAND2)          n01     21.7     95.7       62        34
+``u_crossfade.select_set`` (INV)           b3      29.2     15.9       62        -46
+``u_crossfade.switch_done`` (AND2)         b3      27.6     225.8      70        156
+``u_detector_upper.level[0]`` (2 gates)    w12     22.4     15.7       108       -92
+``u_detector_lower.level[0]`` (2 gates)    w12     14.5     15.1       98        -83
+=========================================  ======  =======  =========  ========  ========
+
+Before the leakage stage the level flops had 31.0 to 44.5 ps of slack. No
+crossfade or detector control endpoint could take even one RVT stage after
+that stage, which runs down to a 10 ps setup margin. Note that the crossfade
+flops stand in the band, so their nearest island is b3 and not one of the
+east zone.
+
+The spare flops have no timing path at D, because D is tied. Their SI pins
+are timed, with hold slack of 36.7 ps or more at SS and 11.3 ps or more at
+FF, and setup slack above 850 ps. Every spare flop is in a chain. Of the 64,
+38 sit on leaves of the path and cascade root gates and 1 on the register
+clock gate. The clock pin load added to gated branches was not summed, and
+the ungated branch carries none. The spare gates have constant inputs and
+never switch. In ``scan_chains.tsv`` each of the 8 chains holds 951 flops,
+with 4 to 10 spare flops a chain, so the chains stay balanced.
+
+The table below gives what release 1.4 does with each finding.
+
+====  ===========================================================================
+No.   Disposition in release 1.4
+====  ===========================================================================
+P1    none needed
+P2    open: the plan needs a setup reserve of about 110 ps on the crossfade's
+      select and flag endpoints, for instance by keeping the leakage stage's
+      swap off their input cones, and the derivative's layout again
+P3    open: as P2, for the detectors' level flops
+P4    open for the tie net names, which the sign-off run of the derivative read
+      (run 27); the tie load is within the cell's limit
+P5    open: the spare flops should take leaves of the root gates of the branch
+      that each island serves, some of them on the ungated branch, in place of
+      the nearest gated leaf
+P6    open, not computed: the drop of the derivative with the islands in is
+      sign-off's figure of run 27
+====  ===========================================================================

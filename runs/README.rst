@@ -106,4 +106,10 @@ The records are these:
   placement check's target;
 * ``25_release_1_3.rst``, the whole sign-off of the four layouts and the
   release run of the derivative on one clean clone, and its hand-off views;
+* ``26_spare_cells.rst``, the derivative's layout with its spare islands,
+  the trial round that set its leakage goals, its equivalence job proving,
+  and releases 1.0 to 1.2 rebuilt unchanged with the setting off;
+* ``27_release_1_4.rst``, the whole sign-off of the four layouts, the
+  release run of the derivative and its hand-off views on one clean clone,
+  with CI's wall time;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
