@@ -197,9 +197,11 @@ proc place_spares {} {
         set tie_master [$db findMaster ${::spare_tie}_ASAP7_75t_$::spare_vt]
         set tie_nets {}
         set groups [expr {([llength $inputs] + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+        # The tie nets are named apart from their cells, since a netlist
+        # cannot hold a net and a cell of one name.
         for {set g 0} {$g < $groups} {incr g} {
             set tie [odb::dbInst_create $block $tie_master "$::spare_prefix${name}_tie$g"]
-            set net [odb::dbNet_create $block "$::spare_prefix${name}_tie$g"]
+            set net [odb::dbNet_create $block "$::spare_prefix${name}_low$g"]
             foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
             foreach iterm [lrange $inputs [expr {$g * $::spare_tie_fanout}] \
                                [expr {($g + 1) * $::spare_tie_fanout - 1}]] {
