@@ -598,8 +598,11 @@ P2    open: the plan needs a setup reserve of about 110 ps on the crossfade's
       select and flag endpoints, for instance by keeping the leakage stage's
       swap off their input cones, and the derivative's layout again
 P3    open: as P2, for the detectors' level flops
-P4    open for the tie net names, which the sign-off run of the derivative read
-      (run 27); the tie load is within the cell's limit
+P4    fixed: the names were more serious than the review rated them. The first
+      sign-off run of the 1.4 derivative (run 27) could not read the netlist,
+      which held a net and a cell of one name, and found the 96 tie nets
+      without parasitics. The tie nets now take names of their own
+      (``spare_<island>_low<g>``). The tie load is within the cell's limit.
 P5    open: the spare flops should take leaves of the root gates of the branch
       that each island serves, some of them on the ungated branch, in place of
       the nearest gated leaf

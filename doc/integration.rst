@@ -383,14 +383,14 @@ insertion to each of the 18 SRAM clock pins and the idle power.
 
 From release 1.4 the derivative carries 32 islands of spare cells in its base
 layers for fixes in the metal layers, on the plan of the derivative's README
-(Spare cells). Every island holds the same 19 RVT cells, fixed in place:
-3 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1,
-XNOR2x1, BUFx2, 2 SDFHx1 and 3 TIELOx1. The cells are named
-``spare_<island>_<n>`` and the tie cells ``spare_<island>_tie<g>``. Gate
-inputs and flop D pins are tied low, gate outputs are open, and each spare
-flop is clocked from a gated leaf of ``clk_core`` and sits in a scan chain.
-The table gives each island's centre from the die's lower left corner, as
-the floorplan writes it (``build/c3/build/csf/2_floorplan/spares.tsv``).
+(Spare cells). Every island holds the same 19 RVT cells, fixed in place: 3
+INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1, XNOR2x1,
+BUFx2, 2 SDFHx1 and 3 TIELOx1. The cells are named ``spare_<island>_<n>``, the
+tie cells ``spare_<island>_tie<g>`` and their nets ``spare_<island>_low<g>``.
+Gate inputs and flop D pins are tied low, gate outputs are open, and each
+spare flop is clocked from a gated leaf of ``clk_core`` and sits in a scan
+chain. The table gives each island's centre from the die's lower left corner,
+as the floorplan writes it (``build/c3/build/csf/2_floorplan/spares.tsv``).
 Half of an island stands in the row nearest its centre and half in the next
 row with room.
 
