@@ -8,9 +8,11 @@ source checks/load_design.tcl
 set limit_pct 15.0
 
 # Every connected output pin and every input port must take its activity from
-# the simulation.
+# the simulation. Spare cells are left out, since their tie outputs are
+# constant and their flops' outputs feed only scan inputs.
 set drivers [llength [all_inputs]]
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    if {[string match spare_* [get_full_name $pin]]} continue
     if {[llength [get_nets -quiet -of_objects $pin]]} { incr drivers }
 }
 
