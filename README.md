@@ -20,22 +20,49 @@ synthesis in an outline of its own at the same targets.
 
 ## Status
 
-This is release 1.3. It adds the derivative `csf_c3`, built from the RTL
-of release 1.1 at three columns with its own identifier, through every stage
-of the block's flow and the leakage recovery of release 1.2
-(`derivative/c3/README.rst`). The figures of 1.3 come from commit 627ba25:
-on a clean clone of it, `make signoff SIGNOFF_ARGS=--record` gave
-**SIGNOFF PASS** on all four sign-off configurations, `signoff/csf.toml` for
-the 1.0 layout, `signoff/csf_overrun.toml` for 1.1,
-`signoff/csf_leakage.toml` for 1.2 and `signoff/csf_c3.toml` for the
-derivative, with every one of the project's own checks passing on all four
-layouts, and the release run of the new configuration,
-`signoff run signoff/csf_c3.toml --release`, then passed on the same clone
-(run 25). `signoff/pending` holds one row, of the project's own: the
-equivalence checker's job on the derivative's placed netlist ends with no
-proof (`make c3-equiv`, section Closed and open). Releases 1.0 (commit dda62fe),
-1.1 (commit 02aedb6) and 1.2 (commit e37863d) stand as they were, and make
-rebuilds their layouts unchanged.
+Release 1.4 puts 32 islands of spare cells (608 cells) into the derivative
+`csf_c3`, fixes its coefficient read past the array's end, and makes its
+equivalence job prove. The block's releases 1.0 (commit dda62fe), 1.1
+(02aedb6) and 1.2 (e37863d) stand as they were: with the spare setting off,
+their final DEFs rebuild byte for byte (runs 26 and 27), and on a clean clone
+of commit bf03dac `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS**
+on `signoff/csf.toml`, `signoff/csf_overrun.toml` and
+`signoff/csf_leakage.toml`, with every own check passing (run 27).
+
+**The 1.4 derivative is not signed off.** Its sign-off at commit d4c869b
+failed on `gatesim` (the finished netlist fails every run from random start
+state seed3) and `equiv` (one spare flop undecided), and its release run on
+the same commit also on one fault entry, whose clean run stopped in the idle
+check. These stand in `signoff/pending` with their causes as far as found.
+Release 1.3 of the derivative (commit 627ba25, run 25) stays the signed-off
+layout of `csf_c3`. CI passed on a clean clone of d4c869b in 665 s.
+
+### Release 1.4: spare cells in csf_c3
+
+The spare-cell plan is section 9 of `derivative/c3/README.rst`, and the
+islands are listed in the integration notes, section 12.1. The picture
+below shows the 1.4 layout, the islands highlighted.
+
+![Layout of csf_c3 1.4, spare islands highlighted](doc/c3_layout.png)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Die area | 15,845 to 15,846 um2 | 15,845.5 um2 | sign-off `goals`, run 27 |
+| Cells, with and without spares | 62,000 | 31,749 synthesized; 35,577 finished with spares, 34,969 without | sign-off `size`, runs 26 and 27 |
+| Spare cells by master | plan | 32 islands: INVx1 96, NAND2x1 64, NOR2x1 64, AND2x2 32, OR2x2 32, AOI21x1 32, OAI21x1 32, AO22x1 32, XNOR2x1 32, BUFx2 32, SDFHx1 64, TIELOx1 96 | `make c3-check-floorplan`, run 27 |
+| Largest distance from a control flop to an island | 22 um | 18.3 um | `make c3-check-floorplan`, run 27 |
+| Setup slack, SS | 0 ps or more | +13.6 ps | sign-off `slack`, run 27 |
+| Hold slack, worst of SS, TT and FF | 0 ps or more | +5.3 ps | sign-off `slack`, run 27 |
+| Skew | 80 ps | 22.7 ps (SS), 43.1 ps (FF) | `make c3-checks`, run 27 |
+| Insertion, clk_core and clk_reg | 350 and 420 ps | 274.8 and 278.2 ps (SS) | `make c3-checks`, run 27 |
+| Hold buffers | under 10% of cell area | 0.78% | `make c3-checks`, run 27 |
+| SLVT cells | 32% | 5.6% | `make c3-checks`, run 27 |
+| Cell leakage, SS | 0.284 mW (trial round) | 0.2725 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 27 |
+| Idle over full-load power | 15% | not measured: the check stopped on the spares' pins (fixed after the run) | run 27 |
+| Gate-level runs of the finished netlist | pass | fail from start state seed3 | sign-off `gatesim`, run 27, pending |
+| Equivalence of the layout | proved | 7,602 of 7,603 registers; one spare flop undecided | sign-off `equiv`, run 27, pending |
+| Equivalence job on the placed netlist | proved | proved in 10 s | `make c3-equiv`, run 26 |
+| Release faults | all caught | 14 of 15 caught, one clean run stopped | release run, run 27, pending |
 
 ### Release 1.3: the derivative csf_c3
 
@@ -46,7 +73,7 @@ start) and frozen before its first placement. The clock enters through the
 channel of the middle south cluster, since with three clusters a cluster
 stands at the middle of the south row.
 
-![Layout of csf_c3, at the scale of the block's picture](doc/c3_layout.png)
+The picture of the derivative in the 1.4 section above replaces that of 1.3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
