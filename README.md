@@ -58,6 +58,7 @@ below shows the 1.4 layout, the islands highlighted.
 | Hold buffers | under 10% of cell area | 0.78% | `make c3-checks`, run 27 |
 | SLVT cells | 32% | 5.6% | `make c3-checks`, run 27 |
 | Cell leakage, SS | 0.284 mW (trial round) | 0.2725 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 27 |
+| Static drop, worst rail | 3% | 2.49% (15.7 mV) | sign-off `ir`, run 27 release run |
 | Idle over full-load power | 15% | not measured: the check stopped on the spares' pins (fixed after the run) | run 27 |
 | Gate-level runs of the finished netlist | pass | fail from start state seed3 | sign-off `gatesim`, run 27, pending |
 | Equivalence of the layout | proved | 7,602 of 7,603 registers; one spare flop undecided | sign-off `equiv`, run 27, pending |
@@ -327,6 +328,18 @@ These stay open, each with its figure and reason:
   unknown samples of the word) and passes on 1.4. Its plain pass alone never
   failed on 1.3, because the register decode refuses column 3, so only the
   forced pass shows the fault.
+- Open in 1.4: the derivative's finished netlist fails sign-off's
+  gate-level runs from random start state seed3 (AXI ready or valid high
+  during the register reset, cycles 7 to 18), and one spare flop is left
+  undecided by sign-off's `equiv` (run 27). The idle ratio of the 1.4
+  layout was not measured, since the idle check stopped on the spare cells'
+  pins until commit df0c1fb.
+- Open in 1.4, from the review of the spare-cell plan (design review,
+  section 9): after the leakage stage the crossfade's select and the
+  detectors' level flops keep 15 to 16 ps at SS, too little for one spare
+  gate, and the spare flops sit on the nearest gated leaf, often one of an
+  unrelated enable, with none on the ungated branch. The review ran after
+  the first placement, not before it.
 - The drop limit holds only with the bumps on the analysed lattice, centred
   on the block. The review of the derivative's plan repeated the drop
   analysis on the 1.0 layout with the lattice moved 25 um north or south and
