@@ -20,7 +20,6 @@ Run 27 is the release attempt of version 1.4 on one clean clone under
 3. ``signoff run signoff/csf_c3.toml --release`` at d4c869b (705 s)
 4. ``make c3-views`` at d4c869b (failed after 66 s)
 5. ``make c3-checks`` and ``make c3-views`` at df0c1fb, started at 18:39
-   and not read before this record was written
 
 The derivative is not signed off in release 1.4.
 
@@ -83,8 +82,19 @@ The own checks passed up to the idle power check, which stopped::
     Error: idle_power.tcl, 116 build/csf/checks/power/load_pins.saif annotates 39642 of 40091 driver pins
 
 The check counted the outputs of the spare cells, whose tie outputs are
-constant. Commit df0c1fb leaves them out. The idle ratio of 1.4 was not
-measured.
+constant. Commit df0c1fb leaves them out, and ``make c3-checks`` on the
+same clone then read::
+
+    FIGURE idle_power_typical_pct 10.8 limit 15 PASS (idle 1.383 mW, load 12.830 mW, ...)
+    FIGURE idle_power_slow_pct 13.3 limit 15 PASS (idle 1.404 mW, load 10.538 mW, ...)
+    FIGURE idle_power_fast_pct 10.6 limit 15 PASS (idle 1.765 mW, load 16.676 mW, ...)
+
+against 12.0, 14.4 and 11.8% in 1.3. The spare gates never switch, and the
+spare flops stop with their gates, so the spares add only their 0.7 uW of
+leakage to the idle power. The full-load power was not split further, so
+where the 1.1 points at SS were gained is not shown. The rest of that
+``make c3-checks`` run and the second ``make c3-views`` were not read before
+this record was written.
 
 5 Release run of the derivative
 ===============================

@@ -59,7 +59,7 @@ below shows the 1.4 layout, the islands highlighted.
 | SLVT cells | 32% | 5.6% | `make c3-checks`, run 27 |
 | Cell leakage, SS | 0.284 mW (trial round) | 0.2725 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 27 |
 | Static drop, worst rail | 3% | 2.49% (15.7 mV) | sign-off `ir`, run 27 release run |
-| Idle over full-load power | 15% | not measured: the check stopped on the spares' pins (fixed after the run) | run 27 |
+| Idle over full-load power | 15% at TT, SS and FF | 10.8% (TT), 13.3% (SS), 10.6% (FF); 1.3: 12.0, 14.4, 11.8% | `make c3-checks` at df0c1fb, run 27 |
 | Gate-level runs of the finished netlist | pass | fail from start state seed3 | sign-off `gatesim`, run 27, pending |
 | Equivalence of the layout | proved | 7,602 of 7,603 registers; one spare flop undecided | sign-off `equiv`, run 27, pending |
 | Equivalence job on the placed netlist | proved | proved in 10 s | `make c3-equiv`, run 26 |
@@ -331,9 +331,9 @@ These stay open, each with its figure and reason:
 - Open in 1.4: the derivative's finished netlist fails sign-off's
   gate-level runs from random start state seed3 (AXI ready or valid high
   during the register reset, cycles 7 to 18), and one spare flop is left
-  undecided by sign-off's `equiv` (run 27). The idle ratio of the 1.4
-  layout was not measured, since the idle check stopped on the spare cells'
-  pins until commit df0c1fb.
+  undecided by sign-off's `equiv` (run 27). The idle check stopped on the spare
+  cells' pins until commit df0c1fb, after which it passed (13.3% at SS), but
+  the release run was not repeated.
 - Open in 1.4, from the review of the spare-cell plan (design review,
   section 9): after the leakage stage the crossfade's select and the
   detectors' level flops keep 15 to 16 ps at SS, too little for one spare
