@@ -443,6 +443,14 @@ states, because the register clock's divider is unknown there. After a stop
 of the register clock the core therefore leaves reset up to two core cycles
 later than after a core reset alone.
 
+In the derivative ``csf_c3`` from release 1.4, the AXI ready and valid
+outputs are also held low from the fall of ``rst_reg_n`` to the end of the
+register reset, by a register that the register reset's synchronizer clears
+asynchronously. From an unknown start the port may take no reset edge
+before the stop, and in csf those outputs then keep their start values
+while both resets last (*Three-column derivative csf_c3*, section Register
+port outputs in reset).
+
 While only one reset is asserted, the register clock and ``reg_clk_phase``
 run on without a break. The table states what each reset does alone.
 
