@@ -347,8 +347,8 @@ verdict scan $misses "[llength $lengths] chains of [join [lsort -unique $lengths
 # With the derivative's setting on, the layout is held to the spare-cell plan
 # of the derivative's README: the planned islands, each with the planned mix,
 # every spare fixed, every input on a tie cell of its island within the tie
-# fanout, every output open, the spare flops on a gated clock and in the
-# chains, and every control flop within reach of an island. The planned
+# fanout, every output open, the spare flops on the ungated clock or behind a
+# root gate and in the chains, and every control flop within reach of an island. The planned
 # island count is counted here from the macro rows, apart from the flow's
 # query.
 if {$spare_cells} {
@@ -391,6 +391,7 @@ if {$spare_cells} {
 
     set reach_islands {}
     set spare_flop_count 0
+    set spare_clocks [dict create]
     dict for {island insts} $by_island {
         set cells {}
         set ties {}
@@ -434,13 +435,24 @@ if {$spare_cells} {
                     if {$flop && ![dict exists $on_chain $name] && $others > 0} { lappend misses "$name/$pin drives logic" }
                     continue
                 }
+                # A spare flop's clock is the ungated clock net or the output
+                # of a root gate, never a leaf that a function enable gates.
                 if {$flop && $pin eq "CLK"} {
-                    set driver ""
+                    set source ""
                     if {$net ne "NULL"} {
-                        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] } }
+                        foreach bterm [$net getBTerms] {
+                            if {[$bterm getName] eq $spare_clock_port} { set source ungated }
+                        }
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal] && [string match $spare_clock_roots [[$other getInst] getName]]} {
+                                set source [[$other getInst] getName]
+                            }
+                        }
                     }
-                    if {$driver eq "" || ![string match ICG* [$driver getName]]} {
-                        lappend misses "$name/CLK is not on the leaf of a clock gate"
+                    if {$source eq ""} {
+                        lappend misses "$name/CLK is neither on the ungated clock nor behind a root gate"
+                    } else {
+                        dict incr spare_clocks $source
                     }
                     continue
                 }
@@ -503,7 +515,9 @@ if {$spare_cells} {
     }
     set counts [join [lmap master [lsort [dict keys $by_master]] {
         format "%s %d" [regsub {_ASAP7_75t_.*} $master {}] [dict get $by_master $master] }] ", "]
-    verdict spares $misses "[dict size $by_island] islands, [llength [concat {*}[dict values $by_island]]] cells ($counts), $spare_flop_count flops on chains, $control control flops within [format %.1f $reach] um ($reach_text)"
+    set clocks [join [lmap source [lsort [dict keys $spare_clocks]] {
+        format "%s %d" [regsub -all {^u_clock_reset\.u_gate_|\.u_cell$} $source {}] [dict get $spare_clocks $source] }] ", "]
+    verdict spares $misses "[dict size $by_island] islands, [llength [concat {*}[dict values $by_island]]] cells ($counts), $spare_flop_count flops on chains (clocks: $clocks), $control control flops within [format %.1f $reach] um ($reach_text)"
 }
 
 # ------------------------------------------------------------------------------

@@ -109,6 +109,16 @@ set spare_west         {3 4}
 set spare_east         {1 4}
 set spare_channel      2
 set spare_reach_max    22.0
+set spare_clock_port   clk_core
+set spare_clock_roots  u_clock_reset.u_gate_*
+
+# Setup reserve for the spare cells: the derivative's layout keeps the
+# crossfade's select, set and valid flags and the detectors' level flops this
+# far inside the clock period, so that a fix in the metal layers can add a
+# spare gate or two to their paths (design review, spare cells, findings P2
+# and P3). It binds the flow's repair and the leakage stage, not sign-off.
+set control_reserve_ps    [expr {$spare_cells ? 110.0 : 0.0}]
+set control_reserve_cells {u_crossfade.*_set* u_crossfade.*_valid* u_crossfade.switch_done* u_detector_*.level*}
 set control_flops      {^(u_controller|u_regs|u_crossfade|u_detector_(upper|lower)|u_clock_reset)\.|^u_path[01]\.[^g]|^u_path[01]\.g_column\\?\[[0-9]+\\?\]\.u_column\.(fetch|issue|front_out|mirror_out|multiply|operand|partial_first|partial_last|product_first|product_last|sum_out_valid|sum_ready)}
 
 # ------------------------------------------------------------------------------
@@ -141,7 +151,10 @@ set cut_pitch_m8_m9    0.114
 
 set scan_chains        8
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set sync_pattern       {^u_clock_reset\.u_sync_}
+# Registers with an asynchronous reset stay off the chains, since no scan
+# flop has one: the reset synchronizers and, in the derivative, the register
+# that holds the register port's handshake outputs low in reset.
+set sync_pattern       {^u_clock_reset\.(u_sync_|port_open)}
 set chain_end_pattern  {^u_clock_reset\.}
 
 # ------------------------------------------------------------------------------
@@ -233,4 +246,24 @@ proc read_func_sdc {{tree_built 0}} {
     if {[regexp -line {^.*not found.*$} $messages unmatched]} {
         error "$::func_sdc: $unmatched"
     }
+    apply_control_reserve
+}
+
+# Paths into the reserved flops must end the reserve ahead of the clock edge.
+# The constraint counts the clock latencies as the period does.
+proc apply_control_reserve {} {
+    if {$::control_reserve_ps <= 0} return
+    set pins {}
+    foreach pattern $::control_reserve_cells {
+        set cells [get_cells -quiet $pattern]
+        if {![llength $cells]} { error "control reserve: no cell matches $pattern" }
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "D"} { lappend pins $pin }
+            }
+        }
+    }
+    set period [get_property [get_clocks clk_core] period]
+    set_max_delay [expr {$period - $::control_reserve_ps}] -to $pins
+    puts "control reserve: [llength $pins] endpoints at [expr {$period - $::control_reserve_ps}] ps"
 }

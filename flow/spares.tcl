@@ -250,36 +250,52 @@ proc place_spares {} {
 # Clocks of the spare flops
 # ------------------------------------------------------------------------------
 
-# Each spare flop takes the leaf net of the nearest flop behind a clock gate,
-# so that it runs only when that gate is open and the idle block stops it.
+# Each spare flop takes the clock net of the nearest flop that sits on the
+# ungated branch or directly behind one of the root gates, so that it serves
+# the branch of the logic around its island. A spare flop is then never held
+# by a function enable that synthesis derived for unrelated registers, those
+# near the controller, register file and detectors run on the ungated clock or
+# the register clock, and those among the paths stop with their path's root
+# gate when the block is idle.
 proc clock_spares {} {
     set block [ord::get_db_block]
-    set gated {}
+    set clock_port [$block findBTerm $::spare_clock_port]
+    if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} { error "spares: no net on $::spare_clock_port" }
+    set nets [list [$clock_port getNet]]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || [string match $::spare_prefix* [$inst getName]]} continue
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-        set driver ""
-        foreach iterm [[$clock getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {![string match $::spare_clock_roots [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
         }
-        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
-        lassign [$inst getLocation] fx fy
-        lappend gated [list $fx $fy [$clock getNet]]
     }
-    if {![llength $gated]} { error "spares: no flop behind a clock gate" }
+    if {[llength $nets] < 2} { error "spares: no root gate matches $::spare_clock_roots" }
+    set leaves {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isSequential] || [string match $::spare_prefix* [$inst getName]]} continue
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            lassign [$inst getLocation] fx fy
+            lappend leaves [list $fx $fy $net]
+        }
+    }
+    if {![llength $leaves]} { error "spares: no flop on the ungated branch or behind a root gate" }
     set count 0
+    set by_net [dict create]
     foreach inst [$block getInsts] {
         if {![string match $::spare_prefix* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
         lassign [$inst getLocation] x y
         set best ""
-        foreach entry $gated {
+        foreach entry $leaves {
             lassign $entry fx fy net
             set distance [expr {abs($fx - $x) + abs($fy - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
         }
-        [$inst findITerm CLK] connect [lindex $best 1]
+        set net [lindex $best 1]
+        [$inst findITerm CLK] connect $net
+        dict incr by_net [$net getName]
         incr count
     }
     puts "spare flops clocked: $count"
+    dict for {name number} $by_net { puts "  $name: $number" }
 }

@@ -20,7 +20,7 @@ C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3 SPARE_CELLS=
 C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 
 .PHONY: c3-copy c3-synth c3-place c3-base-layout c3-layout c3-function c3-bench c3-checks c3-signoff \
-        c3-views c3-paths c3-picture c3-early c3-equiv c3-check-floorplan c3-xcheck
+        c3-views c3-paths c3-picture c3-early c3-equiv c3-check-floorplan c3-xcheck c3-zones
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -71,7 +71,7 @@ C3_LEAKAGE       := $(C3)/leakage
 C3_LEAKAGE_BUILD := $(C3_LEAKAGE)/build/$(DESIGN)
 C3_CHECK_ARGS     = PLACED_DEF=$(CURDIR)/$(C3_BUILD)/4_place/csf.def OUTLINE=$(CURDIR)/$(C3_BUILD)/2_floorplan/outline.txt \
                     SCAN_CHAINS=$(CURDIR)/$(C3_BUILD)/3_scan_stitch/scan_chains.tsv
-C3_LEAKAGE_MAKE   = $(MAKE) --no-print-directory START_COPY=$(C3) START_BUILD=$(C3_BUILD) \
+C3_LEAKAGE_MAKE   = $(MAKE) --no-print-directory SPARE_CELLS=1 START_COPY=$(C3) START_BUILD=$(C3_BUILD) \
                     START_LAYOUT=c3-base-layout LEAKAGE=$(C3_LEAKAGE) LEAKAGE_CHECK_ARGS="$(C3_CHECK_ARGS)"
 
 c3-layout: $(C3)/design.json
@@ -113,6 +113,16 @@ c3-xcheck: $(C3)/design.json $(CELL_MODELS)
 
 # The floorplan check reads the placed layout and never rebuilds it. The
 # other own checks, and the two checks of the swap, read the final one.
+# Utilization of each floorplan zone with and without the spares, on the
+# placed and the finished layout
+c3-zones: $(C3)/design.json
+	@mkdir -p $(C3_LEAKAGE_BUILD)/checks
+	@cd $(C3) && for def in build/$(DESIGN)/4_place/csf.def leakage/build/$(DESIGN)/7_finish/csf.def; do \
+	    COLUMNS=3 SPARE_CELLS=1 ZONE_DEF=$$def $(CHECK_RUN) derivative/c3/zones.tcl \
+	        > $(CURDIR)/$(C3_LEAKAGE_BUILD)/checks/zones.log 2>&1 || { tail -5 $(CURDIR)/$(C3_LEAKAGE_BUILD)/checks/zones.log; exit 1; }; \
+	    grep -A20 '^zone ' $(CURDIR)/$(C3_LEAKAGE_BUILD)/checks/zones.log; \
+	done
+
 c3-check-floorplan: $(C3)/design.json
 	@test -s $(C3_BUILD)/4_place/csf.def || { echo "FAIL: $(C3_BUILD)/4_place/csf.def is missing"; exit 1; }
 	cd $(C3) && COLUMNS=3 SPARE_CELLS=1 PLACED_DEF=build/$(DESIGN)/4_place/csf.def $(CHECK_RUN) flow/check_placed.tcl
