@@ -33,27 +33,31 @@ reason = "threshold-voltage swap on the finished layout: same cells in the same 
 # Leakage
 # ------------------------------------------------------------------------------
 
-# Fixed from a trial round of the stage on the derivative's 1.4 layout (fixed
-# coefficient read, 608 spare cells) before the first sign-off run that reads
-# leakage. The stage's survey at the slow corner read 318.2 uW of cell
-# leakage before and 231.8 uW after 4,357 swaps (27.2% less); the spares
-# leak 0.71 uW and are never swapped. Sign-off read 1.17 to 1.20 times the
-# survey's figure under the workload's activity on 1.1, 1.2 and 1.3, so the
-# cells are expected near 0.271 to 0.278 mW. The 18 SRAM views leak 2.3202 mW
-# (128.9 uW each), which no swap changes. Release 1.3's layout read 307.1 and
-# 222.0 uW with 4,219 swaps.
+# Fixed from a trial round of the stage on the derivative's layout of run 28
+# (register port outputs held low in reset, spare flops on root-gate and
+# ungated leaves, and the spares' setup reserve, which the stage keeps),
+# before the first sign-off run of that layout that reads leakage. The
+# stage's survey at the slow corner read 286.2 uW of cell leakage before and
+# 217.3 uW after 3,360 swaps (24.1% less); the spares leak 0.71 uW and are
+# never swapped. Sign-off read 1.17 to 1.20 times the survey's figure under
+# the workload's activity on 1.1, 1.2 and 1.3, so the goal for the cells is
+# the survey's figure times 1.225, rounded up, and the swap count keeps the
+# same 6.7% over the trial's as the goals of 1.4's first layout (4,650 for
+# 4,357 swaps). The 18 SRAM views leak 2.3202 mW (128.9 uW each), which no
+# swap changes. That first layout read 318.2 and 231.8 uW in its survey, and
+# release 1.3's layout 307.1 and 222.0 uW with 4,219 swaps.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 2.604
+max    = 2.588
 
 [[goal]]
 figure = "cell_leakage_power_mw"
 value  = "leakage_power_mw - 2.3202"
-max    = 0.284
+max    = 0.267
 
 [[goal]]
 figure = "cells_resized"
-max    = 4650
+max    = 3590
 
 [[goal]]
 figure = "cells_added"
