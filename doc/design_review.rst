@@ -501,9 +501,9 @@ was reviewed from the requirements, the plan and the derivative's trial
 layout of run 26. The review did not run before the first placement, as it
 should have: one trial placement ran while the flow scripts were being
 debugged, the trial layout of run 26 followed, and the review worked its
-cases on that layout while the release run of 1.4 (run 27) was under way.
-Its findings therefore did not reach the 1.4 layout, and those of high
-severity stay open in release 1.4. Slacks are those of the finished layout after the leakage
+cases on that layout while the first release run of 1.4 (run 27) was under
+way. Its findings did not reach that layout. They reached the layout of run
+28, which the disposition table at the end of this section gives. Slacks are those of the finished layout after the leakage
 stage, from OpenROAD with the slow Liberty, the DEF, the functional SDC and
 the slow-corner SPEF. The delay of an added gate was estimated, not timed.
 Each wire runs from the flop to the centre of the nearest island and back
@@ -594,18 +594,34 @@ The table below gives what release 1.4 does with each finding.
 No.   Disposition in release 1.4
 ====  ===========================================================================
 P1    none needed
-P2    open: the plan needs a setup reserve of about 110 ps on the crossfade's
-      select and flag endpoints, for instance by keeping the leakage stage's
-      swap off their input cones, and the derivative's layout again
-P3    open: as P2, for the detectors' level flops
+P2    fixed in run 28: the layout keeps a setup reserve of 110 ps on the
+      crossfade's select, set and valid flags and ``switch_done``, and on the
+      detectors' level flops (30 endpoints). The flow constrains the paths
+      into them to 890 ps, and the leakage stage reads the same constraint
+      and keeps its 10 ps margin on top. After the stage the four
+      ``select_set`` flops keep 122.1 to 129.0 ps at SS in the flow's timer
+      with the flow's parasitics, against 15.9 ps in the review, so the INV
+      of P2 (62 ps) fits. A first run of the fix lost the reserve in the
+      leakage stage, whose make call did not pass the derivative's setting,
+      and left ``select_set[2]`` at 14.2 ps in sign-off's parasitics
+      (run 28). The setup reserve is the layout's; sign-off judges the full
+      period.
+P3    fixed in run 28, as P2: the four level flops keep 122.4 to 127.8 ps,
+      against 15.1 to 15.7 ps, so the two gates of P3 (98 to 108 ps) fit.
 P4    fixed: the names were more serious than the review rated them. The first
       sign-off run of the 1.4 derivative (run 27) could not read the netlist,
       which held a net and a cell of one name, and found the 96 tie nets
       without parasitics. The tie nets now take names of their own
       (``spare_<island>_low<g>``). The tie load is within the cell's limit.
-P5    open: the spare flops should take leaves of the root gates of the branch
-      that each island serves, some of them on the ungated branch, in place of
-      the nearest gated leaf
-P6    open, not computed: the drop of the derivative with the islands in is
-      sign-off's figure of run 27
+P5    fixed in run 28: each spare flop takes the clock net of the nearest flop
+      on the ungated ``clk_core`` or directly behind a root gate. The
+      placement check holds this and counts them: 14 ungated, 16 each on
+      path 0 and path 1, 14 on the cascade and 4 on the crossfade. The spare
+      flop that sign-off's equivalence left undecided in run 27 sat behind a
+      synthesized gate; with these clocks every register is proved.
+P6    computed in run 28 (``make c3-zones``): the fullest zone is the channel
+      of the third north cluster, at 66.9% of its free row area finished,
+      66.2% without the spares; the west zone is at 56.3% and 55.7%. The
+      drop with the islands in is sign-off's 2.50% on VDD. The drop near the
+      islands alone was not computed.
 ====  ===========================================================================

@@ -388,8 +388,10 @@ INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1, XNOR2x1,
 BUFx2, 2 SDFHx1 and 3 TIELOx1. The cells are named ``spare_<island>_<n>``, the
 tie cells ``spare_<island>_tie<g>`` and their nets ``spare_<island>_low<g>``.
 Gate inputs and flop D pins are tied low, gate outputs are open, and each
-spare flop is clocked from a gated leaf of ``clk_core`` and sits in a scan
-chain. The table gives each island's centre from the die's lower left corner,
+spare flop is clocked from the net of its nearest flop on the ungated
+``clk_core`` or directly behind a root gate, and sits in a scan chain. A fix
+that needs a flop on another branch moves its clock pin in the metal layers,
+which the tree's skew must then be checked for. The table gives each island's centre from the die's lower left corner,
 as the floorplan writes it (``build/c3/build/csf/2_floorplan/spares.tsv``).
 Half of an island stands in the row nearest its centre and half in the next
 row with room.
