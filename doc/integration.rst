@@ -331,7 +331,8 @@ path, laid out in an outline of its own, and with the leakage recovery of
 release 1.2. Its ports, port budgets, clocks, modes, resets and scan ports
 are those of the block, so it drops into the same place in the receive chain
 on a smaller footprint. The table gives what differs for chip integration,
-from the layout of run 23 and its hand-off views.
+from the 1.4 layout of run 29 and its hand-off views (release 1.3, run 23,
+in brackets where it differs).
 
 ==================================  ======================  ======================
 Item                                csf (1.2)               csf_c3
@@ -347,18 +348,23 @@ Coefficient window                  columns 0 to 3          columns 0 to 2, colu
 edge                                gap                     middle south channel
 North pins                          over the west zone      over the west zone,
                                                             within 43 um
-Mean clk_core arrival, SS / FF      253 / 143 ps            242 / 139 ps
-Mean clk_reg arrival, SS / FF       257 / 146 ps            254 / 150 ps
-Skew at the port registers          9.1 ps                  12.4 ps
-``clk_core`` tree path in the       240.8 / 177.4 /         250.3 / 184.8 /
-models, SS / TT / FF                143.0 ps                148.0 ps
-Leakage in the models, SS / TT /    3.330 / 3.123 /         2.542 / 2.348 /
-FF, no activity                     3.112 mW                2.337 mW
+Mean clk_core arrival, SS / FF      253 / 143 ps            242 / 135 ps (242 /
+                                                            139)
+Mean clk_reg arrival, SS / FF       257 / 146 ps            245 / 138 ps (254 /
+                                                            150)
+Skew at the port registers          9.1 ps                  8.7 ps (12.4)
+``clk_core`` tree path in the       240.8 / 177.4 /         225.6 / 164.5 /
+models, SS / TT / FF                143.0 ps                133.4 ps (250.3 /
+                                                            184.8 / 148.0)
+Leakage in the models, SS / TT /    3.330 / 3.123 /         2.538 / 2.347 /
+FF, no activity                     3.112 mW                2.337 mW (2.542 /
+                                                            2.348 / 2.337)
 Power at the workload, SS           \-                      97.2 mW, of which
                                                             86.5 mW SRAMs
-Idle power, SS                      1.389 mW                1.513 mW
+Idle power, SS                      1.389 mW                1.455 mW (1.513)
 Bumps, 50 um lattice per rail       9 VDD, 8 VSS            9 VDD, 8 VSS
-Static drop, VDD / VSS              2.53 / 2.14%            2.50 / 1.94%
+Static drop, VDD / VSS              2.53 / 2.14%            2.49 / 1.93% (2.50 /
+                                                            1.94)
 ==================================  ======================  ======================
 
 The west, east and north pins keep their layers (M4 west and east, M5 north

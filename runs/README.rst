@@ -112,4 +112,10 @@ The records are these:
 * ``27_release_1_4.rst``, the whole sign-off of the four layouts, the
   release run of the derivative and its hand-off views on one clean clone,
   with CI's wall time;
+* ``28_derivative_fixes.rst``, the cause of the derivative's gate-level
+  failure from start state seed3 and its fix, the spare flops' clocks, the
+  spares' setup reserve and the zones, over four layouts of the derivative;
+* ``29_release_1_4.rst``, the whole sign-off of the four layouts, the
+  release run of the derivative and its hand-off views on one clean clone,
+  with CI's wall time;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -24,20 +24,20 @@ csf_c3,bench_idle_end_ns,6720
 csf_c3,bench_idle_start_ns,4119
 csf_c3,bench_load_end_ns,3919
 csf_c3,bench_load_start_ns,1294
-csf_c3,cell_area_um2,5823.76
-csf_c3,cell_leakage_power_mw,0.272515
+csf_c3,cell_area_um2,5879.94
+csf_c3,cell_leakage_power_mw,0.252479
 csf_c3,core_area_um2,15295
 csf_c3,die_area_um2,15845.5
 csf_c3,excepted_endpoints,28
 csf_c3,exceptions,8
-csf_c3,hold_slack_ns,0.005347
+csf_c3,hold_slack_ns,0.007666
 csf_c3,max_delays_ns,11
 csf_c3,period_ns,1
-csf_c3,power_mw,97.2057
-csf_c3,setup_slack_ns,0.0136
-csf_c3,synth_cells,31749
-csf_c3,timed_endpoints,32366
-csf_c3,wire_length_um,183865
+csf_c3,power_mw,97.1737
+csf_c3,setup_slack_ns,0.014369
+csf_c3,synth_cells,31820
+csf_c3,timed_endpoints,32370
+csf_c3,wire_length_um,182304
 csf_leakage,bench_cycles_per_output_bw100,8
 csf_leakage,bench_cycles_per_output_bw20,32
 csf_leakage,bench_idle_end_ns,7040

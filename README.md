@@ -13,7 +13,7 @@ standard cells, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 
 `csf`, with four tap columns in each path, is the block. Its derivative
 product `csf_c3` has three: 48 taps at the 100 MHz setting, 192 at 20 MHz and
-below, 18 SRAM macros and about 35,000 standard cells, laid out from its own
+below, 18 SRAM macros and about 36,000 standard cells, laid out from its own
 synthesis in an outline of its own at the same targets.
 
 ![Layout of csf](doc/layout.png)
@@ -21,21 +21,21 @@ synthesis in an outline of its own at the same targets.
 ## Status
 
 Release 1.4 puts 32 islands of spare cells (608 cells) into the derivative
-`csf_c3`, fixes its coefficient read past the array's end, and makes its
+`csf_c3`, fixes its coefficient read past the array's end, holds its register
+port's handshake outputs low through the register reset, and makes its
 equivalence job prove. The block's releases 1.0 (commit dda62fe), 1.1
 (02aedb6) and 1.2 (e37863d) stand as they were: with the spare setting off,
-their final DEFs rebuild byte for byte (runs 26 and 27), and on a clean clone
-of commit bf03dac `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS**
-on `signoff/csf.toml`, `signoff/csf_overrun.toml` and
-`signoff/csf_leakage.toml`, with every own check passing (run 27).
+their final DEFs rebuild byte for byte.
 
-**The 1.4 derivative is not signed off.** Its sign-off at commit d4c869b
-failed on `gatesim` (the finished netlist fails every run from random start
-state seed3) and `equiv` (one spare flop undecided), and its release run on
-the same commit also on one fault entry, whose clean run stopped in the idle
-check. These stand in `signoff/pending` with their causes as far as found.
-Release 1.3 of the derivative (commit 627ba25, run 25) stays the signed-off
-layout of `csf_c3`. CI passed on a clean clone of d4c869b in 665 s.
+On one clean clone of commit e4a62b6, `make signoff SIGNOFF_ARGS=--record`
+gave **SIGNOFF PASS** on all four configurations (`signoff/csf.toml`,
+`signoff/csf_overrun.toml`, `signoff/csf_leakage.toml` and
+`signoff/csf_c3.toml`), with every own check passing on all four layouts,
+and `signoff run signoff/csf_c3.toml --release` gave **SIGNOFF PASS** with
+15 of 15 faults caught (run 29). The 1.4 derivative is signed off, and
+`signoff/pending` is empty. The three final DEFs of the block have the
+sha256 of release 1.3. CI passed on a clean clone of the same commit, with
+an empty HOME, in 518 s.
 
 ### Release 1.4: spare cells in csf_c3
 
@@ -45,25 +45,37 @@ below shows the 1.4 layout, the islands highlighted.
 
 ![Layout of csf_c3 1.4, spare islands highlighted](doc/c3_layout.png)
 
+Figures are from the release run on a clean clone of commit e4a62b6 (run 29)
+unless the row says otherwise.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area | 15,845 to 15,846 um2 | 15,845.5 um2 | sign-off `goals`, run 27 |
-| Cells, with and without spares | 62,000 | 31,749 synthesized; 35,577 finished with spares, 34,969 without | sign-off `size`, runs 26 and 27 |
-| Spare cells by master | plan | 32 islands: INVx1 96, NAND2x1 64, NOR2x1 64, AND2x2 32, OR2x2 32, AOI21x1 32, OAI21x1 32, AO22x1 32, XNOR2x1 32, BUFx2 32, SDFHx1 64, TIELOx1 96 | `make c3-check-floorplan`, run 27 |
-| Largest distance from a control flop to an island | 22 um | 18.3 um | `make c3-check-floorplan`, run 27 |
-| Setup slack, SS | 0 ps or more | +13.6 ps | sign-off `slack`, run 27 |
-| Hold slack, worst of SS, TT and FF | 0 ps or more | +5.3 ps | sign-off `slack`, run 27 |
-| Skew | 80 ps | 22.7 ps (SS), 43.1 ps (FF) | `make c3-checks`, run 27 |
-| Insertion, clk_core and clk_reg | 350 and 420 ps | 274.8 and 278.2 ps (SS) | `make c3-checks`, run 27 |
-| Hold buffers | under 10% of cell area | 0.78% | `make c3-checks`, run 27 |
-| SLVT cells | 32% | 5.6% | `make c3-checks`, run 27 |
-| Cell leakage, SS | 0.284 mW (trial round) | 0.2725 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 27 |
-| Static drop, worst rail | 3% | 2.49% (15.7 mV) | sign-off `ir`, run 27 release run |
-| Idle over full-load power | 15% at TT, SS and FF | 10.8% (TT), 13.3% (SS), 10.6% (FF); 1.3: 12.0, 14.4, 11.8% | `make c3-checks` at df0c1fb, run 27 |
-| Gate-level runs of the finished netlist | pass | fail from start state seed3 | sign-off `gatesim`, run 27, pending |
-| Equivalence of the layout | proved | 7,602 of 7,603 registers; one spare flop undecided | sign-off `equiv`, run 27, pending |
-| Equivalence job on the placed netlist | proved | proved in 10 s | `make c3-equiv`, run 26 |
-| Release faults | all caught | 14 of 15 caught, one clean run stopped | release run, run 27, pending |
+| Die area | 15,845 to 15,846 um2 | 15,845.5 um2 | sign-off `goals`, run 29 |
+| Cells, with and without spares | 62,000 | 31,820 synthesized; 36,290 finished with spares, 35,682 without | sign-off `size`, run 29 |
+| Spare cells by master | plan | 32 islands: INVx1 96, NAND2x1 64, NOR2x1 64, AND2x2 32, OR2x2 32, AOI21x1 32, OAI21x1 32, AO22x1 32, XNOR2x1 32, BUFx2 32, SDFHx1 64, TIELOx1 96 | `make c3-check-floorplan`, run 29 |
+| Spare flops by clock | ungated or root gate | 14 ungated, 16 path 0, 16 path 1, 14 cascade, 4 crossfade | `make c3-check-floorplan`, run 29 |
+| Largest distance from a control flop to an island | 22 um | 19.5 um | `make c3-check-floorplan`, run 29 |
+| Setup reserve for the spares, crossfade flags and detector levels, SS | 110 ps (plan) | 122.1 ps or more after the leakage stage (flow's timer) | run 28 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.4 ps | sign-off `slack`, run 29 |
+| Hold slack, SS, TT and FF | 0 ps or more | +7.7 ps (FF), +22.4 ps (SS), +14.2 ps (TT) | sign-off `slack`, run 29 |
+| Skew | 80 ps | 24.5 ps (SS), 42.9 ps (FF) | `make c3-checks`, run 29 |
+| Insertion, clk_core and clk_reg | 350 and 420 ps | 275.6 and 270.1 ps (SS) | `make c3-checks`, run 29 |
+| Hold buffers | under 10% of cell area | 1.49% | `make c3-checks`, run 29 |
+| SLVT cells | 32% | 4.7% | `make c3-checks`, run 29 |
+| Cell leakage, SS | 0.267 mW (trial round) | 0.2525 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 29 |
+| Leakage, SS, with the SRAMs | 2.588 mW (trial round) | 2.573 mW | sign-off `goals`, run 29 |
+| Cells resized by the leakage stage | 3,590 (trial round) | 3,360 | sign-off `frozen`, run 29 |
+| Static drop, worst rail | 3% | 2.49% | sign-off `ir`, run 29 |
+| Idle over full-load power | 15% at TT, SS and FF | 11.4% (TT), 13.8% (SS), 11.3% (FF); 1.3: 12.0, 14.4, 11.8% | `make c3-checks`, run 29 |
+| Utilization of the fullest zone, finished | none | 66.9% with spares, 66.2% without (third north channel) | `make c3-zones`, run 28 |
+| Gate-level runs, synthesized and finished netlists | pass | 24 of 24 | sign-off `gatesim`, run 29 |
+| Unknown control outputs after reset, unknown start | none | 0 cycles (RTL and synthesized), workload passes on the routed netlist | `make c3-checks`, run 29 |
+| Equivalence of the layout | proved | every register proved | sign-off `equiv`, run 29 |
+| Equivalence job on the placed netlist | proved | proved | `make c3-equiv`, CI of run 29 |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 29 |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | sign-off `mutants`, run 29 |
+| Release faults | all caught | 15 of 15 caught | release run, run 29 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 29 |
 
 ### Release 1.3: the derivative csf_c3
 
@@ -328,18 +340,38 @@ These stay open, each with its figure and reason:
   unknown samples of the word) and passes on 1.4. Its plain pass alone never
   failed on 1.3, because the register decode refuses column 3, so only the
   forced pass shows the fault.
-- Open in 1.4: the derivative's finished netlist fails sign-off's
-  gate-level runs from random start state seed3 (AXI ready or valid high
-  during the register reset, cycles 7 to 18), and one spare flop is left
-  undecided by sign-off's `equiv` (run 27). The idle check stopped on the spare
-  cells' pins until commit df0c1fb, after which it passed (13.3% at SS), but
-  the release run was not repeated.
-- Open in 1.4, from the review of the spare-cell plan (design review,
-  section 9): after the leakage stage the crossfade's select and the
-  detectors' level flops keep 15 to 16 ps at SS, too little for one spare
-  gate, and the spare flops sit on the nearest gated leaf, often one of an
-  unrelated enable, with none on the ungated branch. The review ran after
-  the first placement, not before it.
+- Fixed in 1.4 (run 28): from an unknown start the register clock can stop
+  before the register port takes a clock edge in reset, and the port's ready
+  and valid outputs then keep their start values while both resets last.
+  The finished netlist of the first 1.4 layout failed every gate-level run
+  from start state seed3 on this. The derivative holds the five handshake
+  outputs low through the register reset with a register that the reset's
+  synchronizer clears asynchronously (`port_open`, off the scan chains like
+  the synchronizers). A first fix that held the clock's stop instead failed
+  the four-state reset check and was dropped. The derivative's testbench
+  lets the reset ports fall 0.1 ns after time 0, since a port low from time
+  0 gave the simulator no falling edge and failed the bench's phase check
+  from 346 of 3,000 random starts.
+- Open: the block's RTL, unchanged in its releases, keeps that weakness,
+  and its testbench keeps the reset ports low from time 0. In RTL runs of
+  the derivative's patches of run 27 from 3,000 random starts, 1 showed the
+  handshake outputs high in reset and 346 the bench's phase failure; the
+  block's sign-off runs passed from the command's fixed starts.
+- Open: the top's RTL assertion that two full paths at one ratio give their
+  outputs in the same cycle fires at the first clock edge from 1.5% of
+  random starts (46 of 3,000), before the core reset has acted, since the
+  reset that disables it is still at its start value. Gate-level runs have
+  no RTL assertions.
+- Fixed in 1.4, from the review of the spare-cell plan (design review,
+  section 9): the crossfade's flags and the detectors' level flops keep a
+  110 ps setup reserve for spare gates through the leakage stage (122 to
+  129 ps at SS, against 15 to 16 ps in the first 1.4 layout), and the spare
+  flops take leaves of the ungated clock or the root gates. The review ran
+  after the first placement, not before it. The reserve binds the layout
+  only; a later layout change must keep it by the same setting.
+- Open: spare flops on a root gate's leaf capture only while that branch
+  runs, and the 14 on the ungated clock toggle in the idle block (the idle
+  ratio at SS rose from 13.3% to 13.8% with them and the other changes).
 - The drop limit holds only with the bumps on the analysed lattice, centred
   on the block. The review of the derivative's plan repeated the drop
   analysis on the 1.0 layout with the lattice moved 25 um north or south and
