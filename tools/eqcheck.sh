@@ -10,6 +10,7 @@ build=$1
 columns=$2
 threads=$3
 wall=$4
+netlist=${5:-$build/4_place/csf.v}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 work=$build/5_eqcheck
@@ -35,7 +36,7 @@ gatesyn ref --top csf -G COLUMNS="$columns" --threads "$threads" "${lib_args[@]}
 
 # The netlist loses its scan outputs too, which stay as inner wires.
 perl -0pe 's/,\s*scan_out\)/)/; s/^\s*scan_out,\s*\n//m; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
-    "$build/4_place/csf.v" > "$work/in/placed.v"
+    "$netlist" > "$work/in/placed.v"
 cp -r "$build/1_synth/hints" "$work/in/hints"
 
 {
@@ -51,7 +52,7 @@ cp -r "$build/1_synth/hints" "$work/in/hints"
     echo "clock: ['clk_core']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
-    echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'DECAP*', 'FILLER*']"
     echo "clock_gates: as_enables"
     echo "hints: ['in/hints']"
     echo "threads: $threads"

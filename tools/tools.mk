@@ -32,4 +32,4 @@ CHECK_RUN      = $(PICTURE_TOOL) -exit -no_init -threads $(THREADS)
 # ------------------------------------------------------------------------------
 
 EQUIV_WALL_S  ?= 3600
-EQUIV_RUN      = tools/eqcheck.sh $(BUILD) $(COLUMNS) $(THREADS) $(EQUIV_WALL_S)
+EQUIV_RUN      = tools/eqcheck.sh $(BUILD) $(COLUMNS) $(THREADS) $(EQUIV_WALL_S) $(EQUIV_NETLIST)
