@@ -172,7 +172,10 @@ doc/layout.png: $(BUILD)/layout_picture/inputs.sha256 | $(BUILD)/7_finish/csf.de
 	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/layout_picture/run.log 2>&1
 	convert $(BUILD)/layout_picture/full.png -resize 700x -colors 16 $@
 
-equiv: $(BUILD)/4_place/csf.v
+# The placed netlist, or the finished netlist that an ECO names
+EQUIV_NETLIST ?= $(BUILD)/4_place/csf.v
+
+equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN)
 
 early: $(BUILD)/4_place/csf.def
@@ -229,4 +232,5 @@ include checks/checks.mk
 include flow/views.mk
 include eco/overrun/overrun.mk
 include eco/leakage/leakage.mk
+include eco/port_reset/port_reset.mk
 include derivative/c3/c3.mk

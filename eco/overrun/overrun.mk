@@ -78,7 +78,7 @@ $(OVERRUN_BUILD)/6_edit/inputs.sha256: overrun-synth FORCE
 
 overrun-edit: $(OVERRUN_BUILD)/6_edit/csf.odb
 
-$(OVERRUN_BUILD)/6_edit/csf.odb: $(OVERRUN_BUILD)/6_edit/inputs.sha256 | $(BUILD)/6_eco/csf.odb
+$(OVERRUN_BUILD)/6_edit/csf.odb: $(OVERRUN_BUILD)/6_edit/inputs.sha256 | $(BUILD)/7_finish/csf.def
 	@echo overrun 6_edit
 	@rm -rf $(OVERRUN_BUILD)/6_route $(OVERRUN_BUILD)/6_eco $(OVERRUN_BUILD)/7_finish
 	@cd $(OVERRUN) && START_BUILD=$(CURDIR)/$(BUILD) $(LAYOUT_RUN) eco/overrun/edit.tcl \
