@@ -237,6 +237,57 @@ The ``ID`` register tells the products apart by its low byte. It reads
 0x43534601 in the block and 0x43534603 in ``csf_c3``, so a driver reads the
 column count before it loads a set.
 
+4.5 Handshake outputs in reset
+------------------------------
+
+From release 1.5 of csf, and in ``csf_c3`` from release 1.4, the five
+handshake outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid``) are low from the fall of ``rst_reg_n``
+to the register clock edge at which the port leaves its reset, whatever the
+start state and whether or not the register clock runs. They are cleared
+asynchronously through the register reset's synchronizer, so they fall
+within the same core cycle as the port. The edge at which the port leaves
+its reset is called E1 below. The table gives the levels in each interval.
+
+=====================================  ============================  =============================
+Interval                               Ready outputs                 Valid outputs
+=====================================  ============================  =============================
+Power-up, before ``rst_reg_n`` falls   start state                   start state
+``rst_reg_n`` low, and up to E1        0                             0
+From E1, no core reset                 high for one register clock   high from the response until
+                                       cycle, one cycle after both   the master takes it
+                                       valids (write) or the
+                                       address valid (read) are
+                                       seen, so at E1 at the
+                                       earliest
+``rst_core_n`` alone                   0 from the first register     a response raised before the
+                                       clock edge in the core        reset stays until the master
+                                       reset to the core reset's     takes it, and an accepted
+                                       end                           access responds after the
+                                                                     reset (section 5)
+=====================================  ============================  =============================
+
+In release 1.2 and earlier of csf the outputs go low only at the first
+register clock edge in the register reset. From a start state in which the
+register clock stops before that edge, which the three-cycle history of
+both resets allows, they then keep their start values until E1.
+
+The table gives the first core cycle in which a ready output can rise,
+counted from the rising edge of the reset port. After a register reset this
+is E1. An access whose valids are held from the release on raises its ready
+there and is taken at the next register clock edge, two core cycles later,
+and answered as section 4.1 states.
+
+=========================  =========================================
+Reset released             First ready, core cycles after the release
+=========================  =========================================
+``rst_reg_n`` alone        6, or 7 on the other register clock phase
+``rst_core_n`` alone       6, or 5 on the other phase (the port was
+                           not reset, and its ready outputs are low
+                           while the core reset lasts)
+both together              10 on either phase
+=========================  =========================================
+
 5 Requests that meet
 ====================
 

@@ -443,13 +443,17 @@ states, because the register clock's divider is unknown there. After a stop
 of the register clock the core therefore leaves reset up to two core cycles
 later than after a core reset alone.
 
-In the derivative ``csf_c3`` from release 1.4, the AXI ready and valid
-outputs are also held low from the fall of ``rst_reg_n`` to the end of the
-register reset, by a register that the register reset's synchronizer clears
-asynchronously. From an unknown start the port may take no reset edge
-before the stop, and in csf those outputs then keep their start values
-while both resets last (*Three-column derivative csf_c3*, section Register
-port outputs in reset).
+The three-cycle history has no reset of its own. From an unknown start it
+can read full as soon as both resets are seen, and the register clock then
+stops before the register port has taken a clock edge in reset. From release
+1.5 of csf, and in the derivative ``csf_c3`` from release 1.4, the AXI ready
+and valid outputs are therefore held low from the fall of ``rst_reg_n`` to
+the end of the register reset by the register ``port_open``, which the
+register reset's synchronizer clears asynchronously and the first register
+clock edge after the register reset sets again. In releases 1.0 to 1.2 of
+csf those outputs keep their start values in that case while both resets
+last. The interface document gives the levels (*Pulsatilla-CSF interface*,
+section 4.5).
 
 While only one reset is asserted, the register clock and ``reg_clk_phase``
 run on without a break. The table states what each reset does alone.
@@ -483,7 +487,8 @@ at 0. In ``shift`` clk_core runs at 100 MHz with ``scan_en`` and
 enable, so clk_reg is not defined and every flop shifts on clk_core.
 ``test_mode`` bypasses the reset synchronizers, so that the resets are
 controllable from the ports. Every flop is a scan flop except those of the
-reset synchronizers. The chains are stitched by placement, balanced within
+reset synchronizers and, from release 1.5, ``port_open``, whose asynchronous
+clear no scan flop of the kit has. The chains are stitched by placement, balanced within
 one flop, and end on no synchronizer stage. The ECO of release 1.1 puts each
 of its three flops into the chain that passes nearest to it, one flop to a
 chain, so that the chains then differ by up to two flops.
