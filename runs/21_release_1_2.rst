@@ -45,7 +45,7 @@ read::
     FIGURE idle_power_slow_pct 10.9 limit 15 PASS (idle 1.389 mW, load 12.702 mW, leakage 0.343 mW idle, ...)
 
 The figures of 1.2 against 1.1 are those of run 20, section 3, and the
-README gives them as a table of targets.
+release history, section 4, gives them as a table of targets.
 
 3 Release run
 =============

@@ -62,8 +62,8 @@ of the placement check among them:
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS csf_c3: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-The figures of the derivative equal those of run 23, which the README's
-table of release 1.3 lists.
+The figures of the derivative equal those of run 23, which the table of
+release 1.3 in the release history, section 3, lists.
 
 4 Slack check on both swapped layouts
 =====================================
