@@ -72,7 +72,7 @@ build   = "cp build/overrun/rtl/csf.sv build/overrun/rtl/csf_clock_reset.sv buil
 command = "make port-reset-bench"
 says    = "BENCH FAIL"
 needs   = ["build/overrun/design.json", "build/port_reset/design.json", "build/port_reset/copy.sha256",
-           "build/csf/checks/cells.v"]
+           "build/port_reset/bench/cells.v"]
 release = true
 
 # The register reset does not clear port_open.
@@ -81,7 +81,7 @@ name    = "port_reset_not_cleared"
 patch   = "tests/faults/port_reset_not_cleared.patch"
 command = "make port-reset-bench"
 says    = "BENCH FAIL"
-needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/csf/checks/cells.v"]
+needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/port_reset/bench/cells.v"]
 release = true
 
 # One handshake output bypasses port_open.
@@ -90,7 +90,7 @@ name    = "port_reset_output_ungated"
 patch   = "tests/faults/port_reset_output_ungated.patch"
 command = "make port-reset-bench"
 says    = "BENCH FAIL"
-needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/csf/checks/cells.v"]
+needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/port_reset/bench/cells.v"]
 release = true
 
 # port_open is set one register clock edge late, so the first access after
@@ -100,5 +100,5 @@ name    = "port_reset_late_open"
 patch   = "tests/faults/port_reset_late_open.patch"
 command = "make port-reset-bench"
 says    = "BENCH FAIL"
-needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/csf/checks/cells.v"]
+needs   = ["build/port_reset/design.json", "build/port_reset/copy.sha256", "build/port_reset/bench/cells.v"]
 release = true
