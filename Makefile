@@ -218,6 +218,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory overrun-signoff || status=1; \
 	$(MAKE) --no-print-directory leakage-signoff || status=1; \
+	$(MAKE) --no-print-directory port-reset-signoff || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
 	exit $$status
 

@@ -625,3 +625,289 @@ P6    computed in run 28 (``make c3-zones``): the fullest zone is the channel
       drop with the islands in is sign-off's 2.50% on VDD. The drop near the
       islands alone was not computed.
 ====  ===========================================================================
+
+
+10 Review of the register port reset ECO
+========================================
+
+The ECO of release 1.5, which adds ``port_open`` and holds the five handshake
+outputs low through the register reset, was reviewed before its first layout.
+The review read the requirements, the plan (*Register port outputs in reset
+(ECO)*), the RTL patch as applied in the patched copy, ``edit.tcl``,
+``repair.tcl``, the make rules and sign-off configuration of the ECO, sections
+6.1 to 6.3 of the specification, sections 4.1, 4.5 and 5 of the interface
+document, section 5 of the integration notes, both sets of constraints and
+section 1.1 of *Three-column derivative csf_c3*.
+
+In the simulator, the eleven clk_core registers of the 1.2 clock and reset
+unit were set to each of their 2,048 start states, on the 1.2 and on the
+patched RTL. A stand-in port register started at 1, both reset ports fell 0.1
+ns after time 0 and were held for 16 cycles. A four-state run started from
+unknown registers, and one start with the synchronizer output already at 0 was
+run in the simulator and in Verilator. The full 1.2 and patched RTL then ran
+an AXI master of the review's own. Each reset fell alone at eight points of a
+write and of a read whose response was held. The first access after each reset
+was made on both register clock phases, and a ``SET_RELEASE`` write was met by
+the fall of ``rst_reg_n`` at seven points.
+
+Timing sessions read the finished 1.2 layout, and the finished csf_c3 layout,
+which has the same register, at SS and FF with their parasitics. The new cells
+were timed on a small netlist of their own with the kit's Liberty, with wires
+of 0.173 fF and 32.3 ohm per micrometre, so every figure of a new path is an
+estimate. The fill around each start point of the edit was counted on the 1.2
+database. The plan's commit was reviewed, and files that reached the working
+tree later are named where they change a finding. No edit, placement, route,
+repair, sign-off or gate-level simulation was run. Neither the testbench nor
+the directed case of the working tree was run on the patched RTL, and the idle
+ratio was estimated, not measured. Distances are Manhattan.
+
+Of the 2,048 start states, 16 reach the fault, and all four retiming registers
+hold 1 in each of them. ``restart_edges`` may hold any value. The table gives
+the three groups.
+
+==============  ============  ===========  ========  ======================================
+both_history    reg_toggle    reg_reset    States    Register clock edges before the stop
+==============  ============  ===========  ========  ======================================
+111             0             0 or 1       8         none
+111             1             0            4         one, at core edge 1, without reset
+011             1             0            4         one, at core edge 1, without reset
+==============  ============  ===========  ========  ======================================
+
+In these states the 1.2 outputs keep their start values from the fall of the
+ports to the sixth core edge after the release, 21 core edges for a reset of
+16 cycles. In the other 2,032 states they fall at core edge 1 to 5 after the
+fall of the ports (512, 672, 340, 320 and 188 states). With ``port_open`` the
+outputs are 0 from the fall in all 2,048 states, and ``port_open`` rises at
+E1, the tenth core edge after the release, in every one. The four-state run
+gives 0 from the fall, where 1.2 gives an unknown level up to core edge 3.
+
+The clock arrivals were timed on the 1.2 layout. The leaf that the register
+joins reaches its sinks at 234.6 to 277.4 ps at SS and 136.3 to 159.0 ps at FF
+(early to late). The synchronizer is reached at 231.9 to 271.7 ps and 135.8 to
+157.7 ps, and ``reg_reset`` at 230.1 to 272.4 ps and 134.5 to 157.4 ps. The
+table gives the new paths, timed where the path exists in 1.2 or csf_c3 and
+estimated otherwise.
+
+======================================  ============  ================================================
+Path                                    Check         Figure
+======================================  ============  ================================================
+handshake outputs, 1.2                  setup, SS     677.0 to 714.7 ps slack, timed
+handshake outputs, 1.2                  hold, FF      65.7 to 82.5 ps slack, timed
+the same through the AND gate           setup, SS     about 630 to 670 ps, the gate about 45 ps
+the same through the AND gate           hold, FF      about 83 to 100 ps, the gate about 17 ps
+``port_open`` to the outputs            setup, SS     about 490 ps arrival, 715 ps slack
+``port_open`` to the outputs            hold, FF      about 66 ps
+``reg_reset`` to ``port_open`` D        setup, SS     about 690 ps
+``reg_reset`` to ``port_open`` D        hold, FF      about 59 ps (57.1 ps timed in csf_c3)
+clear to RESETN, 166 um unbuffered      recovery, SS  about 620 ps
+clear to RESETN, 166 um unbuffered      removal, FF   about 64 ps (45.8 ps timed in csf_c3, about 80
+                                                      um with two buffers)
+clear to RESETN, 166 um unbuffered      slew, SS      about 326 ps at RESETN, limit 320 ps
+``rst_reg_n`` through both clear arcs   none          about 543 ps at SS, not timed by the flow or by
+to the outputs                                        sign-off
+======================================  ============  ================================================
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Case                                      Severity  Finding or fix                            Covered by
+====  ========================================  ========  ========================================  ============================
+R1    Start states that reach the fault, from   low       The fix covers all 16 states in two and   directed case of the port
+      the 1.2 clock and reset unit (case 1).              in four states. The plan's cause is       reset bench from a forced
+                                                          narrower than the states found.           fault state
+                                                          ``core_retime`` and ``reg_retime`` must
+                                                          also hold 1, or the requests fall at
+                                                          edge 1 and the port takes a reset edge
+                                                          at edge 2 or 3, and a history of 011
+                                                          with ``reg_toggle`` at 1 reaches the
+                                                          fault too. The plan should name the 16
+                                                          states. The directed case in the working
+                                                          tree starts from the first group.
+R2    A two-state start with ``reg_sync_n``     low       The fall of ``rst_reg_n`` leaves          directed case of the port
+      already 0 and ``port_open`` at 1, in one            ``reg_sync_n`` at 0, so no falling edge   reset bench, random starts
+      of the 8 states without a register clock            reaches the clear, and no register clock  in Verilator
+      edge (about 0.09% of random starts).                edge comes. The outputs keep their start
+                                                          values through the reset, in the
+                                                          simulator and in Verilator alike,
+                                                          although the cell clears on the level. A
+                                                          random-start run must therefore not
+                                                          judge the outputs before the first
+                                                          register clock edge in reset. The
+                                                          testbench change in the working tree
+                                                          does so, and the directed case starts
+                                                          its other registers unknown, which
+                                                          avoids it.
+R3    Bench, faults and copy of the ECO as      medium    At that commit ``make                     ``make port-reset-bench``,
+      committed with the plan.                            port-reset-bench``, which the four        sign-off ``faults`` of the
+                                                          ``[[fault]]`` entries call, had no rule,  ECO
+                                                          the three fault patches were missing and
+                                                          ``tb.patch`` was not committed, so the
+                                                          copy could not be made from a clean
+                                                          checkout. The bench judged the outputs
+                                                          only after six cycles and two register
+                                                          clock edges in reset, so
+                                                          ``port_reset_not_cleared`` and
+                                                          ``port_reset_output_ungated`` would have
+                                                          survived it. The working tree now holds
+                                                          ``bench.mk``, a directed case from the
+                                                          stopped start of R1 with held responses
+                                                          and first accesses, a check from the
+                                                          fall in the top-level bench, and the
+                                                          three patches, none of them committed.
+                                                          They must be committed together, and
+                                                          R7's case added.
+R4    ``make signoff`` after the ECO is added.  medium    It runs the sign-off of 1.1, 1.2 and      ``make signoff``
+                                                          csf_c3 but not ``port-reset-signoff``,
+                                                          so the ECO's sign-off, idle ratio and
+                                                          scan check are never made by it, as L5
+                                                          found for 1.2. The target must call it.
+R5    Each reset alone in mid-traffic, at       none      With ``rst_reg_n`` alone the five         simulation of this review
+      eight points of a write and of a read               outputs fall with the port in every run
+      with the response held (case 2).                    and stay 0 to E1, where 1.2 kept them up
+                                                          for one to four core cycles. With
+                                                          ``rst_core_n`` alone every level in
+                                                          every cycle equals 1.2, and
+                                                          ``port_open`` stays 1. No output changed
+                                                          at a core edge that is not a register
+                                                          clock edge.
+R6    Fall of ``rst_reg_n`` shortly before a    medium    The fall reaches the pins through both    ECO layout timing at SS with
+      register clock edge (case 2).                       clear arcs, the clear net and the AND     clear arcs on, ``rst_reg_n``
+                                                          gates, in about 543 ps at SS. The timer   to the five outputs
+                                                          keeps clear arcs off in the flow and in
+                                                          sign-off, so no check covers this path,
+                                                          and the interface's statement that the
+                                                          outputs fall within the same core cycle
+                                                          rests on the estimate. A master whose
+                                                          register clock edge follows the fall by
+                                                          less than that samples a valid or ready
+                                                          in transition, where 1.2 changed them
+                                                          only at register clock edges. The
+                                                          interface or the integration notes must
+                                                          say that the five outputs fall
+                                                          asynchronously, with a bound, and that
+                                                          path should be timed.
+R7    A ``SET_RELEASE`` write whose ready is    medium    The fall hides both write readies, so     directed case of the port
+      up when ``rst_reg_n`` falls in the core             the master sees no handshake, but the     reset bench
+      cycle before the handshake edge (cases 2            port takes the write at that edge and
+      and 3).                                             executes it before its first reset edge.
+                                                          The release reaches the core, and
+                                                          ``SET_OWNER`` bit 5 reads 0 after the
+                                                          reset. In 1.2 the master saw the
+                                                          handshake. Writes of ``SET_REQUEST``,
+                                                          ``STATUS`` and coefficient words act
+                                                          alike (reasoned, not simulated). Section
+                                                          5 of the interface must state that such
+                                                          a write may take effect with no
+                                                          handshake, and that software reads
+                                                          ``SET_OWNER`` and ``STATUS`` after a
+                                                          register reset.
+R8    First access after each reset, alone and  none      ``s_axi_arready`` rises at core edge 6    simulation of this review
+      together, valids held from the release,             or 7 after ``rst_reg_n`` alone, 6 or 5
+      on both phases (case 3).                            after ``rst_core_n`` alone and 10 after
+                                                          both, as the interface's table gives.
+                                                          The read is taken two core edges after
+                                                          the ready and its response four edges
+                                                          after that, in 1.2 and in the patched
+                                                          RTL alike. ``port_open`` rises at the
+                                                          edge at which the port leaves reset, so
+                                                          no access is lost or taken twice there.
+R9    Scan shift and capture with               low       Shift holds. The scan shift bench ties    own scan shift check,
+      ``port_open`` off the chains (case 4).              ``rst_reg_n`` high, the synchronizer      unchanged chains
+                                                          releases after two clocks, and
+                                                          ``port_open`` loads ``~reg_reset`` from
+                                                          the chain at each clock, so the outputs
+                                                          stay known. Its clear goes through the
+                                                          synchronizer even with ``test_mode`` at
+                                                          1, which the shift constraints' comment
+                                                          on the reset ports does not say.
+                                                          Sign-off has no scan check and the own
+                                                          checks skip the register by the
+                                                          synchronizer pattern, so nothing trips.
+                                                          The loss is wider than the plan states.
+                                                          To a full-scan ATPG that takes
+                                                          ``port_open`` as unknown, the five AND
+                                                          gates and the five 1.2 output buffers
+                                                          cannot be observed either.
+R10   North output budgets, ``reg_reset`` to    none      Every path fits with the margins of the   sign-off slack at SS and FF
+      D, and recovery and removal of the clear            tables above. The removal at FF keeps     on the ECO layout
+      (case 5).                                           about 64 ps because the register's leaf
+                                                          and the synchronizer are reached within
+                                                          1.3 ps of each other. ``port_open`` is
+                                                          reached within 4.1 ps of the mean
+                                                          arrival of clk_reg at SS and 0.2 ps at
+                                                          FF, so the port skew holds.
+R11   Slew of the clear net at ``port_open``    medium    ``repair.tcl`` counts an electrical miss  repair summary, sign-off
+      RESETN, about 326 ps at SS against 320              only where the reported pin starts with   ``electrical`` at SS
+      ps (case 5).                                        ``port_reset_``. The far end of the
+                                                          clear and D nets is a pin of
+                                                          ``u_clock_reset.port_open$_DFF_PN0_``,
+                                                          and the gate nets end at 1.2 output
+                                                          buffers, so a miss there does not start
+                                                          ``repair_design``, and sign-off's
+                                                          ``electrical`` check then fails. The
+                                                          count must take every pin of the new
+                                                          nets.
+R12   Names that the edit writes.               high      The nets ``port_reset_next`` and          sign-off ``rtl`` and
+                                                          ``port_reset_open`` have the names of     ``parasitics`` on the ECO
+                                                          the cells ``port_reset_next`` and         layout
+                                                          ``port_reset_open``. Sign-off could not
+                                                          read such a netlist in run 27 and found
+                                                          those nets without parasitics. The edit
+                                                          must give these nets names of their own
+                                                          before the first layout.
+R13   Fill taken out around each start point.   low       Around the register's point and four of   edit summary, cell places
+                                                          the five gates the fill stands in runs
+                                                          of 0.16 to 0.22 um, narrower than an
+                                                          AND2x2 (0.324 um) or the register (1.404
+                                                          um). After the removal the only wide
+                                                          enough runs in the north are at x =
+                                                          11.88 to 16.42 um, in the rows from y =
+                                                          113.13 to 114.21 um, so the legalizer
+                                                          puts all ten north cells there, up to
+                                                          about 6 um west of their buffers. Timing
+                                                          keeps its margin, but the plan's
+                                                          placement does not hold. A window sized
+                                                          from the cell, or the nearest fill run,
+                                                          would keep the gates beside their
+                                                          buffers.
+R14   The register clock leaf at (19.0, 111.5)  low       Its sinks include the AXI input           sign-off hold at FF on the
+      um is routed again with its 32 sinks.               registers, with hold down to 13.2 ps at   ECO layout
+                                                          FF (``write_address[0]``) in 1.2, and
+                                                          the repair marks every 1.2 cell and net
+                                                          untouchable, so a loss there could not
+                                                          be mended. The added pin and wire move
+                                                          the leaf by about 1 ps by estimate. The
+                                                          edit should report the hold of the sinks
+                                                          of the 1.2 nets that it routes again.
+R15   Idle ratio with one more clk_reg pin and  none      The clock pin (0.43 fF at SS) and its     idle power check of the ECO
+      the new cells (case 6).                             leaf wire, with the register's internal   layout
+                                                          clock energy of 0.55 fJ a cycle at 500
+                                                          MHz, add about 0.6 uW to the 1.389 mW
+                                                          idle power at SS, so 10.9% stays 10.9%.
+                                                          TT and FF add about 0.74 and 0.92 uW.
+                                                          The ten cells leak about 12 nW at SS,
+                                                          under the plan's 18 nW, and the cells'
+                                                          goal of 0.28204 mW keeps 0.5 uW over
+                                                          1.2's 0.2815 mW.
+R16   Targets of the ECO: cells, nets, the      none      The edit adds 10 cells and 10 nets and    sign-off ``frozen`` and
+      ``[frozen]`` start with fill, and                   routes 8 nets of 1.2 again, and the 1.1   ``equiv`` on the ECO layout
+      register names.                                     edit's 71 nets gave 74 in sign-off, so
+                                                          16 and 40 hold with the repair's
+                                                          buffers. Fill cells carry no signal pin,
+                                                          so the comparison with the 1.2 DEF
+                                                          counts none of those taken out as
+                                                          removed or moved. The new register takes
+                                                          the synthesized name, and the
+                                                          synthesized D is ``~reg_reset`` as in
+                                                          the edit.
+R17   Clock-to-output arcs of the five outputs  low       The AND gate adds about 45 ps at SS and   hand-off Liberty of the ECO
+      in the hand-off views.                              17 ps at FF to them, while the plan says  layout
+                                                          that no timing figure of the interface
+                                                          changes. The integration notes should
+                                                          list the changed arcs, as for release
+                                                          1.2 (L6).
+====  ========================================  ========  ========================================  ============================
+
+R12 and R11 need a change to the edit and the repair before the first layout,
+and R13 and R14 are best made there too. R3 and R4 are needed before the ECO's
+sign-off, and R6 and R7 need text in the interface and the integration notes.

@@ -16,7 +16,8 @@ Release 1.5 holds the five handshake outputs of the register port
 edge at which the port leaves its reset, from any start state. The interface
 document gives the levels (*Pulsatilla-CSF interface*, section 4.5). Outside
 the register reset every output behaves as in release 1.2, and no port,
-register or timing figure of the interface changes.
+register or port budget of the interface changes. The block's timing models
+gain the delay of the AND gate on the five outputs' clock-to-output arcs.
 
 The change is made on the finished 1.2 layout, the database of the leakage
 stage. The 1.0, 1.1 and 1.2 RTL, testbench, scripts and databases stay as
@@ -43,14 +44,18 @@ that valid outputs are low in reset, and the specification's rule that no
 port accepts a transfer while the logic behind it is in reset, are then
 broken.
 
-A start state reaches the fault when ``both_history`` is full and the
-retiming registers have set ``clock_hold`` before the register clock has
-raised an edge with ``reg_reset`` set. In two-state simulations from random
-starts it was seen in 1 of 3,000 RTL runs of release 1.3 (run 27, seed
-1,173) and in every gate-level run of the derivative's first 1.4 netlist
-from the sign-off command's start state seed3 (run 28). A four-state
-simulation shows it always, since the register clock's divider starts
-unknown.
+Of the 2,048 start states of the eleven clk_core registers of the 1.2 clock
+and reset unit, 16 reach the fault (*Pulsatilla-CSF design review*, section
+10, finding R1). All four retiming registers hold 1 in each of them, and
+``both_history`` holds 111 with any ``reg_toggle`` and ``reg_reset`` (8
+states), or 111 or 011 with ``reg_toggle`` at 1 and ``reg_reset`` at 0 (8
+states, in which the register clock raises one edge at core edge 1, before
+the port's reset). In two-state simulations from random starts the fault was
+seen in 1 of 3,000 RTL runs of release 1.3 (run 27, seed 1,173) and in every
+gate-level run of the derivative's first 1.4 netlist from the sign-off
+command's start state seed3 (run 28). A four-state simulation shows unknown
+outputs up to core edge 3 from any start, since the register clock's divider
+starts unknown.
 
 3 Logic
 =======
@@ -113,11 +118,11 @@ Cell                          Master                  Function and place
 ============================  ======================  ===============================================
 ``u_clock_reset.port_open``   DFFASRHQNx1 (RVT)       the register, at the centre of the five gates
 ``port_reset_tie``            TIEHIx1                 its set input, beside it
-``port_reset_next``           BUFx2                   its D input from the QN of ``reg_reset``, beside it
-``port_reset_open``           INVx2                   ``port_open`` from its QN, beside it
+``port_reset_next_buf``       BUFx2                   its D input from the QN of ``reg_reset``, beside it
+``port_reset_open_inv``       INVx2                   ``port_open`` from its QN, beside it
 ``port_reset_gate_*`` (5)     AND2x2                  port value and ``port_open``, each beside its
                                                       output buffer, whose input it then drives
-``port_reset_clear``          INVx2                   ``reg_sync_n`` from the synchronizer's QN,
+``port_reset_clear_inv``      INVx2                   ``reg_sync_n`` from the synchronizer's QN,
                                                       beside the synchronizer in the south
 ============================  ======================  ===============================================
 
@@ -130,11 +135,16 @@ which buffers it if its slew or delay misses. The register's D input takes
 its own buffer so that the repair can reach it without touching the 1.2 net
 of ``reg_reset``.
 
-The layout is filled, so the edit takes the fill cells out within 2.16 um
-across and 0.81 um up and down of each cell's start point. Every 1.2 cell
-and the remaining fill are locked, and the legalizer puts the new cells in
-the free sites. The finish stage fills what stays free. No 1.2 cell is
-moved, removed or swapped.
+The layout is filled. Each new cell therefore takes over the nearest run of
+adjacent fill cells that is at least as wide as itself, searched up to 12 um
+across and six rows up and down from its start point. The fill around the
+north pins stands in runs narrower than the gates (finding R13), so the
+cells land up to a few micrometres from their start points. Every 1.2 cell
+and the remaining fill are locked, and the legalizer only aligns the new
+cells. The finish stage fills what stays free. No 1.2 cell is moved, removed
+or swapped. The review also moved the names of the new nets apart from those
+of the new cells (finding R12), which the cells' names ending in ``_inv`` and
+``_buf`` give.
 
 5 Clock and scan
 ================
@@ -149,9 +159,10 @@ full-scan claim of the specification (section 6.3) therefore names it as an
 exception. In shift mode ``rst_reg_n`` is held high, so the synchronizer's
 output is high and ``port_open`` loads ``~reg_reset`` at each clock. The five
 outputs then follow the scan data and stay known. Its clock, clear and D inputs can be set from the ports, and its
-output is seen at the five handshake outputs, so only the faults inside the
-register itself and the AND gates' second inputs depend on functional
-patterns. The chains of release 1.1 are unchanged.
+output is seen only at the five handshake outputs. A test program that takes
+``port_open`` as unknown therefore cannot observe the register, its inverter,
+the five AND gates or the five output buffers behind them (finding R9). The
+chains of release 1.1 are unchanged.
 
 6 Timing
 ========
@@ -191,7 +202,11 @@ on a router violation, an unwired net, or a new net without exactly one
 driver. The repair stage then extracts the edited layout, marks every 1.2
 cell and net untouchable, and repairs electrical, setup and hold misses
 below the 5 ps margin on the new nets alone, in both modes at both corners.
-A buffer that it adds is placed in fill taken out around it, as in the edit.
+A cell that it adds or resizes takes over a run of fill, as in the edit. The
+repair counts an electrical miss on any pin of a new net, the new register's
+included (finding R11), and its summary gives the hold of the other sinks of
+the register clock leaf that the register joins, which it may not touch
+(finding R14).
 Fill, the GDS and the final figures follow as in release 1.0.
 
 8 Idle ratio

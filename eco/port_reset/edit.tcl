@@ -129,9 +129,9 @@ proc new_net {name} {
 set new_cells {}
 set flop  [new_inst DFFASRHQNx1_ASAP7_75t_R $open_name]
 set tie   [new_inst TIEHIx1_ASAP7_75t_R port_reset_tie]
-set clear [new_inst INVx2_ASAP7_75t_R port_reset_clear]
-set open  [new_inst INVx2_ASAP7_75t_R port_reset_open]
-set next  [new_inst BUFx2_ASAP7_75t_R port_reset_next]
+set clear [new_inst INVx2_ASAP7_75t_R port_reset_clear_inv]
+set open  [new_inst INVx2_ASAP7_75t_R port_reset_open_inv]
+set next  [new_inst BUFx2_ASAP7_75t_R port_reset_next_buf]
 
 [$tie   findITerm H]      connect [new_net set_n]
 [$flop  findITerm SETN]   connect [new_net set_n]
@@ -155,6 +155,11 @@ foreach port $ports {
     set buffer_a [$out_buffer($port) findITerm A]
     $buffer_a disconnect
     $buffer_a connect [new_net $name]
+}
+
+# A net and a cell of one name break the netlist's readers.
+dict for {name net} $new_nets {
+    if {[$block findInst [$net getName]] ne "NULL"} { error "net [$net getName] has the name of a cell" }
 }
 
 # Every new net must have one driver and a load.
@@ -192,31 +197,16 @@ set centre [list [expr {$sum_x / [llength $ports]}] [expr {$sum_y / [llength $po
 foreach inst [list $flop $tie $open $next] { set place($inst) $centre }
 set place($clear) [inst_centre $sync_flop]
 
-# Fill is taken out around each start point, so that the legalizer finds
-# free sites there. The finish stage fills the sites that stay free.
-set fill_masters {}
-foreach name $fill_cells { lappend fill_masters $name }
-set window_x [expr {int(2.16 * $dbu)}]
-set window_y [expr {int(0.81 * $dbu)}]
+# Each cell goes to the nearest run of fill that is wide enough, whose fill
+# cells it takes over. The finish stage fills the sites that stay free.
+source eco/port_reset/fill.tcl
 set fill_removed 0
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} continue
-    set box [$inst getBBox]
-    foreach cell $new_cells {
-        lassign $place($cell) x y
-        if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x &&
-            [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-            odb::dbInst_destroy $inst
-            incr fill_removed
-            break
-        }
-    }
-}
-
-foreach inst $new_cells {
+set displacement {}
+foreach inst [concat [lmap port $ports { set gate($port) }] [list $flop $tie $open $next $clear]] {
     lassign $place($inst) x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    lassign [free_sites_for $inst $x $y $fill_cells] removed distance
+    incr fill_removed $removed
+    lappend displacement [$inst getName] $distance
 }
 
 # Every 1.2 cell is locked, so that the legalizer moves only the new ones.
@@ -309,11 +299,11 @@ puts $summary [format "%-28s %d" "nets added" [dict size $new_nets]]
 puts $summary [format "%-28s %d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-28s %d" "fill cells taken out" $fill_removed]
 puts $summary ""
-puts $summary [format "%-34s %-24s %9s %9s" cell master x_um y_um]
+puts $summary [format "%-34s %-24s %9s %9s %9s" cell master x_um y_um from_um]
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
-    puts $summary [format "%-34s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts $summary [format "%-34s %-24s %9.3f %9.3f %9.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $displacement [$inst getName]]]
 }
 puts $summary ""
 puts $summary [format "%-34s clock leaf %s (driver %.1f um away)" [$flop getName] [$leaf getName] \

@@ -25,7 +25,7 @@ PORT_RESET_START    := $(LEAKAGE_FINISH)
 PORT_RESET_EDIT     := $(PORT_RESET_BUILD)/6_edit
 PORT_RESET_REPAIR   := $(PORT_RESET_BUILD)/6_eco
 PORT_RESET_FINISH   := $(PORT_RESET_BUILD)/7_finish
-PORT_RESET_SCRIPTS  := $(addprefix $(PORT_RESET_ECO)/,edit.tcl repair.tcl) $(LAYOUT_COMMON)
+PORT_RESET_SCRIPTS  := $(addprefix $(PORT_RESET_ECO)/,edit.tcl fill.tcl repair.tcl) $(LAYOUT_COMMON)
 
 .PHONY: port-reset-copy port-reset-synth port-reset-edit port-reset-repair port-reset-layout \
         port-reset-function port-reset-bench port-reset-sweep port-reset-checks port-reset-signoff \
@@ -103,6 +103,24 @@ $(PORT_RESET_REPAIR)/csf.odb: $(PORT_RESET_EDIT)/inputs.sha256 | $(LEAKAGE_FINIS
 # The 1.0 finish stage, fill and GDS run in the copy on the repaired database.
 port-reset-layout: port-reset-edit
 	@$(PORT_RESET_MAKE) -o build/$(DESIGN)/6_eco/csf.odb gds
+
+# The worst paths through the new logic, in both modes, at the slow and fast
+# corners of the extracted ECO layout, and the delay from rst_reg_n to the
+# handshake outputs. The report judges nothing.
+port-reset-paths: port-reset-layout
+	@cd $(PORT_RESET) && PATHS_REPORT=build/$(DESIGN)/7_finish/port_reset_paths.txt $(LAYOUT_RUN) \
+	    $(PORT_RESET_ECO)/paths.tcl > build/$(DESIGN)/7_finish/port_reset_paths.log 2>&1 || \
+	    { tail -20 build/$(DESIGN)/7_finish/port_reset_paths.log; exit 1; }
+	@grep -A8 'through the clear arcs' $(PORT_RESET_FINISH)/port_reset_paths.txt | grep 'data arrival' | head -2
+
+# The block with the new cells and nets
+port-reset-picture: doc/port_reset.png
+
+doc/port_reset.png: $(PORT_RESET_FINISH)/csf.def $(PORT_RESET_ECO)/picture.tcl
+	@mkdir -p $(PORT_RESET_BUILD)/picture
+	PICTURE_DEF=$< PICTURE_PNG=$(PORT_RESET_BUILD)/picture/full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) $(PORT_RESET_ECO)/picture.tcl > $(PORT_RESET_BUILD)/picture/run.log 2>&1
+	convert $(PORT_RESET_BUILD)/picture/full.png -resize 600x -colors 32 $@
 
 # ------------------------------------------------------------------------------
 # Function, sign-off, checks and views of the ECO

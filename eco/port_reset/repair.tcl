@@ -53,7 +53,19 @@ proc read_mode {mode} {
     foreach corner {slow fast} { read_spef -corner $corner $::spef }
 }
 
-# Every 1.2 cell and net is kept from the repair.
+# Every 1.2 cell and net is kept from the repair. The database stores the
+# marks, so those that it held before are noted and given back at the end,
+# where the others are cleared: a supply net left marked gets no pins from
+# the finish stage's global connection.
+set marked_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { lappend marked_insts $inst }
+}
+set marked_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend marked_nets $net }
+}
+
 proc keep_start {} {
     set_dont_touch [get_cells *]
     set_dont_touch [get_nets *]
@@ -72,13 +84,23 @@ proc worst_slack_of {delay clocks} {
     return $worst
 }
 
+# Electrical misses on the pins of the new nets, the new register's included
+set new_net_pins {}
+foreach name $new_net_names {
+    foreach iterm [[$block findNet $name] getITerms] {
+        lappend new_net_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
 proc new_net_violations {} {
     with_output_to_variable report {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
     set count 0
     foreach line [split $report "\n"] {
-        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin] && [string match port_reset_* $pin]} { incr count }
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin] && [lsearch -exact $::new_net_pins $pin] >= 0} {
+            incr count
+        }
     }
     return $count
 }
@@ -90,6 +112,29 @@ proc new_cell_slack {delay} {
         foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
             if {[get_property $pin direction] ne "input"} continue
             set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+            if {$slack eq "" || $slack eq "INF"} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+# The clock leaf that port_open joined takes one more pin. Its other sinks'
+# hold is reported, since the repair may not touch them.
+set open_flop {}
+foreach inst $new_cells {
+    if {[string match {u_clock_reset.port_open*} [$inst getName]]} { set open_flop $inst }
+}
+if {$open_flop eq ""} { error "no port_open register in the edited database" }
+set open_leaf [[$open_flop findITerm CLK] getNet]
+
+proc leaf_sink_hold {} {
+    set worst {}
+    foreach iterm [$::open_leaf getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $::open_flop} continue
+        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set slack [get_property $pin slack_min]
             if {$slack eq "" || $slack eq "INF"} continue
             if {$worst eq "" || $slack < $worst} { set worst $slack }
         }
@@ -119,8 +164,8 @@ foreach mode {func shift} {
     keep_start
     set setup [new_cell_slack max]
     set hold  [new_cell_slack min]
-    puts $summary [format "%-6s before  new-cell setup %8s ps  hold %8s ps  electrical %d" $mode $setup $hold \
-        [new_net_violations]]
+    puts $summary [format "%-6s before  new-cell setup %8s ps  hold %8s ps  electrical %d  leaf %s hold %s ps" \
+        $mode $setup $hold [new_net_violations] [$open_leaf getName] [leaf_sink_hold]]
     if {$mode eq "func" && [new_net_violations] > 0} {
         repair_design
         lappend repairs design
@@ -152,29 +197,19 @@ dict for {name entry} $cells_before {
     if {![dict exists $cells_after $name]} { error "the repair removed the cell $name" }
 }
 
-# A cell that the repair adds is placed in fill taken out around it.
+# A cell that the repair adds or resizes takes over the nearest run of fill
+# that is wide enough.
+source eco/port_reset/fill.tcl
 set fill_removed 0
 if {[llength $changed]} {
-    set window_x [expr {int(2.16 * $dbu)}]
-    set window_y [expr {int(0.81 * $dbu)}]
-    set points {}
     foreach name $changed {
         set inst [$block findInst $name]
         set box [$inst getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
-        set box [$inst getBBox]
-        foreach point $points {
-            lassign $point x y
-            if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x &&
-                [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-                odb::dbInst_destroy $inst
-                incr fill_removed
-                break
-            }
-        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus NONE
+        lassign [free_sites_for $inst $x $y $fill_cells] removed distance
+        incr fill_removed $removed
     }
 
     set locked {}
@@ -241,5 +276,10 @@ foreach net [$block getNets] {
 puts $summary [format "%-28s %d" "nets without wires" $unwired]
 close $summary
 if {$unwired} { error "$unwired nets have no wires after the repair route" }
+
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst $marked_insts { $inst setDoNotTouch 1 }
+foreach net $marked_nets { $net setDoNotTouch 1 }
 
 write_db $repair_dir/csf.odb
