@@ -98,7 +98,8 @@ is that of its port registers.
 The register clock is the core clock divided by two inside the block, and its
 phase after a release of both resets depends on the core edge at which the
 synchronizers release. ``reg_clk_phase`` toggles at every rising edge of the
-register clock. It is timed twice: within 1.0 ns against the register clock,
+register clock, except the first two after a stop of the register clock,
+at which it is held at 0. It is timed twice: within 1.0 ns against the register clock,
 like the AXI outputs, and within 500 ps of output delay against the core
 clock, so that it settles before the next core edge.
 

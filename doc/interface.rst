@@ -59,7 +59,9 @@ Port                Width  Dir    Clock       Function
 The west ports carry the samples, the east ports the output, the north ports
 the AXI port, ``reg_clk_phase``, the gain-loop flags and the strobe, and the
 south ports the clock, resets and scan. The timing budgets are listed in the
-integration notes.
+integration notes. ``reg_clk_phase`` is held at 0 for the first two register
+clock edges after a stop of the register clock (*Pulsatilla-CSF
+specification*, section 6.1).
 
 2 Sample ports
 ==============
@@ -245,8 +247,11 @@ handshake outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid``) are low from the fall of ``rst_reg_n``
 to the register clock edge at which the port leaves its reset, whatever the
 start state and whether or not the register clock runs. They are cleared
-asynchronously through the register reset's synchronizer, so they fall
-within the same core cycle as the port. The edge at which the port leaves
+asynchronously through the register reset's synchronizer and fall without a
+clock edge, 0.51 ns after ``rst_reg_n`` at the slow corner on the extracted
+1.5 layout. This path is reported, not timed against a limit, so a master
+that samples them at a register clock edge soon after the fall may see them
+change. The edge at which the port leaves
 its reset is called E1 below. The table gives the levels in each interval.
 
 =====================================  ============================  =============================
@@ -321,7 +326,12 @@ Core reset during an accepted access            The access is held, repeated aft
                                                 copies for a coefficient write) and then answered.
 Register reset during an access                 The access is dropped without a response. The master
                                                 must treat the register reset as the end of the
-                                                transfer.
+                                                transfer. From release 1.5 of csf and in ``csf_c3``,
+                                                a write whose ready was high when ``rst_reg_n`` fell
+                                                in the core cycle before the handshake edge is taken
+                                                by the port and takes effect, although the master
+                                                sees no handshake. Software reads ``SET_OWNER`` and
+                                                ``STATUS`` after a register reset.
 Register reset during a ``STATUS`` clear        The order is free. The clear of ``TIMEOUT`` or
                                                 ``OVERRUN`` may take effect with or without a
                                                 response, or not at all. Software reads ``STATUS``

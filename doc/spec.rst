@@ -400,7 +400,9 @@ and is high for half a core period (``create_generated_clock -edges {1 2 5}``
 on the gate's output). Both clocks are synchronous, and no synchronizer lies
 between them. ``reg_clk_phase`` is a register on clk_reg that toggles at every
 register clock rising edge and gives the phase at the boundary, because the
-phase after a release of both resets is not fixed. The integration notes
+phase after a release of both resets is not fixed. After a stop of the
+register clock it is held at 0 for the first two register clock edges of the
+restart, and toggles from the third on. The integration notes
 state how the AXI master aligns to it.
 
 6.2 Resets
