@@ -911,3 +911,48 @@ R17   Clock-to-output arcs of the five outputs  low       The AND gate adds abou
 R12 and R11 need a change to the edit and the repair before the first layout,
 and R13 and R14 are best made there too. R3 and R4 are needed before the ECO's
 sign-off, and R6 and R7 need text in the interface and the integration notes.
+
+The disposition of each finding is given below. The first ECO layout was
+built after the changes of this table (run 30).
+
+====  ==========================================================  ==============================
+No.   Disposition                                                 Where
+====  ==========================================================  ==============================
+R1    The plan names the 16 states. The directed case starts      plan, section 2; testbench
+      from the first group.                                       README, section 9.2
+R2    The top-level bench judges a two-state start from the       testbench README, section 9.1
+      first marked register clock edge in reset, and a
+      four-state start from the fall.
+R3    Bench target, directed case, fault patches and the          commit of the 1.5 bench
+      testbench patch committed together. The directed case
+      covers the held response and the first accesses. R7's
+      case is stated in the interface, not simulated by the
+      bench.
+R4    ``make signoff`` runs ``port-reset-signoff``.               Makefile
+R5    None needed.                                                \-
+R6    The delay is reported by ``make port-reset-paths``: 513.8   interface, section 4.5; run 30
+      ps at SS on the ECO layout. The interface says that the
+      outputs fall asynchronously, with that figure, and that
+      the path is not timed against a limit.
+R7    Stated in the interface's table of requests that meet.      interface, section 5
+      Not simulated by the project's bench.
+R8    None needed.                                                \-
+R9    The plan states the wider loss of observability.            plan, section 5
+R10   Timed on the ECO layout: recovery +724.5 ps at SS, removal  run 30
+      +33.9 ps at FF, D hold +49.4 ps at FF, outputs +643.0 ps
+      setup at SS and +67.5 ps hold at FF.
+R11   The repair counts a miss on any pin of a new net. The       ``repair.tcl``; run 30
+      clear net's slew at RESETN is 198.9 ps at SS on the ECO
+      layout, so no repair ran.
+R12   The new inverters and buffer are named ``*_inv`` and        ``edit.tcl``
+      ``*_buf``, and the edit fails on a net with a cell's name.
+R13   Each cell takes the nearest run of fill wide enough for     ``fill.tcl``; run 30
+      it. The gates landed 0.35 to 6.83 um from their start
+      points.
+R14   The repair's summary gives the hold of the leaf's other     run 30
+      sinks: +12.66 ps in the functional mode and +7.91 ps in
+      shift at FF, by the flow's timer.
+R15   Measured by the idle power check of the ECO layout.         run 30
+R16   None needed.                                                \-
+R17   The integration notes list the changed arcs.                integration notes, section 13
+====  ==========================================================  ==============================
