@@ -506,3 +506,20 @@ and the leakage stage of section 13 then runs in a copy of its own under
 ``build/c3/leakage``, with the derivative's finished layout as its start.
 After the changes to the shared scripts the 1.0 layout was built again, and
 its DEF and netlist were byte for byte those of before (run 22).
+
+15 Functional ECO of release 1.5
+================================
+
+Release 1.5 adds the register ``port_open`` and five AND gates on the
+register port's handshake outputs, as an ECO on the finished 1.2 layout,
+fill included. The RTL and testbench patches apply after those of release
+1.1 to a copy of the checkout under ``build/port_reset``, in which the 1.0
+synthesis, finish, GDS, checks and views run unchanged.
+``eco/port_reset/edit.tcl`` adds and connects ten cells found by query. Each
+cell takes the nearest run of fill cells at least as wide as itself
+(``eco/port_reset/fill.tcl``), every 1.2 cell stays locked, the register
+joins the nearest register clock leaf, and the changed nets are routed
+incrementally. ``eco/port_reset/repair.tcl`` then repairs only the new nets,
+with every 1.2 cell and net marked untouchable, and the 1.0 finish stage
+fills the sites that stay free. ``eco/port_reset/README.rst`` gives the plan,
+and the ECO record in ``runs/`` the result.

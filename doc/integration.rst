@@ -148,7 +148,8 @@ In release 1.0 the block has eight scan chains of 1,079 or 1,080 flops,
 8,637 flops in all, from ``scan_in[k]`` to ``scan_out[k]``. Release 1.1 adds
 three flops to chains 0, 1 and 2, which then hold 1,081 flops each, 8,640 in
 all. Only the four flops of the two reset
-synchronizers are left out. Each scan flop has only an inverting output, so
+synchronizers are left out, and from release 1.5 the register
+``port_open``, which has an asynchronous clear. Each scan flop has only an inverting output, so
 every stage of a chain inverts. The table gives the shift mode's settings.
 
 ====================  ======================================================
@@ -439,3 +440,51 @@ b1        band       76.97     51.30
 b2        band       107.61    51.30
 b3        band       138.25    51.30
 ========  =========  ========  ========
+
+13 Release 1.5
+==============
+
+Release 1.5 is the 1.2 block with the register port's five handshake outputs
+held low through the register reset, made as an ECO on the finished 1.2
+layout (*Register port outputs in reset (ECO)*). Ports, pins, pin order,
+outline, port budgets, scan chains and the placement of every 1.2 cell are
+those of 1.2. The table gives what changes for chip integration, from the
+ECO layout of run 30 and its hand-off views.
+
+=======================================  ================================================
+Item                                     Change
+=======================================  ================================================
+Handshake outputs in reset               low from the fall of ``rst_reg_n``, asynchronously
+                                         through the synchronizer, 0.51 ns after the fall
+                                         at SS, to the register clock edge at which the
+                                         port leaves its reset (interface, section 4.5).
+                                         In 1.2 they fell at the first register clock
+                                         edge in reset, or not at all from some starts.
+Write taken as ``rst_reg_n`` falls       may take effect with no handshake seen by the
+                                         master (interface, section 5)
+First access after a reset               unchanged: first ready 6 or 7, 6 or 5 and 10
+                                         core cycles after the release
+Registers                                one more, ``u_clock_reset.port_open``, on the
+                                         register clock, cleared by the register reset's
+                                         synchronizer and on no scan chain
+Scan                                     chains and lengths of 1.1; the flops off the
+                                         chains are the four of the synchronizers and
+                                         ``port_open``
+Cells                                    10 more (a flop, a tie cell, two inverters, a
+                                         buffer and five AND gates)
+Leakage at the workload, SS              3.3751 mW, of which standard cells 0.28152 mW
+                                         (3.375 and 0.2815 mW in 1.2)
+Idle power, SS                           1.390 mW (1.389 mW in 1.2)
+=======================================  ================================================
+
+The hand-off views of release 1.5 are built by ``make views`` under
+``build/port_reset/build/csf/handoff/``. Against the 1.2 views, the LEF keeps
+its outline, pins and obstructions, the SDC is unchanged and the netlist has
+the ten cells. In the Liberty models of run 30 the late clock-to-output arcs
+of the five outputs rise by 22.6 to 41.3 ps at the slow corner
+(``s_axi_arready`` from 453.9 to 487.2 ps at the first table point) and by
+11.5 to 20.1 ps at the fast corner. Their early arcs move by -25.4 to +10.1
+ps at the slow corner and by -12.9 to +7.3 ps at the fast corner. That of
+``s_axi_arready`` falls most (425.0 to 399.6 ps at the slow corner), since
+its earliest path now starts at ``port_open``. The arcs of the other outputs
+move by less than 2 ps.

@@ -25,6 +25,10 @@ release 1.2, and the changes of run 20 were committed as efc4b1b to
 e37863d. From run 22 on, they are those of the three-column derivative
 csf_c3: run 22 gives its layout before the swap, and run 23 the swapped
 layout. The changes of run 22 were committed as 651c5e3 to 7fa3c99.
+Run 26 gives the derivative's layout with its spare islands before the
+leakage stage, and runs 27 to 29 its finished layout. From run 30 on, the
+figures are those of the ECO layout of release 1.5 of csf, whose changes
+were committed as 918b05d to 7d1cfa5.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -54,6 +58,11 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 23   derivative, sign-off (FAIL)   +13.2      0       +7.5       0           0      5,786        7fa3c99
 24   derivative, release (FAIL)    +13.2      0       +7.5       0           0      5,786        e4b3ba3
 25   release 1.3 (PASS)            +13.2      0       +7.5       0           0      5,786        627ba25
+26   derivative, spare islands     +24.5      0       +5.7       0           0      5,824        28126ce+
+27   release 1.4 (FAIL, csf_c3)    +13.6      0       +5.3       0           0      5,824        bf03dac
+28   derivative, open items fixed  +14.4      0       +7.7       0           0      5,880        b5539df+
+29   release 1.4 (PASS)            +14.4      0       +7.7       0           0      5,880        e4a62b6
+30   ECO, port reset outputs       +14.3      0       +8.3       0           0      6,729        7d1cfa5
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -118,4 +127,8 @@ The records are these:
 * ``29_release_1_4.rst``, the whole sign-off of the four layouts, the
   release run of the derivative and its hand-off views on one clean clone,
   with CI's wall time;
+* ``30_port_reset_eco.rst``, the register port reset ECO on the finished
+  1.2 layout after its review, the fill supply fault, the paths through the
+  new logic, the bench and random starts, and its sign-off on the working
+  build;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
