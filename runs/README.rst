@@ -63,6 +63,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 28   derivative, open items fixed  +14.4      0       +7.7       0           0      5,880        b5539df+
 29   release 1.4 (PASS)            +14.4      0       +7.7       0           0      5,880        e4a62b6
 30   ECO, port reset outputs       +14.3      0       +8.3       0           0      6,729        7d1cfa5
+31   release 1.5 (PASS)            +14.3      0       +8.3       0           0      6,729        e2771a4
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -131,4 +132,7 @@ The records are these:
   1.2 layout after its review, the fill supply fault, the paths through the
   new logic, the bench and random starts, and its sign-off on the working
   build;
+* ``31_release_1_5.rst``, the whole sign-off of the five layouts, the
+  release run of version 1.5 and the hand-off views on one clean clone, with
+  CI's wall time;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -77,3 +77,23 @@ csf_overrun,setup_slack_ns,0.027161
 csf_overrun,synth_cells,36469
 csf_overrun,timed_endpoints,37134
 csf_overrun,wire_length_um,225501
+csf_port_reset,bench_cycles_per_output_bw100,8
+csf_port_reset,bench_cycles_per_output_bw20,32
+csf_port_reset,bench_idle_end_ns,7040
+csf_port_reset,bench_idle_start_ns,4439
+csf_port_reset,bench_load_end_ns,4239
+csf_port_reset,bench_load_start_ns,1615
+csf_port_reset,cell_area_um2,6728.87
+csf_port_reset,cell_leakage_power_mw,0.281517
+csf_port_reset,core_area_um2,19105.6
+csf_port_reset,die_area_um2,19719.2
+csf_port_reset,excepted_endpoints,28
+csf_port_reset,exceptions,8
+csf_port_reset,hold_slack_ns,0.007758
+csf_port_reset,max_delays_ns,11
+csf_port_reset,period_ns,1
+csf_port_reset,power_mw,128.252
+csf_port_reset,setup_slack_ns,0.014318
+csf_port_reset,synth_cells,36841
+csf_port_reset,timed_endpoints,37138
+csf_port_reset,wire_length_um,225753

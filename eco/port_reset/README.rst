@@ -146,6 +146,12 @@ or swapped. The review also moved the names of the new nets apart from those
 of the new cells (finding R12), which the cells' names ending in ``_inv`` and
 ``_buf`` give.
 
+The picture shows the block with the new cells and nets highlighted, the
+clear net running from the synchronizer in the south to the north-west
+corner (``make port-reset-picture``, run 30).
+
+.. image:: ../../doc/port_reset.png
+
 5 Clock and scan
 ================
 

@@ -20,37 +20,44 @@ the same targets.
 
 ## Targets
 
-Release 1.5 of the block is a functional ECO on the 1.2 layout that holds the
-register port's handshake outputs low through the register reset. Its figures
-are to come from its release run, and it is not signed off until that run
-gives SIGNOFF PASS. The table gives its targets.
+Release 1.5 of the block is a functional ECO on the finished 1.2 layout that
+holds the register port's five handshake outputs low from the fall of
+`rst_reg_n` to the end of the register reset, from any start state, with one
+register and nine cells more ([plan](eco/port_reset/README.rst)). On one
+clean clone of commit e2771a4, `make signoff` gave **SIGNOFF PASS** on all
+five configurations with every own check passing, and the release run gave
+**SIGNOFF PASS** with 4 of 4 faults caught (run 31). CI passed on a second
+clean clone in 625 s. The table gives the figures, from run 31 unless the
+row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Leakage, SS, at the workload | to come (ECO plan) | to come | |
-| Leakage of the standard cells | to come (ECO plan) | to come | |
-| Cells resized by the ECO | to come (ECO plan) | to come | |
-| Cells added, removed, moved; nets routed again | to come (ECO plan) | to come | |
-| Ports, pins, pin order, outline, placement, clock tree, logic, every routing layer and via | to come (ECO plan) | to come | |
-| Every changed cell a flavour of equal geometry, no clock cell changed | to come (ECO plan) | to come | |
-| Setup at SS against 1.2, every endpoint | to come (ECO plan) | to come | |
-| Hold at SS and FF against 1.2, both modes | to come (ECO plan) | to come | |
-| Setup slack, SS, 5% OCV, both modes | 0 ps or more | to come | |
-| Hold slack, SS and FF, both modes | 0 ps or more | to come | |
-| Skew over core-clock flops and SRAM internal clock points | 80 ps | to come | |
-| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | to come | |
-| Hold buffers | under 10% of cell area | to come | |
-| Idle over full-load standard-cell power | 15% at each corner | to come | |
-| Idle power, SS | none | to come | |
-| SLVT cells | 32% | to come | |
-| Static drop per rail, slow corner | 3% | to come | |
-| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | to come | |
-| Coverage of lines and branches | 90% | to come | |
-| Mutants caught, all and control | 85% and 70% | to come | |
-| Scan shift through all 8 chains | no failure | to come | |
-| Unknown control outputs after reset, unknown start | none | to come | |
-| Equivalence of the layout | proved | to come | |
-| Router, DRC and LVS | clean | to come | |
+| Handshake outputs low through the register reset | from the fall of `rst_reg_n` (interface 4.5) | directed case passes, and fails on the 1.2 RTL; 0 of 3,000 random starts fail (400 on the 1.2 RTL) | `make port-reset-bench`, `make port-reset-sweep`, run 30 |
+| First ready after `rst_reg_n`, `rst_core_n`, both | 6 or 7, 6 or 5, 10 core cycles | 6 and 7, 6 and 5, 10 | directed case, run 30 |
+| Cells added, removed, moved; nets routed again | 16, 0, 0; 40 (ECO plan) | 10, 0, 0; 19 | sign-off `frozen` |
+| Ports, pins, pin order, outline, placement against 1.2 | unchanged | unchanged | sign-off `frozen` |
+| Leakage, SS, at the workload | 3.40004 mW (1.2 goal and the new cells) | 3.3751 mW (3.375 mW in 1.2) | sign-off `goals` |
+| Leakage of the standard cells | 0.28204 mW (1.2 goal and the new cells) | 0.28152 mW (0.2815 mW in 1.2) | sign-off `goals` |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.3 ps | sign-off `slack` |
+| Hold slack, SS, TT and FF, both modes | 0 ps or more | +7.8 ps (FF, shift), +8.3 ps (FF, functional), +24.5 ps (SS), +15.0 ps (TT) | sign-off `slack` |
+| Recovery and removal of the clear of `port_open` | 0 ps or more | +724.5 ps (SS), +33.9 ps (FF) | `make port-reset-paths`, run 30 |
+| Handshake outputs against 1.0 ns of output delay on clk_reg | 0 ps or more | +643.0 ps setup (SS), +67.5 ps hold (FF) | `make port-reset-paths`, run 30 |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 25.5 ps (SS), 50.3 ps (FF) | `make port-reset-checks` |
+| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | 286.1 ps and 284.0 ps (SS) | `make port-reset-checks` |
+| Hold buffers | under 10% of cell area | 1.44% | `make port-reset-checks` |
+| Idle over full-load standard-cell power | 15% at each corner | 8.7% (TT), 10.9% (SS), 8.6% (FF) | `make port-reset-checks` |
+| SLVT cells | 32% | 4.6% | `make port-reset-checks` |
+| Static drop per rail, slow corner | 3% | 2.53% VDD | sign-off `ir` |
+| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 90%, none drawn on the new lines | sign-off `mutants` |
+| Release faults | all caught | 4 of 4 caught | release run |
+| Scan shift through all 8 chains | no failure | 0 chains fail | `make port-reset-checks` |
+| Gate-level runs from the command's starts, seed3 included | pass | 24 of 24 | sign-off `gatesim` |
+| Unknown control outputs after reset, unknown start | none | 0 cycles (RTL and synthesized), workload passes on the routed netlist | `make port-reset-checks` |
+| Equivalence of the layout | proved | 8,647 registers and 81 outputs | sign-off `equiv` |
+| Equivalence job on the finished ECO netlist | proved | proved | `make port-reset-equiv`, run 30 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
 The derivative's current release is 1.4, which puts 32 islands of spare cells
 into `csf_c3`. On one clean clone of commit e4a62b6, `make signoff` gave
@@ -120,19 +127,15 @@ These stay open, each with its figure and reason.
   idle at the slow corner, against 0.324 mW without the gate). The other 142
   register port flops stay on the register clock and are clocked in the idle
   window.
-- From an unknown start the register clock can stop before the register port
-  takes a clock edge in reset, and the port's handshake outputs then keep
-  their start values while both resets last. The block's RTL, unchanged in
-  its releases, keeps this weakness, and its testbench keeps the reset ports
-  low from time 0. In RTL runs of the derivative's patches of run 27 from
-  3,000 random starts, 1 showed the handshake outputs high in reset and 346
-  the bench's phase failure. The block's sign-off runs passed from the
-  command's fixed starts.
-- The top's RTL assertion that two full paths at one ratio give their outputs
-  in the same cycle fires at the first clock edge from 1.5% of random starts
-  (46 of 3,000), before the core reset has acted, since the reset that
-  disables it is still at its start value. Gate-level runs have no RTL
-  assertions.
+- Releases 1.0 to 1.2 of the block keep the power-up weakness that release
+  1.5 fixes: from 16 of the 2,048 start states of the clock and reset unit
+  the register clock stops before the register port takes a clock edge in
+  reset, and the handshake outputs keep their start values while both resets
+  last. Their RTL and testbench are unchanged in their releases.
+- In the 1.0 to 1.2 RTL the top's assertion that two full paths at one ratio
+  give their outputs in the same cycle fires at the first clock edge from 43
+  of 3,000 random starts (run 30). The 1.5 RTL holds it off until the first
+  core reset.
 - Spare flops on a root gate's leaf capture only while that branch runs, and
   the 14 on the ungated clock toggle in the idle block. The derivative's idle
   ratio at SS rose from 13.3% to 13.8% with them and the other changes, which
@@ -143,7 +146,30 @@ These stay open, each with its figure and reason.
   by 12.5 or 25 um. The integration notes make the feed points a requirement
   on the chip.
 
-<!-- 1.5 open items -->
+Release 1.5 adds these.
+
+- The handshake outputs fall asynchronously with `rst_reg_n`, 513.8 ps
+  after it at SS on the ECO layout. The path is reported by
+  `make port-reset-paths`, not timed against a limit (design review,
+  finding R6).
+- A write whose ready is high when `rst_reg_n` falls in the core cycle
+  before the handshake edge is taken and takes effect, although the master
+  sees no handshake. The interface states it. The review simulated it, and
+  the project's bench has no case for it (finding R7).
+- The sign-off command's mutation draw put no mutant on the new RTL lines.
+  Three planted faults of the new register stand in as release faults.
+- The directed case runs in the four-state simulator only and was not run on
+  a netlist. In two-state runs the bench judges the power-up reset from the
+  first marked register clock edge, so the stopped-clock start is judged by
+  the directed case alone (testbench README, section 9).
+- `port_open` is on no scan chain. A test program that takes it as unknown
+  cannot observe it, its inverter, the five AND gates or the five output
+  buffers behind them.
+- The worst hold slack fell from +8.3 ps in 1.2 to +7.8 ps, on the path
+  from `s_axi_awaddr[0]` to `u_regs.write_address[0]` in the shift mode at
+  FF. That register is a sink of the register clock leaf that `port_open`
+  joined, which the repair may not touch.
+
 
 ## Building and sign-off
 
@@ -159,8 +185,8 @@ is required. A layout counts as signed off only when its run gives
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage of the four layouts from a clean checkout, the four sign-off runs and the own checks on the four layouts |
-| `make views` | the hand-off views of the three releases and of the derivative |
+| `make signoff` | every stage of the five layouts from a clean checkout, the five sign-off runs and the own checks on the five layouts |
+| `make views` | the hand-off views of the four block releases and of the derivative |
 
 Each release layout has make targets of its own.
 
@@ -169,6 +195,7 @@ Each release layout has make targets of its own.
 | 1.0 | `make gds` | `make checks` | `make worst-paths` | `signoff run signoff/csf.toml --release` |
 | 1.1 | `make overrun-layout` | `make overrun-checks` | `make overrun-paths` | `signoff run signoff/csf_overrun.toml --release` |
 | 1.2 | `make leakage-layout` | `make leakage-checks` | `make leakage-paths` | `signoff run signoff/csf_leakage.toml --release` |
+| 1.5 | `make port-reset-layout` | `make port-reset-checks` | `make port-reset-paths` | `signoff run signoff/csf_port_reset.toml --release` |
 | `csf_c3` | `make c3-layout` | `make c3-checks` | `make c3-paths` | `signoff run signoff/csf_c3.toml --release` |
 
 ## Hand-off views
@@ -177,7 +204,7 @@ Each release layout has make targets of its own.
 `make gds` and `make checks`: the database, DEF, GDS and final netlist, the
 SDC of each mode, SPEF, LEF, Liberty models at three corners and the clock
 report. The floorplan and flow document, section 11, says how each was made,
-and the integration notes, sections 10 to 12, say what changed in each
+and the integration notes, sections 10 to 13, say what changed in each
 release.
 
 | Layout | Folder |
@@ -185,6 +212,7 @@ release.
 | 1.0 | `build/csf/handoff/` |
 | 1.1 | `build/overrun/build/csf/handoff/` |
 | 1.2 | `build/leakage/build/csf/handoff/` |
+| 1.5 | `build/port_reset/build/csf/handoff/` |
 | `csf_c3` | `build/c3/leakage/build/csf/handoff/` |
 
 ## Documents
@@ -200,6 +228,7 @@ release.
 | [doc/releases.rst](doc/releases.rst) | release history from 1.0 to 1.4, with each release's targets and closed items |
 | [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1 |
 | [eco/leakage/README.rst](eco/leakage/README.rst) | the leakage recovery of release 1.2 |
+| [eco/port_reset/README.rst](eco/port_reset/README.rst) | the register port reset ECO of release 1.5 |
 | [derivative/c3/README.rst](derivative/c3/README.rst) | the three-column derivative `csf_c3` |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
