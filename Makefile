@@ -220,6 +220,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
 	$(MAKE) --no-print-directory leakage-signoff || status=1; \
 	$(MAKE) --no-print-directory port-reset-signoff || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
+	$(MAKE) --no-print-directory c3-hold-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -235,3 +236,4 @@ include eco/overrun/overrun.mk
 include eco/leakage/leakage.mk
 include eco/port_reset/port_reset.mk
 include derivative/c3/c3.mk
+include eco/c3_overrun_hold/c3_hold.mk
