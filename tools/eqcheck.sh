@@ -37,6 +37,16 @@ gatesyn ref --top csf -G COLUMNS="$columns" --threads "$threads" "${lib_args[@]}
 # The netlist loses its scan outputs too, which stay as inner wires.
 perl -0pe 's/,\s*scan_out\)/)/; s/^\s*scan_out,\s*\n//m; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
     "$netlist" > "$work/in/placed.v"
+# An ECO on spare cells keeps the spares' names in the layout. EQUIV_NAMES
+# lists each such instance with the name that synthesis gave its register, and
+# the copy takes those names, so that the synthesis hints apply.
+if [ -n "${EQUIV_NAMES:-}" ]; then
+    [ -s "$EQUIV_NAMES" ] || { echo "eqcheck.sh: no names in $EQUIV_NAMES"; exit 1; }
+    while IFS=$'\t' read -r from to; do
+        grep -q "^ *[A-Za-z0-9_]* $from (" "$work/in/placed.v" || { echo "eqcheck.sh: no instance $from"; exit 1; }
+        FROM=$from TO=$to perl -pi -e 's/^(\s*\w+\s+)\Q$ENV{FROM}\E(\s+\()/$1\\$ENV{TO} $2/' "$work/in/placed.v"
+    done < "$EQUIV_NAMES"
+fi
 cp -r "$build/1_synth/hints" "$work/in/hints"
 
 {
