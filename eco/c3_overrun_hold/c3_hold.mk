@@ -186,9 +186,11 @@ c3-hold-checks: $(C3_HOLD)/design.json
 c3-hold-check-%: $(C3_HOLD)/design.json
 	@$(C3_HOLD_MAKE) check-$* $(C3_CHECK_ARGS)
 
-# The equivalence job of the project, on the finished netlist of the ECO
+# The equivalence job of the project, on the finished netlist of the ECO, with
+# the hold register under the name that synthesis gave it
 c3-hold-equiv: $(C3_HOLD)/design.json
-	@$(C3_HOLD_MAKE) -o build/$(DESIGN)/7_finish/csf.v equiv EQUIV_NETLIST=build/$(DESIGN)/7_finish/csf.v
+	@EQUIV_NAMES=build/$(DESIGN)/6_edit/names.tsv $(C3_HOLD_MAKE) -o build/$(DESIGN)/7_finish/csf.v equiv \
+	    EQUIV_NETLIST=build/$(DESIGN)/7_finish/csf.v
 
 c3-hold-signoff: c3-hold-layout
 	@status=0; \

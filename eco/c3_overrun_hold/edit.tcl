@@ -336,6 +336,13 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# The hold register keeps the spare's name in the layout. The equivalence job
+# of the project reads its copy of the netlist with the name that synthesis
+# gave the register, so that the synthesis hints apply to it.
+set channel [open $edit_dir/names.tsv w]
+puts $channel "[$hold_flop getName]\t$hold_name"
+close $channel
+
 set channel [open $edit_dir/nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $channel $name }
 close $channel
