@@ -523,3 +523,25 @@ incrementally. ``eco/port_reset/repair.tcl`` then repairs only the new nets,
 with every 1.2 cell and net marked untouchable, and the 1.0 finish stage
 fills the sites that stay free. ``eco/port_reset/README.rst`` gives the plan,
 and the ECO record in ``runs/`` the result.
+
+16 Metal-only ECO of release 1.6 of csf_c3
+==========================================
+
+Release 1.6 of ``csf_c3`` holds ``out_valid`` low after an input overrun, as
+an ECO on the spare cells of the finished 1.4 derivative layout, after its
+leakage stage. No cell is added, removed, moved or resized, fill included,
+and the clock tree is that of 1.4. The RTL and testbench patches apply after
+those of the derivative to a copy of the checkout under ``build/c3_hold``.
+
+``eco/c3_overrun_hold/edit.tcl`` finds the registers by the 1.4 register
+record and four free spares by query, takes their inputs off the islands'
+tie nets and connects them, and lists the nets whose pins changed. Those
+nets are then routed among held wires. ``wires.py scratch`` writes a scratch
+DEF in which every other net is special wiring, each wire, patch and via
+drawn as a special shape, so that the router neither moves nor routes it
+again. ``route.tcl`` routes the listed nets in it on M2 to M5, and ``wires.py
+splice`` copies their wires into the edited DEF. The finish stage reads that
+DEF, writes the database, netlist and parasitics, and ``wires.py compare``
+fails it if any other net, or any line outside the nets, differs from the 1.4
+DEF. The GDS is merged as in every other layout. ``eco/c3_overrun_hold/README.rst``
+gives the plan, and the ECO record in ``runs/`` the result.

@@ -96,6 +96,62 @@ the incoming set from weight 128 on. ``out_valid`` stays low until the first
 set has started, and falls within the pipeline's latency once the input
 stops.
 
+2.1 Output after an overrun in csf_c3
+-------------------------------------
+
+From release 1.6 of ``csf_c3`` an overrun holds ``out_valid`` low until the
+next core reset, so that no output that the overrun may have spoiled is
+marked valid. The block csf keeps the behaviour given above: its output is
+not specified after an overrun, and ``out_valid`` may go on rising.
+
+Cycle n below is the cycle in which the sample that sets ``OVERRUN`` is taken
+(4.3), the overrun's second sample. Its first sample was taken in cycle n-3,
+n-2 or n-1.
+
+================================  ==============================================
+Cycle or event                    ``out_valid`` in ``csf_c3`` 1.6
+================================  ==============================================
+up to n+2                         as without the overrun; outputs that the
+                                  pipeline held before the overrun may still be
+                                  marked valid
+n+3 to the next core reset        0, whatever the pipeline delivers
+a write that clears               no change; the hold does not depend on the
+``STATUS.OVERRUN``                bit once it has been seen
+a register reset alone            no change
+the core reset                    0 while it lasts; the hold is cleared with
+                                  the core's other registers
+after the core reset              as after any core reset: low until the first
+                                  set has started, then one cycle for each
+                                  output (specification, section 5.5)
+================================  ==============================================
+
+The hold register takes ``OVERRUN`` at the end of cycle n+1, and the output
+register takes the hold at the end of cycle n+2. A clear of the bit takes
+effect at the end of a cycle, at the earliest the end of cycle n+1, in which
+the hold register still sees it set. The first output that a sample can
+reach is the one that the sample completes or a later one. At three columns
+the pipeline takes 26, 39, 60 and 65 core cycles from the sample that
+completes an output to its ``out_valid``, at ratios 1, 2, 4 and 8 (one cycle
+less than at four columns, specification, section 5.6). The first sample of
+the overrun is taken in cycle n-3 at the earliest, so the first output that
+it can reach comes in cycle n+23 at the earliest, 20 cycles after the hold
+has started. In terms of the output sequence, with the overrun's first
+sample the k-th since the core reset (from 0) at cascade ratio R, the first
+output of the path that it can reach is output k div 2R (from 0), which the
+reference model gives (``first_output_reached``), and no output from that
+one on is marked valid.
+
+While the hold lasts, ``out_i``, ``out_q`` and ``out_set`` go on taking the
+pipeline's outputs in the cycles in which an output would have been marked.
+Their values are not specified then, and they are 0 after the core reset.
+
+Software that finds ``STATUS.OVERRUN`` set, or sees the output stop while
+samples are sent, corrects the sample rate and applies a core reset by
+``rst_core_n``. A core reset alone keeps the register file, the coefficient
+sets and the register clock, so the block restarts as at its first start
+and needs no new settings. Clearing ``STATUS.OVERRUN`` alone does not restart
+the output.
+
 3 Gain-loop ports
 =================
 

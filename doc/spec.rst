@@ -37,7 +37,10 @@ filter has 48 taps and the block has 18 SRAMs.
 The input may be valid in at most one cycle of any four, which is the filter's
 capacity at 1.0 GHz. Two samples taken closer together set the sticky bit
 ``STATUS.OVERRUN`` (*Pulsatilla-CSF interface*, section 4.3), and the output
-is not specified from then until the next core reset. The cascade ratio R selects the stream that a path
+is not specified from then until the next core reset. From release 1.6 of
+``csf_c3``, ``out_valid`` is held low over that time instead, from the third
+cycle after the overrun's second sample (interface, section 2.1), so that no
+output that the overrun may have spoiled is marked valid. The cascade ratio R selects the stream that a path
 filters, and the path decimates that stream by two. Each tap column handles one
 symmetric tap pair in each cycle, so a column handles P pairs for each output,
 with P = min(8R, 32). The tap count is N = 2CP. The table gives the settings.

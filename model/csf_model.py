@@ -186,6 +186,23 @@ def path_complex(stream_i, stream_q, taps):
 
 
 # ------------------------------------------------------------------------------
+# Reach of an input sample
+# ------------------------------------------------------------------------------
+
+
+def first_output_reached(sample_index, ratio):
+    if ratio not in (1, 2, 4, 8):
+        raise ValueError("ratio must be 1, 2, 4 or 8")
+
+    # The outputs that the cascade and the path complete from the samples
+    # ahead of this one cannot hold it, so the first one that can is the
+    # next. The coefficients do not change the count.
+    earlier = [0] * sample_index
+    stream = cascade(earlier)[ratio.bit_length() - 1]
+    return len(path_filter(stream, [0] * tap_count(ratio)))
+
+
+# ------------------------------------------------------------------------------
 # Crossfade
 # ------------------------------------------------------------------------------
 

@@ -156,6 +156,75 @@ class PathTest(unittest.TestCase):
 
 
 # ------------------------------------------------------------------------------
+# Reach of an input sample
+# ------------------------------------------------------------------------------
+
+
+class ReachTest(unittest.TestCase):
+
+    columns = 3
+    lead_groups = 4
+    groups = 6
+
+    @staticmethod
+    def pseudo_random(count, seed, low, high):
+        state = seed
+        values = []
+        for _ in range(count):
+            state = (1103515245 * state + 12345) % (1 << 31)
+            values.append(low + (state >> 8) % (high - low + 1))
+        return values
+
+    def test_small_indices(self):
+        self.assertEqual([model.first_output_reached(k, 1) for k in range(6)], [0, 0, 1, 1, 2, 2])
+        self.assertEqual(model.first_output_reached(15, 8), 0)
+        self.assertEqual(model.first_output_reached(16, 8), 1)
+        self.assertEqual(model.first_output_reached(24000, 4), 3000)
+        with self.assertRaises(ValueError):
+            model.first_output_reached(10, 3)
+
+    def test_first_changed_output(self):
+        # Each sample is set to both ends of the input range in turn, and the
+        # first path output that differs is found by running the whole model
+        # again.
+        for code in range(4):
+            ratio = 1 << code
+            group = 2 * ratio
+            count = model.tap_count(ratio, self.columns)
+            magnitudes = self.pseudo_random(count // 2, 7 + code, 2000, 16000)
+            half = [value if index % 3 else -value for index, value in enumerate(magnitudes)]
+            taps = half + half[::-1]
+            samples = self.pseudo_random(group * (self.lead_groups + self.groups + 4), 11 + code, -3000, 3000)
+
+            def outputs(stream):
+                return model.path_filter(model.cascade(stream)[code], taps)
+
+            base = outputs(samples)
+            first_changed = {}
+            reach = {}
+            for k in range(group * self.lead_groups, group * (self.lead_groups + self.groups)):
+                changed_at = []
+                for value in (-8192, 8191):
+                    perturbed = list(samples)
+                    perturbed[k] = value
+                    changed_at += [m for m, (a, b) in enumerate(zip(base, outputs(perturbed))) if a != b][:1]
+                reach[k] = model.first_output_reached(k, ratio)
+                with self.subTest(ratio=ratio, sample=k):
+                    self.assertTrue(changed_at)
+                    self.assertGreaterEqual(min(changed_at), reach[k])
+
+                    # No cascade lies ahead of the path at ratio 1, and every tap is set
+                    if ratio == 1:
+                        self.assertEqual(min(changed_at), reach[k])
+                first_changed[k] = min(changed_at)
+
+            # Every output is changed first by a sample whose reach it is
+            for m in range(self.lead_groups + 1, self.lead_groups + self.groups - 1):
+                with self.subTest(ratio=ratio, output=m):
+                    self.assertIn(m, [first_changed[k] for k in reach if reach[k] == m])
+
+
+# ------------------------------------------------------------------------------
 # Crossfade
 # ------------------------------------------------------------------------------
 

@@ -63,3 +63,54 @@ max    = 2.588
 figure = "cell_leakage_power_mw"
 value  = "leakage_power_mw - 2.3202"
 max    = 0.267
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# The hold cases fail when the copy holds the 1.4 derivative's RTL of the two
+# patched files.
+[[fault]]
+name    = "c3_hold_cases_on_released_rtl"
+build   = "cp build/c3/rtl/csf.sv build/c3/rtl/csf_crossfade.sv build/c3_hold/rtl/"
+command = "make c3-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3_hold/design.json", "build/c3_hold/copy.sha256",
+           "build/c3_hold/bench/cells.v"]
+release = true
+
+# The hold register is never set.
+[[fault]]
+name    = "c3_hold_never_set"
+patch   = "tests/faults/c3_hold_never_set.patch"
+command = "make c3-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3_hold/design.json", "build/c3_hold/copy.sha256", "build/c3_hold/bench/cells.v"]
+release = true
+
+# The hold follows STATUS.OVERRUN, so a clear lifts it.
+[[fault]]
+name    = "c3_hold_lifted_by_clear"
+patch   = "tests/faults/c3_hold_lifted_by_clear.patch"
+command = "make c3-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3_hold/design.json", "build/c3_hold/copy.sha256", "build/c3_hold/bench/cells.v"]
+release = true
+
+# The register reset clears the hold in place of the core reset.
+[[fault]]
+name    = "c3_hold_kept_by_core_reset"
+patch   = "tests/faults/c3_hold_kept_by_core_reset.patch"
+command = "make c3-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3_hold/design.json", "build/c3_hold/copy.sha256", "build/c3_hold/bench/cells.v"]
+release = true
+
+# The hold starts one cycle late, so an output in cycle n+3 is marked valid.
+[[fault]]
+name    = "c3_hold_one_cycle_late"
+patch   = "tests/faults/c3_hold_one_cycle_late.patch"
+command = "make c3-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3_hold/design.json", "build/c3_hold/copy.sha256", "build/c3_hold/bench/cells.v"]
+release = true

@@ -13,12 +13,12 @@ via masks up to M5 only. The block csf keeps its 1.5 behaviour.
 The RTL patch (``rtl.patch``, applied after the derivative's) adds one
 register and one gate term.
 
-========================  ====================================================
-Signal                    Next value
-========================  ====================================================
-``overrun_hold``          ``~core_reset & (overrun_hold | overrun_flag)``
-``u_crossfade.out_valid`` ``~core_reset & sum_valid & ~overrun_hold``
-========================  ====================================================
+=========================  ===============================================
+Signal                     Next value
+=========================  ===============================================
+``overrun_hold``           ``~core_reset & (overrun_hold | overrun_flag)``
+``u_crossfade.out_valid``  ``~core_reset & sum_valid & ~overrun_hold``
+=========================  ===============================================
 
 The hold register takes ``overrun_flag``, not the set term, so that it
 needs no new tap on the input logic. It is set one cycle after the flag. A
@@ -85,17 +85,17 @@ spare_w22_15 has been clocked since 1.4 from ``clknet_leaf_38_clk_core``, the
 leaf of ``overrun_flag`` itself. The 1.4 tree reaches it through buffers
 alone, with no clock gate on the way.
 
-=========================  ==============================  =====================
-Net                        Driver                          Place (um)
-=========================  ==============================  =====================
-``clknet_0_clk_core``      clkbuf_0_clk_core (BUFx12f)     93.64, 43.20
-``clknet_leaf_0_clk_core`` clkbuf_leaf_0_clk_core (BUFx8)  90.88, 44.01
-``clknet_1_1_0_clk_core``  clkbuf_1_1_0_clk_core (BUFx4)   91.26, 44.55
-``clknet_2_1__f_clk_core`` clkbuf_2_1__f_clk_core (BUFx12f) 91.21, 48.60
-``clknet_leaf_10_clk_core`` clkbuf_leaf_10_clk_core (BUFx12f) 41.90, 83.16
-``clknet_4_16__f_clk_core`` clkbuf_4_16__f_clk_core (BUFx4) 41.26, 68.58
-``clknet_leaf_38_clk_core`` clkbuf_leaf_38_clk_core (BUFx8) 40.34, 65.07
-=========================  ==============================  =====================
+===========================  ==================================  ============
+Net                          Driver                              Place (um)
+===========================  ==================================  ============
+``clknet_0_clk_core``        clkbuf_0_clk_core (BUFx12f)         93.64, 43.20
+``clknet_leaf_0_clk_core``   clkbuf_leaf_0_clk_core (BUFx8)      90.88, 44.01
+``clknet_1_1_0_clk_core``    clkbuf_1_1_0_clk_core (BUFx4)       91.26, 44.55
+``clknet_2_1__f_clk_core``   clkbuf_2_1__f_clk_core (BUFx12f)    91.21, 48.60
+``clknet_leaf_10_clk_core``  clkbuf_leaf_10_clk_core (BUFx12f)   41.90, 83.16
+``clknet_4_16__f_clk_core``  clkbuf_4_16__f_clk_core (BUFx4)     41.26, 68.58
+``clknet_leaf_38_clk_core``  clkbuf_leaf_38_clk_core (BUFx8)     40.34, 65.07
+===========================  ==================================  ============
 
 The register therefore takes every edge of ``clk_core``: in idle, in the core
 reset, and in scan capture and shift. It sees every cycle in which an

@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# bench.mk
+# Testbench runs of csf_c3's output hold after an overrun
+# ------------------------------------------------------------------------------
+
+.PHONY: c3-hold-bench
+
+C3_HOLD_BENCH_DIR  := $(C3_HOLD)/bench
+C3_HOLD_CELLS      := $(C3_HOLD_BENCH_DIR)/cells.v
+
+$(C3_HOLD_CELLS): checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py $(KIT_VERILOG) $@
+
+# ------------------------------------------------------------------------------
+# Directed runs and the overrun and reset runs
+# ------------------------------------------------------------------------------
+
+# The hold runs and the patched testbench's runs that bear on overruns and
+# resets, on the copy's RTL by default. On the 1.4 RTL of the derivative
+# (C3_HOLD_BENCH_RTL=build/c3/rtl), which has no hold, the hold runs must
+# fail. The hold runs report each overrun, and the reference model then
+# checks that no output that the overrun could reach was marked valid. The
+# logs of each RTL go to a folder of their own.
+C3_HOLD_BENCH_RTL  ?= $(C3_HOLD)/rtl
+C3_HOLD_OTHER_RUNS := registers core_reset reg_reset phase
+C3_HOLD_BENCH_LOGS  = $(C3_HOLD_BENCH_DIR)/$(notdir $(patsubst %/rtl,%,$(C3_HOLD_BENCH_RTL)))
+C3_HOLD_BENCH_SIM   = $(SIM_RUN) --top csf_tb $(C3_HOLD_CELLS) $(MACRO_MODELS) \
+                      $(sort $(wildcard $(C3_HOLD_BENCH_RTL)/*.sv)) $(C3_HOLD)/tb/csf_tb_pkg.sv $(C3_HOLD)/tb/csf_tb.sv
+
+c3-hold-bench: $(C3_HOLD)/design.json $(C3_HOLD_CELLS)
+	@[ -n "$(wildcard $(C3_HOLD_BENCH_RTL)/*.sv)" ] || { echo "BENCH FAIL: no RTL in $(C3_HOLD_BENCH_RTL)"; exit 1; }
+	@rm -rf $(C3_HOLD_BENCH_LOGS)
+	@mkdir -p $(C3_HOLD_BENCH_LOGS)
+	@failed=""; \
+	for run in $(C3_HOLD_RUNS) $(C3_HOLD_OTHER_RUNS); do \
+	    log=$(C3_HOLD_BENCH_LOGS)/$$run.log; \
+	    if ! { $(C3_HOLD_BENCH_SIM) +test=$$run > $$log 2>&1 && grep -q '^BENCH PASS' $$log; }; then \
+	        failed="$$failed $$run"; grep -m1 '^ERROR' $$log || tail -3 $$log; \
+	    fi; \
+	done; \
+	python3 $(C3_HOLD_ECO)/reach_check.py $(foreach run,$(C3_HOLD_RUNS),$(C3_HOLD_BENCH_LOGS)/$(run).log) \
+	    > $(C3_HOLD_BENCH_LOGS)/reach.log 2>&1 || { failed="$$failed reach"; head -3 $(C3_HOLD_BENCH_LOGS)/reach.log; }; \
+	if [ -n "$$failed" ]; then echo "BENCH FAIL:$$failed ($(C3_HOLD_BENCH_RTL))"; exit 1; fi; \
+	grep -h '^FIGURE' $(C3_HOLD_BENCH_LOGS)/hold_boundary.log; \
+	cat $(C3_HOLD_BENCH_LOGS)/reach.log; \
+	echo "BENCH PASS $(C3_HOLD_RUNS) $(C3_HOLD_OTHER_RUNS) ($(C3_HOLD_BENCH_RTL))"
