@@ -22,10 +22,6 @@ C3_HOLD_ECO    := eco/c3_overrun_hold
 C3_HOLD_LINKS  := Makefile checks derivative eco flow model signoff tests tools
 C3_HOLD_VARS   := C3_HOLD_COPY=1 C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 PORT_RESET_COPY=1 COLUMNS=3 SPARE_CELLS=1
 C3_HOLD_MAKE    = $(MAKE) --no-print-directory -C $(C3_HOLD) $(C3_HOLD_VARS)
-C3_HOLD_RUNS   := hold_boundary hold_clear hold_reg_reset hold_restart hold_spacing
-C3_HOLD_EMPTY  :=
-C3_HOLD_SPACE  := $(C3_HOLD_EMPTY) $(C3_HOLD_EMPTY)
-C3_HOLD_COMMA  := ,
 C3_HOLD_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch derivative/c3/rtl.patch derivative/c3/tb.patch \
                   $(C3_HOLD_ECO)/rtl.patch $(C3_HOLD_ECO)/tb.patch
 
@@ -57,9 +53,7 @@ $(C3_HOLD)/design.json: $(C3_HOLD)/copy.sha256
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(C3_HOLD_LINKS); do ln -sfn $(CURDIR)/$$link $(C3_HOLD)/$$link; done
-	@sed -e 's#"rtl/#"$(C3_HOLD)/rtl/#g' -e 's#"tb/#"$(C3_HOLD)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' \
-	    -e 's#"+test=gainloop"#"+test=gainloop",\n      "$(subst $(C3_HOLD_SPACE),"$(C3_HOLD_COMMA)\n      ",$(addprefix +test=,$(C3_HOLD_RUNS)))"#' \
-	    design.json > $@
+	@sed -e 's#"rtl/#"$(C3_HOLD)/rtl/#g' -e 's#"tb/#"$(C3_HOLD)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' design.json > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
