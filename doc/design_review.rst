@@ -956,3 +956,308 @@ R15   Measured by the idle power check of the ECO layout.         run 30
 R16   None needed.                                                \-
 R17   The integration notes list the changed arcs.                integration notes, section 13
 ====  ==========================================================  ==============================
+
+11 Review of the csf_c3 overrun hold ECO
+========================================
+
+The ECO of release 1.6 of ``csf_c3``, which holds ``out_valid`` low from an
+input overrun to the next core reset with four spare cells of the finished
+1.4 layout, was reviewed before the layout that sign-off judges is built. The
+review read the requirements, the plan (*Output hold after an input overrun
+in csf_c3*) as committed in 20301a8, the RTL patch as applied in the patched
+copy, ``edit.tcl``, ``route.tcl``, ``wires.py``, ``finish.tcl``,
+``paths.tcl``, the make rules and sign-off configuration of the ECO, sections
+2, 2.1, 4.3 and 5 of the interface document, sections 2, 5.5, 5.6, 6.1 and
+6.2 of the specification and section 9 of *Three-column derivative csf_c3*.
+Four commits reached the tree while the review ran: d56a7ef and 00efae0
+(the hold register's synthesis name for the equivalence job), 3aa5514 (the
+interface and specification text, the testbench patch, faults and CI steps)
+and 6cf2a75 (a random-start sweep). They were read too, and the findings
+name them where they change the outcome.
+
+In the simulator, the twelve runs of the copy's testbench ran on the patched
+RTL and on the 1.4 RTL. A directed run of the review's own was added to a
+scratch copy of the testbench. It starts set 0 at ratio 1 and makes one
+overrun, with an extra sample 1, 2 or 3 cycles after or before a stream
+sample, on either sample of an output's pair (12 placements). Further runs
+follow the overrun with a register reset alone, a core reset alone, both
+resets together, a ``STATUS`` clear whose last core cycle lies from 1 cycle
+before to 4 cycles after the set (six offsets), or a late clear. Every run
+ends with a core reset and a new start of the set. Each run was compared,
+output by output, with a run without the overrun. The 24 runs were repeated
+on the finished netlist of the trial layout from unknown registers, and on
+the 1.4 RTL and netlist as controls. The reset check and the workload from an
+all-unknown start ran on the patched RTL and on the trial netlist, and the
+scan shift check on the trial netlist with the derivative's chain table. The
+nine runs of ``make c3-hold-bench`` of 3aa5514 were run by hand on the
+patched and on the 1.4 RTL, with the reach check on their logs.
+
+Timing sessions in the router's timer read the finished 1.4 layout and the
+trial layout of run 32 with their parasitics, at SS and FF, in both modes,
+with the flow's 890 ps constraint on the crossfade flags. The trial DEF was
+compared with the 1.4 DEF line by line and net by net by a script of the
+review's own. The antenna check ran on both layouts, and so did the
+platform's KLayout rules for V2 to V4, M4 and M5 within the window x = 29 to
+154 um, y = 51 to 88 um, which holds every wire of the ECO, and those for M1
+to M3 and V1 in two windows around the ends of the new nets. The steps of
+the idle power check ran on both layouts. The project's equivalence job ran
+on the trial's finished netlist in five variants, and on the finished 1.4
+netlist. Dry make runs were made in clean clones of 20301a8 and 3aa5514. The
+edit, route and finish were not run again, and no sign-off check, mutant
+run, random-start sweep or DRC of the base layers was run. Every figure
+below was measured, not estimated. The layout figures are those of the trial
+layout, which the layout that sign-off judges will replace. Cycle n is that
+of the interface, the cycle in which the overrun's second sample is taken.
+
+The testbench's latency line gives the pipeline cycles from the input sample
+that completes an output to its ``out_valid`` at three columns. They are one
+cycle shorter than the specification's figures, which hold at four columns.
+
+=======  ========================  ===========================
+Ratio    ``csf_c3``, measured      Specification, ``COLUMNS`` 4
+=======  ========================  ===========================
+1        26                        27
+2        39                        40
+4        60                        61
+8        65                        66
+=======  ========================  ===========================
+
+The first sample of an overrun is taken in cycle n-3 at the earliest, so the
+first output that holds it comes in cycle n+23 at the earliest, and the hold
+starts 20 cycles ahead of it. In the 12 placements the last output marked
+valid came in cycle n-5 to n+1, and every output marked valid up to n+2 was
+equal in cycle and data to that of the run without the overrun. The outputs
+marked valid in cycle n+3 or later are counted below, up to the final core
+reset. A clear in the cycle of the set leaves ``STATUS.OVERRUN`` set, and a
+clear 1 to 4 cycles later clears it, as section 4.3 of the interface states.
+
+=====================================  ====  ==========  ==========  ==============
+Case                                   Runs  1.6 RTL     1.4 RTL     After the core
+                                                                     reset (1.6)
+=====================================  ====  ==========  ==========  ==============
+overrun alone, 12 placements           12    0           36 to 37    18 outputs
+register reset alone                   1     0           121         18 outputs
+core reset alone                       1     0           36          18 outputs
+both resets together                   1     0           36          18 outputs
+clear 1 cycle before to 4 cycles       6     0           73          18 outputs
+after the set
+clear about 300 cycles after the set   1     0           114         18 outputs
+=====================================  ====  ==========  ==========  ==============
+
+The finished netlist of the trial layout gave the same output sequence as
+the patched RTL in all 24 runs, and the finished 1.4 netlist marked 36
+outputs valid from n+3 on. The reset check counted no unknown control output
+in 768 cycles on the patched RTL and on the trial netlist, the workload from
+an all-unknown start passed on the trial netlist, and the scan shift check
+passed on all 8 chains.
+
+``spare_w22_15`` is clocked from ``clknet_leaf_38_clk_core`` through seven
+buffers from the clock port (``clkbuf_0``, ``clkbuf_leaf_0``,
+``clkbuf_1_1_0``, ``clkbuf_2_1__f``, ``clkbuf_leaf_10``, ``clkbuf_4_16__f``
+and ``clkbuf_leaf_38``) and no clock gate, so it takes every edge in idle, in
+the core reset, in capture and in shift. Its clock arrives at 265.2 ps at SS
+(late) and 131.2 ps at FF (early), and that of ``out_valid``, also ungated,
+at 219.1 ps (early) and 143.4 ps (late). It stays on chain 3 at position 307
+with its SI and SE nets unchanged. In capture it now takes
+``~core_reset & (hold | flag)``. The core reset tap ``net3005`` is driven
+from the OA21 gate of the core reset logic through three inverters and a
+buffer, and its other load is the NOR2 of ``out_valid``'s old D.
+
+The table gives the paths of the ECO in both layouts, as slack at SS for
+setup and at FF for hold. Setup into ``out_valid`` is against the 890 ps
+constraint of the reserve, so the full period adds 110 ps.
+
+=============================================  =====  =========  =========
+Path                                           Check  1.4 (ps)   1.6 (ps)
+=============================================  =====  =========  =========
+core reset logic to ``out_valid``              setup  375.4      311.0
+hold QN through the 146 um net to              setup  none       468.5
+``out_valid``
+into the hold register                         setup  none       474.5
+other loads of the core reset tap              setup  484.9      456.9
+other loads of the flag's QN (``_05865_``)     setup  420.9      405.7
+``sum_valid`` to ``out_valid``                 hold   52.3       77.6
+hold QN to ``out_valid``                       hold   none       134.8
+hold QN to its own D                           hold   none       41.6
+core reset tap to the hold register            hold   none       142.6
+flag's QN, worst endpoint                      hold   101.2      106.4
+hold QN to the next flop's SI, both modes      hold   22.9       33.4
+whole layout, clk_core                         setup  10.09      10.09
+whole layout, clk_reg                          setup  22.14      22.02
+whole layout, clk_core                         hold   7.75       7.75
+=============================================  =====  =========  =========
+
+The figures of the plan's section 4 agree with these where the same path
+was timed. The BUFx2 drives 24.7 to 24.9 fF on ``c3_hold_east``, and the
+slew at the AND2's B pin is 205.6 ps at SS against the library's 320 ps. The
+AND2 then takes 114.8 ps. The timer reports no slew, capacitance or fanout
+violator.
+
+The comparison of the DEFs finds every line outside the NETS section equal
+(components, pins, special nets and vias) and exactly the ten listed nets
+changed. Their shapes before and after lie on the layers below.
+
+======================  ============  ====================  ====================
+Net                     Pins          Layers in 1.4         Layers in 1.6
+======================  ============  ====================  ====================
+``_05865_``             +1            M1 to M5, V1 to V4    M1 to M5, V1 to V4
+``_32631_``             +1, -1        M1 to M3, V1, V2      M1 to M5, V1 to V4
+``net3005``             +1            M1, M2, V1            M1 to M5, V1 to V4
+``spare_w22_15_QN``     +2            M1 to M3, V1, V2      M1 to M5, V1 to V4
+``c3_hold_east``        new           none                  M1 to M5, V1 to V4
+``c3_hold_valid_d``     new           none                  M1 to M5, V1 to V4
+``c3_hold_next``        new           none                  M1 to M3, V1, V2
+three tie nets          -7            M1 to M4, V1 to V3    M1 to M4, V1 to V3
+======================  ============  ====================  ====================
+
+The antenna check finds no violation in either layout. KLayout's rules for
+V2 to V4, M4 and M5 give 805 markers in the window on the trial layout and
+803 on 1.4, most of them of classes that the router does not model. Its
+rules for M1 to M3 and V1 give the same 632 markers on both layouts in the
+two smaller windows (x = 30 to 45 um, y = 55 to 87 um, and x = 142 to 153
+um, y = 52 to 66 um).
+
+The idle power check's steps gave the ratios below, with the workload's
+activity on each layout's own netlist. The AND2 and its wire switch with
+every output under load, and nothing new switches in idle.
+
+=========  ==============================  ==============================
+Corner     1.4, idle / load                1.6, idle / load
+=========  ==============================  ==============================
+typical    11.4% (1.479 / 13.005 mW)       11.4% (1.480 / 13.006 mW)
+slow       13.8% (1.463 / 10.626 mW)       13.8% (1.463 / 10.626 mW)
+fast       11.2% (1.898 / 16.896 mW)       11.2% (1.898 / 16.897 mW)
+=========  ==============================  ==============================
+
+The project's equivalence job, which ``make c3-hold-equiv`` runs, gave the
+results below. The rows with the finished 1.4 netlist against the patched
+RTL are controls whose netlist lacks the hold and must not pass. Renamed
+means that ``spare_w22_15`` takes the synthesis name
+``overrun_hold$_SDFFE_PP0P_`` in the job's copy, as d56a7ef and 00efae0 do.
+
+==================================================  ==============================
+Reference and netlist                               Result
+==================================================  ==============================
+1.4 RTL, finished 1.4 netlist                       equivalent, about 20 s
+patched RTL, trial netlist                          no answer (exit 2), about 2 min
+the same with the hints of the 1.4 synthesis        no answer (exit 2)
+the same in mode ``settled``                        no answer (exit 2)
+patched synthesis as reference, trial netlist       no answer (exit 2)
+patched RTL, finished 1.4 netlist                   no answer (exit 2)
+patched RTL, trial netlist renamed                  equivalent, about 20 s
+patched RTL, finished 1.4 netlist renamed           no answer (exit 2)
+==================================================  ==============================
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Case                                      Severity  Finding or fix                            Covered by
+====  ========================================  ========  ========================================  ============================
+C1    ``make c3-hold-layout`` from a clean      high      The edit's stamp lists the 1.4 database,  ``make -n c3-hold-edit`` in
+      checkout, and so ``make signoff``.                  the 1.4 register record and the patched   a clean clone, and ``make
+                                                          record as prerequisites, and the top      signoff`` from a clean
+                                                          make has no rule for any of them, since   checkout
+                                                          sub-makes build them. Make stops with
+                                                          "No rule to make target" on the 1.4
+                                                          ``csf.odb`` before it runs
+                                                          ``c3-layout``. With the 1.4 files in
+                                                          place it stops at the patched record,
+                                                          which ``c3-hold-synth`` has not yet
+                                                          made. Both hold at 3aa5514. Those files
+                                                          must be hashed in the recipe behind
+                                                          ``FORCE``, with order-only
+                                                          prerequisites on the targets that make
+                                                          them, as ``port_reset.mk`` does.
+C2    A test of the hold (cases 1 and 2).       high      At 20301a8 ``tb.patch`` was empty, and    ``make c3-hold-bench``, the
+                                                          the copy's twelve runs passed on the 1.4  four ``c3_hold_*`` faults
+                                                          RTL as on the patched RTL, because the
+                                                          testbench stopped judging the output
+                                                          after an overrun. 3aa5514 adds five
+                                                          hold runs and a check of ``out_valid``
+                                                          from n+3 in every run. In the review's
+                                                          runs all nine pass on the patched RTL,
+                                                          and the five hold runs and ``reg_reset``
+                                                          fail on the 1.4 RTL.
+C3    The reach check of the bench.             low       The REACH line counts the outputs that    reach check on the logs of
+                                                          the testbench recorded, and it records    the 1.4 RTL
+                                                          none from n+3 on. The check therefore
+                                                          passed on the 1.4 RTL's logs, where
+                                                          ``out_valid`` rose up to n+26, and it
+                                                          has not been seen to fail. It must
+                                                          count every output marked valid up to
+                                                          the core reset.
+C4    Equivalence of the ECO netlist.           medium    At 20301a8 the job gave no answer on the  ``make c3-hold-equiv``
+                                                          trial netlist in four variants, nor on
+                                                          a netlist without the hold, so it could
+                                                          not tell a right edit from a missing
+                                                          one. With the hold register renamed
+                                                          (d56a7ef, 00efae0) it proves the trial
+                                                          netlist, and the renamed 1.4 netlist
+                                                          still gets no answer, which the target
+                                                          fails. The 24 gate-level runs above
+                                                          agree.
+C5    Latency against the start of the hold     none      The hold starts in cycle n+3 in all 12    testbench latency line at
+      (case 1).                                           placements, 20 cycles ahead of the        three columns,
+                                                          first output that the overrun's first     ``hold_spacing`` and
+                                                          sample can reach. Section 2.1 of the      ``hold_boundary``
+                                                          interface at 3aa5514 gives the same
+                                                          figures.
+C6    Each reset alone and the clears (case     none      Only the core reset lifts the hold, and   ``hold_reg_reset``,
+      2).                                                 it lifts it in every case. A register     ``hold_clear`` and
+                                                          reset, a clear in the cycle of the set    ``hold_restart``
+                                                          or up to 4 cycles after it, and a late
+                                                          clear leave it, and the restart gives
+                                                          18 outputs.
+C7    Clock, capture and chain of the hold      none      No clock gate lies on the register's      own scan shift check on the
+      register (case 3).                                  branch, and the chain is unchanged. In    ECO netlist, sign-off
+                                                          capture the register observes the hold    ``frozen``
+                                                          logic in place of a tied 0.
+C8    Setup at SS and slew on the long net      low       The gate and wire take 64.4 ps of the     sign-off slack and
+      (case 4).                                           110 ps reserve, and the slew keeps 114    electrical on the ECO
+                                                          ps under its limit. The other loads of    layout
+                                                          the core reset tap lose 28.0 ps and
+                                                          those of the flag's QN 15.2 ps, which
+                                                          ``make c3-hold-paths`` does not report.
+                                                          The report should time the worst path
+                                                          through each net routed again, as
+                                                          finding R14 asked of release 1.5.
+C9    Hold at FF across the clock branches      none      The tightest new path is the register's   sign-off hold at FF on the
+      (case 5).                                           own loop, 41.6 ps on one leaf. The        ECO layout
+                                                          crossing to ``out_valid``'s leaf keeps
+                                                          134.8 ps, and the chain's SI path gains
+                                                          10.5 ps.
+C10   Layers and the held wires (case 6).       low       Every change lies on M1 to M5 and V1 to   ``wires.py compare`` in
+                                                          V4, and no other net or line of the DEF   ``c3-hold-layout``, sign-off
+                                                          changed. The route's empty report judges  ``frozen`` and DRC
+                                                          the new wires only against stand-ins of
+                                                          the held ones. KLayout finds two more
+                                                          M4.S.5 (parallel run under 44 nm on
+                                                          adjacent tracks) at x = 139.65 um, y =
+                                                          58.69 um, between the end of
+                                                          ``c3_hold_east`` and held net
+                                                          ``_12350_``. The same window holds 660
+                                                          of that class in 1.4, which the router
+                                                          does not model, so no new class
+                                                          appears. M1 to M3 and V1 show no
+                                                          change.
+C11   Idle ratio (case 7).                      low       The ratio stays at 11.4%, 13.8% and       idle power check of the ECO
+                                                          11.2%, as the plan expects. Its reason    layout
+                                                          is not right, since
+                                                          ``c3_hold_valid_d`` and the longer
+                                                          ``_32631_`` switch with every output
+                                                          under load (656 times in the load
+                                                          window). The idle power check leaves
+                                                          spare outputs out of its annotation
+                                                          count because they feed only scan
+                                                          inputs, which no longer holds for the
+                                                          four used here, although the workload
+                                                          annotates them.
+C12   Run 32 in the records.                    low       The plan cites run 32 four times, and     ``runs/``
+                                                          the route on the full database with
+                                                          1,187 violations decided the scratch
+                                                          design, but ``runs/`` has no record or
+                                                          table row of it.
+====  ========================================  ========  ========================================  ============================
+
+C1 must be fixed before the layout that sign-off judges is built, and C3
+before the ECO's release run. C8, C11 and C12 need text or a comment.

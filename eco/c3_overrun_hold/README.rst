@@ -178,6 +178,11 @@ hold, hold QN to out_valid, FF            none       134.8
 hold, into the hold register, FF          none       41.6
 ========================================  =========  =========  ==========
 
+The nets of 1.4 that were routed again serve other loads too. Through the
+core reset tap the worst setup path at SS falls from 484.9 to 456.9 ps, and
+through the flag's QN from 420.9 to 405.7 ps. The hold flop's QN, which
+feeds the next flop's SI, gains 10.5 ps of hold at FF.
+
 The AND2 and its wire take 64.4 ps of the 110 ps reserve. The hold register
 and ``overrun_flag`` share a leaf, and the hold QN path crosses from the
 west leaf to ``out_valid``'s leaf through 146 um of wire, so hold at FF has
@@ -186,9 +191,11 @@ of 206 ps at SS, and sign-off's electrical check passed on the trial layout
 (run 32).
 
 The hold register's clock pin was loaded in 1.4, so the clock power does not
-change. The new nets switch only at an overrun and at a core reset, which
-the workload does not contain, so the idle ratio is expected to stay at its
-1.4 values. Leakage does not change, since no cell changes.
+change. The hold register, the AOI21 and the long net switch only at an
+overrun and at a core reset. The AND2 and its output switch with
+``out_valid`` under load, as the 1.4 D net did, and are still in the idle
+window. The idle ratio is therefore expected to stay at its 1.4 values.
+Leakage does not change, since no cell changes.
 
 5. Masks and targets
 --------------------

@@ -91,9 +91,16 @@ $(1)/inputs.sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(C3_HOLD_EDIT)/inputs.sha256: c3-hold-synth c3-layout
-$(eval $(call c3_hold_stamp,$(C3_HOLD_EDIT),$(C3_HOLD_START)/csf.odb $(C3_HOLD_RECORD) \
-    $(C3_HOLD_BUILD)/1_synth/registers.tsv $(C3_HOLD_ECO)/edit.tcl flow/settings.tcl,$(THREADS) $(C3_HOLD_ENV)))
+# The 1.4 database and both register records are made by sub-makes, so the
+# edit's stamp hashes them in its recipe, after those have run.
+C3_HOLD_EDIT_INPUTS = $(C3_HOLD_START)/csf.odb $(C3_HOLD_RECORD) $(C3_HOLD_BUILD)/1_synth/registers.tsv \
+                      $(C3_HOLD_ECO)/edit.tcl flow/settings.tcl
+
+$(C3_HOLD_EDIT)/inputs.sha256: c3-hold-synth c3-layout FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(THREADS) $(C3_HOLD_ENV)'; sha256sum $(C3_HOLD_EDIT_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call c3_hold_stamp,$(C3_HOLD_ROUTE),$(C3_HOLD_EDIT)/inputs.sha256 $(C3_HOLD_ECO)/route.tcl \
     $(C3_HOLD_ECO)/wires.py,$(THREADS) $(C3_HOLD_LAYERS)))
 $(eval $(call c3_hold_stamp,$(C3_HOLD_FINISH),$(C3_HOLD_ROUTE)/inputs.sha256 $(C3_HOLD_ECO)/finish.tcl \
@@ -149,6 +156,7 @@ c3-hold-paths: c3-hold-layout
 	@for layout in eco:$(CURDIR)/$(C3_HOLD_FINISH) start:$(CURDIR)/$(C3_HOLD_START); do \
 	    name=$${layout%%:*}; dir=$${layout#*:}; \
 	    (cd $(C3_HOLD) && $(C3_HOLD_ENV) PATHS_DB=$$dir/csf.odb PATHS_SPEF=$$dir/csf.spef \
+	        PATHS_NETS=$(CURDIR)/$(C3_HOLD_EDIT)/nets.txt \
 	        PATHS_REPORT=$(CURDIR)/$(C3_HOLD_PATHS)/$$name.txt $(LAYOUT_RUN) $(C3_HOLD_ECO)/paths.tcl \
 	        > $(CURDIR)/$(C3_HOLD_PATHS)/$$name.log 2>&1) || { tail -20 $(C3_HOLD_PATHS)/$$name.log; exit 1; }; \
 	done
@@ -156,7 +164,7 @@ c3-hold-paths: c3-hold-layout
 	    awk -v layout=$$name '/^(func|shift), / { section = $$0 } \
 	        /^Startpoint:/ { from = $$2 } /^Endpoint:/ { to = $$2 } \
 	        /slack \(/ { printf "%-6s %-26s %-34s %-34s %8s\n", layout, section, from, to, $$1 }' \
-	        $(C3_HOLD_PATHS)/$$name.txt | grep '^[a-z]* *func'; \
+	        $(C3_HOLD_PATHS)/$$name.txt | grep '^[a-z]* *func' | sed 's/ corner, through / /'; \
 	done
 
 # The block with the used spares and the new nets

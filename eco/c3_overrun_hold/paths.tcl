@@ -51,9 +51,30 @@ proc hold_paths {mode} {
     }
 }
 
+# The worst path through each net of 1.4 that was routed again, which its
+# other loads see too. Tie nets carry no path.
+proc rerouted_paths {} {
+    set channel [open $::env(PATHS_NETS)]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach name $names {
+        if {[string match c3_hold_* $name] || [string match spare_*_low* $name]} continue
+        set net [get_nets -quiet $name]
+        if {![llength $net]} { error "no net $name in $::env(PATHS_DB)" }
+        foreach {delay corner} {max slow min fast} {
+            with_output_to_variable text {
+                puts "\nfunc, [expr {$delay eq "max" ? "setup" : "hold"}], $corner corner, through $name"
+                report_checks -path_delay $delay -corner $corner -through $net -digits 1
+            }
+            append_report $text
+        }
+    }
+}
+
 read_func_sdc 1
 foreach corner {slow fast} { read_spef -corner $corner $::env(PATHS_SPEF) }
 hold_paths func
+rerouted_paths
 
 with_output_to_variable text {
     puts "\nfunc, the new nets, slow corner"

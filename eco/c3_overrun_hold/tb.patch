@@ -17,7 +17,7 @@
  
    // Register clock phase
    logic        last_phase;
-@@ -298,12 +301,17 @@
+@@ -298,12 +301,18 @@
  
    // Output port
    logic [35:0] held_output;
@@ -32,11 +32,12 @@
 +  int          overrun_cycle;
 +  int          overrun_sample;         // index of its first sample
 +  bit          hold_reported;
++  int          hold_marked;            // outputs marked valid during the hold
 +
    // Gain loop
    logic        last_switch_req;
    int          request_rise_count;
-@@ -400,6 +408,27 @@
+@@ -400,6 +409,28 @@
      end
      if (core_low_cycles >= 8 && reg_low_cycles >= 8)
        armed = 1'b1;
@@ -60,11 +61,12 @@
 +      last_sample_cycle = -100;
 +      overrun_cycle     = -1;
 +      hold_reported     = 1'b0;
++      hold_marked       = 0;
 +    end
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -553,12 +582,17 @@
+@@ -553,12 +584,19 @@
        if (present !== 36'h0)
          report_error($sformatf("output %h not 0 during the core reset", present));
        held_output = 36'h0;
@@ -77,6 +79,8 @@
 +    // From the third cycle after an overrun out_valid stays low until the
 +    // next core reset, and the output values are not specified
 +    if (overrun_cycle >= 0 && cycle >= overrun_cycle + 3) begin
++      if (seen_out_valid === 1'b1)
++        hold_marked++;
 +      if (seen_out_valid !== 1'b0 && !hold_reported) begin
 +        report_error($sformatf("out_valid %b in cycle n+%0d of the overrun in cycle n = %0d, held low until the core reset",
 +                               seen_out_valid, cycle - overrun_cycle, overrun_cycle));
@@ -85,7 +89,7 @@
        held_output = present;
        return;
      end
-@@ -618,6 +652,9 @@
+@@ -618,6 +656,9 @@
  
    bit   input_enable;
    int   input_spacing;
@@ -95,7 +99,7 @@
    int   input_wait;
    int   input_ptr;
    int   input_cycle [0:INPUT_MAX-1];
-@@ -637,13 +674,17 @@
+@@ -637,13 +678,17 @@
        @(tick);
  
        // Samples
@@ -115,7 +119,7 @@
        end else if (extra_sample.exists(cycle)) begin
          in_valid = 1'b1;
          in_i     = 14'(random_range(0, 16383));
-@@ -656,10 +697,13 @@
+@@ -656,10 +701,13 @@
          if (input_wait > 0)
            input_wait--;
        end
@@ -132,7 +136,7 @@
        end
  
        // Strobe width
-@@ -1144,7 +1188,9 @@
+@@ -1144,7 +1192,9 @@
    int plan_count;
    int epoch_rx_first;
    int epoch_plan_first;
@@ -142,7 +146,7 @@
  
    int active_set;
    logic [31:0] ctrl_value;
-@@ -1193,6 +1239,11 @@
+@@ -1193,6 +1243,11 @@
        return 1'b0;
      end
      latency = rx_cycle[index] - input_cycle[trigger];
@@ -154,7 +158,7 @@
      if (latency_of_ratio[ratio] < 0) begin
        latency_of_ratio[ratio] = latency;
        $display("csf_tb: latency at ratio %0d is %0d cycles from the last input sample to the output", ratio, latency);
-@@ -1435,8 +1486,9 @@
+@@ -1435,8 +1490,9 @@
      int limit;
      bit ok;
  
@@ -166,7 +170,7 @@
      if (entry >= plan_count) begin
        if (rx_count > index)
          report_error($sformatf("output %s without a started set", output_text(index)));
-@@ -1493,6 +1545,7 @@
+@@ -1493,6 +1549,7 @@
        set = plan_to[entry];
        entry++;
      end
@@ -174,7 +178,7 @@
      $display("csf_tb: %0d outputs checked since cycle %0d, %0d switches", rx_count - epoch_rx_first,
               (epoch_rx_first < rx_count) ? rx_cycle[epoch_rx_first] : cycle, plan_count - epoch_plan_first - 1);
    endtask
-@@ -1503,6 +1556,8 @@
+@@ -1503,6 +1560,8 @@
      input_enable     = 1'b0;
      input_ptr        = 0;
      input_wait       = 0;
@@ -183,7 +187,7 @@
      active_set       = -1;
    endtask
  
-@@ -1811,6 +1866,13 @@
+@@ -1811,6 +1870,13 @@
      read_expect(ADDR_STATUS, expected ? OVERRUN_BIT : 32'h0, OVERRUN_BIT, {what, " (STATUS.OVERRUN)"});
    endtask
  
@@ -197,7 +201,7 @@
    task automatic clear_overrun();
      reg_write(ADDR_STATUS, OVERRUN_BIT);
    endtask
-@@ -1910,6 +1972,7 @@
+@@ -1910,6 +1976,7 @@
        extra_sample[first + spacing] = 1'b1;
      wait_cycles(12);
      check_overrun(spacing > 0, what);
@@ -205,7 +209,7 @@
    endtask
  
    // Samples around the end of both resets, held together until the register
-@@ -1921,6 +1984,7 @@
+@@ -1921,6 +1988,7 @@
    task automatic overrun_after_both_resets(int stop_edge, int register_lead, int first_edge, bit early);
      int    first;
      string order;
@@ -213,7 +217,7 @@
  
      while (!reg_clock_running() || (((cycle + 6) % 2 == reg_edge_parity) != (stop_edge == 6)))
        @(tick);
-@@ -1948,9 +2012,10 @@
+@@ -1948,9 +2016,10 @@
      else
        order = $sformatf("%0d cycle%s %s", (register_lead > 0) ? register_lead : -register_lead,
                          (register_lead == 1 || register_lead == -1) ? "" : "s", (register_lead > 0) ? "before" : "after");
@@ -227,7 +231,7 @@
    endtask
  
    // ===========================================================================
-@@ -3464,6 +3529,393 @@
+@@ -3464,6 +3533,394 @@
      check_overrun(1'b0, "no overrun after the fourth-column accesses");
    endtask
  
@@ -337,11 +341,12 @@
 +
 +  // The outputs so far are checked against the vectors. A line for the
 +  // reference model's reach check follows, with the outputs marked valid
-+  // since the set started and the index of the last.
++  // since the set started and the index of the last. Outputs marked during
++  // the hold are not compared, but they count, each as the next output.
 +  task automatic report_reach(string what);
 +    end_epoch();
 +    $display("REACH first_sample %0d ratio %0d outputs %0d last_output %0d %s", overrun_sample,
-+             set_ratio(active_set), rx_count - epoch_rx_first, epoch_next_m - 1, what);
++             set_ratio(active_set), rx_count - epoch_rx_first + hold_marked, epoch_next_m - 1 + hold_marked, what);
 +  endtask
 +
 +  // A SET_RELEASE write whose ready outputs are high when rst_reg_n falls,
@@ -621,7 +626,7 @@
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -3578,6 +4030,46 @@
+@@ -3578,6 +4035,46 @@
    end
  
    initial begin
@@ -668,7 +673,7 @@
      rst_core_n         = 1'b0;
      rst_reg_n          = 1'b0;
      test_mode          = 1'b0;
-@@ -3634,7 +4126,15 @@
+@@ -3634,7 +4131,16 @@
      gain_until         = 0;
      core_reset_at      = -1;
      last_sample_cycle  = -100;
@@ -679,13 +684,14 @@
 +    overrun_cycle      = -1;
 +    overrun_sample     = -1;
 +    hold_reported      = 1'b0;
++    hold_marked        = 0;
 +    input_spacing_max  = 0;
 +    input_not_before   = 0;
 +    input_early        = -1;
      data_withdrawn     = 1'b0;
      write_data_lag     = 0;
      write_ready_delay  = 0;
-@@ -3651,6 +4151,7 @@
+@@ -3651,6 +4157,7 @@
      active_set         = -1;
      ctrl_value         = 32'h0000_0400;
      detector_tracking  = 1'b0;
@@ -693,7 +699,7 @@
      for (int ratio = 0; ratio <= 8; ratio++)
        latency_of_ratio[ratio] = -1;
  
-@@ -3661,7 +4162,8 @@
+@@ -3661,7 +4168,8 @@
      $display("csf_tb: test %s", test_name);
  
      if (!(test_name inside {"workload", "bw20", "crossfade", "cut", "timeout", "ownership", "core_reset",
