@@ -488,3 +488,38 @@ ps at the slow corner and by -12.9 to +7.3 ps at the fast corner. That of
 ``s_axi_arready`` falls most (425.0 to 399.6 ps at the slow corner), since
 its earliest path now starts at ``port_open``. The arcs of the other outputs
 move by less than 2 ps.
+
+14 Release 1.6 of csf_c3
+========================
+
+Release 1.6 is the 1.4 derivative with ``out_valid`` held low from an input
+overrun to the next core reset (interface, section 2.1), made in the metal
+layers alone on the spare cells of the 1.4 layout (*Output hold after an
+input overrun in csf_c3*). Every cell, the fill and the clock tree are
+those of 1.4, so the base-layer masks are reused. The table gives what
+changes for chip integration, from the ECO layout of run 32.
+
+=======================================  ================================================
+Item                                     Change
+=======================================  ================================================
+``out_valid`` after an overrun           low from the third cycle after the overrun's
+                                         second sample to the next core reset; a
+                                         ``STATUS`` clear or a register reset alone does
+                                         not lift it. In 1.4 the output was not specified
+                                         and ``out_valid`` went on rising.
+``out_i``, ``out_q``, ``out_set``        unchanged: they take the pipeline's outputs,
+                                         which are not specified during the hold
+Recovery                                 a core reset by ``rst_core_n``; register
+                                         settings, coefficient sets and the register
+                                         clock are kept
+Masks                                    M1, V1, M2, V2, M3, V3, M4, V4 and M5 change;
+                                         the base layers, V0 and every mask from V5 up
+                                         are those of 1.4
+Ports, pins, outline, port budgets       unchanged
+Scan                                     chains, lengths and order of 1.4; spare flop
+                                         ``spare_w22_15`` (chain 3, position 307) now
+                                         captures the hold's next state
+Spares left for the next fix             604 of 608: island w22 has no AOI21x1, no BUFx2
+                                         and one SDFHx1 left, island e02 no AND2x2; the
+                                         other 30 islands are full
+=======================================  ================================================

@@ -8,14 +8,20 @@ Pulsatilla-CSF release history
 ==============================
 
 The csf block was released as 1.0 from its first layout. Releases 1.1 and 1.2
-are ECOs on that layout, which keep its ports, pins, outline and placement.
-Releases 1.3 and 1.4 are those of the three-column derivative csf_c3, which is
-laid out by the block's own flow scripts in an outline of its own. The table
-lists each release with its release run and the commit that the run built.
+are ECOs on that layout, which keep its ports, pins, outline and placement,
+and release 1.5 is an ECO on the 1.2 layout. Releases 1.3 and 1.4 are those
+of the three-column derivative csf_c3, which is laid out by the block's own
+flow scripts in an outline of its own, and release 1.6 is a metal-only ECO
+on the 1.4 derivative. The table lists each release with its release run and
+the commit that the run built.
 
 =======  ======  ==============================================  =======  ======
 Release  Design  Change                                          Commit   Run
 =======  ======  ==============================================  =======  ======
+1.6      csf_c3  ``out_valid`` held low after an overrun, in     \-       33
+                 the metal layers on the 1.4 spares
+1.5      csf     handshake outputs low through the register      e2771a4  31
+                 reset
 1.4      csf_c3  spare cells, coefficient read and reset fixes   e4a62b6  29
 1.3      csf_c3  three tap columns per path, own outline         627ba25  25
 1.2      csf     threshold-voltage swap for leakage              e37863d  21
@@ -24,10 +30,12 @@ Release  Design  Change                                          Commit   Run
 =======  ======  ==============================================  =======  ======
 
 
-1 Release 1.5
-=============
+1 Releases 1.5 and 1.6
+======================
 
-Release 1.5 is described in the README until a later release supersedes it.
+Release 1.5 of the block and release 1.6 of the derivative are described in
+the README until later releases supersede them. The 1.4 derivative's table
+is in section 2.
 
 
 2 Release 1.4, spare cells in csf_c3

@@ -28,7 +28,9 @@ layout. The changes of run 22 were committed as 651c5e3 to 7fa3c99.
 Run 26 gives the derivative's layout with its spare islands before the
 leakage stage, and runs 27 to 29 its finished layout. From run 30 on, the
 figures are those of the ECO layout of release 1.5 of csf, whose changes
-were committed as 918b05d to 7d1cfa5.
+were committed as 918b05d to 7d1cfa5. From run 32 on, they are those of the
+metal-only ECO layout of release 1.6 of csf_c3, whose changes were committed
+as 20301a8 to 7fd1cfa.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -64,6 +66,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 29   release 1.4 (PASS)            +14.4      0       +7.7       0           0      5,880        e4a62b6
 30   ECO, port reset outputs       +14.3      0       +8.3       0           0      6,729        7d1cfa5
 31   release 1.5 (PASS)            +14.3      0       +8.3       0           0      6,729        e2771a4
+32   ECO, csf_c3 overrun hold      +14.4      0       +7.7       0           0      5,880        7fd1cfa
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -135,4 +138,8 @@ The records are these:
 * ``31_release_1_5.rst``, the whole sign-off of the five layouts, the
   release run of version 1.5 and the hand-off views on one clean clone, with
   CI's wall time;
+* ``32_c3_overrun_hold_eco.rst``, the metal-only overrun hold ECO on the
+  finished 1.4 derivative: the first route on the full database, the scratch
+  route among held wires, the review's fixes, the paths, bench, random
+  starts, equivalence and sign-off on the working build;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -59,40 +59,43 @@ row says otherwise.
 | Equivalence job on the finished ECO netlist | proved | proved | `make port-reset-equiv`, run 30 |
 | Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
-The derivative's current release is 1.4, which puts 32 islands of spare cells
-into `csf_c3`. On one clean clone of commit e4a62b6, `make signoff` gave
-**SIGNOFF PASS** on all four configurations and the derivative's release run
-gave **SIGNOFF PASS** with 15 of 15 faults caught (run 29). The table gives
-its figures, from that run unless the row says otherwise.
+The derivative's current release is 1.6, a metal-only ECO on the spare
+cells of its finished 1.4 layout that holds `out_valid` low from an input
+overrun to the next core reset ([plan](eco/c3_overrun_hold/README.rst),
+interface section 2.1). Four spares and ten nets change, on M1 to M5 and V1
+to V4 only. On the working build `make c3-hold-signoff` passed every check of the
+sign-off command but `record`, which waits for the release run's row, and
+every own check (run 32). The table gives its figures, from run 32.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area | 15,845 to 15,846 um2 | 15,845.5 um2 | sign-off `goals`, run 29 |
-| Cells, with and without spares | 62,000 | 31,820 synthesized; 36,290 finished with spares, 35,682 without | sign-off `size`, run 29 |
-| Spare cells by master | plan | 32 islands: INVx1 96, NAND2x1 64, NOR2x1 64, AND2x2 32, OR2x2 32, AOI21x1 32, OAI21x1 32, AO22x1 32, XNOR2x1 32, BUFx2 32, SDFHx1 64, TIELOx1 96 | `make c3-check-floorplan`, run 29 |
-| Spare flops by clock | ungated or root gate | 14 ungated, 16 path 0, 16 path 1, 14 cascade, 4 crossfade | `make c3-check-floorplan`, run 29 |
-| Largest distance from a control flop to an island | 22 um | 19.5 um | `make c3-check-floorplan`, run 29 |
-| Setup reserve for the spares, crossfade flags and detector levels, SS | 110 ps (plan) | 122.1 ps or more after the leakage stage (flow's timer) | run 28 |
-| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.4 ps | sign-off `slack`, run 29 |
-| Hold slack, SS, TT and FF | 0 ps or more | +7.7 ps (FF), +22.4 ps (SS), +14.2 ps (TT) | sign-off `slack`, run 29 |
-| Skew | 80 ps | 24.5 ps (SS), 42.9 ps (FF) | `make c3-checks`, run 29 |
-| Insertion, clk_core and clk_reg | 350 and 420 ps | 275.6 and 270.1 ps (SS) | `make c3-checks`, run 29 |
-| Hold buffers | under 10% of cell area | 1.49% | `make c3-checks`, run 29 |
-| SLVT cells | 32% | 4.7% | `make c3-checks`, run 29 |
-| Cell leakage, SS | 0.267 mW (trial round) | 0.2525 mW, of which spares 0.7 uW in the stage's survey | sign-off `goals`, run 29 |
-| Leakage, SS, with the SRAMs | 2.588 mW (trial round) | 2.573 mW | sign-off `goals`, run 29 |
-| Cells resized by the leakage stage | 3,590 (trial round) | 3,360 | sign-off `frozen`, run 29 |
-| Static drop, worst rail | 3% | 2.49% | sign-off `ir`, run 29 |
-| Idle over full-load power | 15% at TT, SS and FF | 11.4% (TT), 13.8% (SS), 11.3% (FF); 1.3: 12.0, 14.4, 11.8% | `make c3-checks`, run 29 |
-| Utilization of the fullest zone, finished | none | 66.9% with spares, 66.2% without (third north channel) | `make c3-zones`, run 28 |
-| Gate-level runs, synthesized and finished netlists | pass | 24 of 24 | sign-off `gatesim`, run 29 |
-| Unknown control outputs after reset, unknown start | none | 0 cycles (RTL and synthesized), workload passes on the routed netlist | `make c3-checks`, run 29 |
-| Equivalence of the layout | proved | every register proved | sign-off `equiv`, run 29 |
-| Equivalence job on the placed netlist | proved | proved | `make c3-equiv`, CI of run 29 |
-| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage`, run 29 |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | sign-off `mutants`, run 29 |
-| Release faults | all caught | 15 of 15 caught | release run, run 29 |
-| Router, DRC and LVS | clean | 0 violations, pass | sign-off, run 29 |
+| `out_valid` after an overrun | low from cycle n+3 to the next core reset (interface 2.1) | five directed runs and the hold check of every run pass, and fail on the 1.4 RTL; no output marked at or beyond the first that each of 17 overruns can reach | `make c3-hold-bench`, run 32 |
+| Hold start against the first reachable output | ahead of it | 20 cycles ahead (shortest reach 26 cycles at three columns) | `make c3-hold-bench`, run 32 |
+| Top's assertion from random starts | none before the first core reset | 0 of 3,000 (41 on the 1.4 RTL) | `make c3-hold-sweep`, run 32 |
+| Cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 10 (ECO plan) | 0, 0, 0, 0; 10 | sign-off `frozen` |
+| Base layers, clock tree, V0, V5 to V9, M6 to M9, Pad, ports, pins, outline against 1.4 | unchanged | unchanged; no held net changed | sign-off `frozen`, `wires.py compare` |
+| Spares used, and left | plan | 4 (SDFHx1, AOI21x1, BUFx2 in w22; AND2x2 in e02); 604 of 608 left | `make c3-hold-layout`, run 32 |
+| Spare reserve on `out_valid`'s D, SS | 110 ps | 64.4 ps used | `make c3-hold-paths`, run 32 |
+| Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.4 ps | sign-off `slack` |
+| Hold slack, SS, TT and FF | 0 ps or more | +7.7 ps (FF), +22.4 ps (SS), +14.2 ps (TT); new paths +41.6 ps or more (FF) | sign-off `slack`, `make c3-hold-paths` |
+| Skew | 80 ps | 24.5 ps (SS), 42.9 ps (FF) | `make c3-hold-checks` |
+| Insertion, clk_core and clk_reg | 350 and 420 ps | 275.6 and 270.1 ps (SS) | `make c3-hold-checks` |
+| Hold buffers | under 10% of cell area | 1.49% | `make c3-hold-checks` |
+| Idle over full-load power | 15% at TT, SS and FF | 11.4% (TT), 13.8% (SS), 11.3% (FF) | `make c3-hold-checks` |
+| SLVT cells | 32% | 4.7% | `make c3-hold-checks` |
+| Leakage, SS, with the SRAMs; standard cells | 2.588 and 0.267 mW | 2.5727 and 0.2525 mW | sign-off `goals` |
+| Static drop, worst rail | 3% | 2.49% | sign-off `ir` |
+| Die area | 15,845 to 15,846 um2 | 15,846 um2 | sign-off `goals` |
+| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench |
+| Scan shift through all 8 chains | no failure | 0 chains fail | `make c3-hold-checks` |
+| Gate-level runs, synthesized and finished netlists | pass | 24 of 24 | sign-off `gatesim` |
+| Unknown control outputs after reset, unknown start | none | 0 cycles (RTL and synthesized), workload passes on the routed netlist | `make c3-hold-checks` |
+| Equivalence of the layout | proved | every register proved | sign-off `equiv` |
+| Equivalence job on the finished ECO netlist | proved | proved in 18 s | `make c3-hold-equiv`, run 32 |
+| Coverage of lines and branches | 90% | 100% and 98.6% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100%, none drawn on the new lines | sign-off `mutants` |
+| Release faults | all caught | five faults of the hold planted, each failing `make c3-hold-bench` | run 32 |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
 Figures on the SRAM paths of both designs rest on the kit's abstract SRAM
 views, which have a typical corner only, and are estimates. The drop figures
@@ -111,9 +114,10 @@ These stay open, each with its figure and reason.
 - The DRC deck runs on 44 of the die's 216 windows, as the sign-off command
   chooses, so the wide M8 and M9 straps were checked there only.
 - The block relies on the input being valid in at most one cycle of any four.
-  A faster input sets `STATUS.OVERRUN` from release 1.1, but the output is
-  not specified until the next core reset. The integration notes state the
-  rule as a requirement on the front-end decimator.
+  A faster input sets `STATUS.OVERRUN` from release 1.1, but in csf the
+  output is not specified until the next core reset, and `out_valid` may go
+  on rising. `csf_c3` holds it low from release 1.6. The integration notes
+  state the rule as a requirement on the front-end decimator.
 - The mutation test of the 1.1 configuration drew no mutant on the new RTL
   lines, so the new cases were checked against deliberate faults of a model
   of the flag instead (run 16).
@@ -154,8 +158,9 @@ Release 1.5 adds these.
   finding R6).
 - A write whose ready is high when `rst_reg_n` falls in the core cycle
   before the handshake edge is taken and takes effect, although the master
-  sees no handshake. The interface states it. The review simulated it, and
-  the project's bench has no case for it (finding R7).
+  sees no handshake. The interface states it. The derivative's 1.6 bench
+  checks it (`hold_reg_reset`), and the block's bench has no case for it
+  (finding R7).
 - The sign-off command's mutation draw put no mutant on the new RTL lines.
   Three planted faults of the new register stand in as release faults.
 - The directed case runs in the four-state simulator only and was not run on
@@ -171,6 +176,31 @@ Release 1.5 adds these.
   joined, which the repair may not touch.
 
 
+Release 1.6 of `csf_c3` adds these.
+
+- The sign-off command's mutation draw put no mutant on the new RTL lines.
+  Four planted faults of the hold and the 1.4 RTL stand in as release
+  faults.
+- The five hold runs are not in sign-off's bench, which takes at most 12
+  runs. Its runs carry the hold check, and `make c3-hold-bench` runs the
+  five in CI.
+- The router judged the new wires against special stand-ins of the held
+  wires. KLayout found two M4.S.5 markers between the end of the long net
+  and a held net, a class that the sign-off deck does not judge and of which
+  the 1.4 layout has 660 in the same window (design review, finding C10).
+- The long net is 146 um for 110 um between its ends, since it steps under
+  the north macros on M5. Its slew is 206 ps at SS against 320 ps.
+- `out_i`, `out_q` and `out_set` go on changing during the hold, with values
+  that are not specified.
+- The project's equivalence job proves the ECO netlist only with the hold
+  register renamed in its copy to the synthesis name (`EQUIV_NAMES`). Without
+  that the job gives no answer.
+- The idle power check counts spare outputs as read by scan inputs alone
+  when it reports its annotation, which no longer holds for the four spares
+  used, although the workload annotates them (finding C11).
+- Release 1.4 of the derivative keeps the unspecified output after an
+  overrun in its own RTL.
+
 ## Building and sign-off
 
 The flow needs the machine's EDA tools (see Tools below), OpenROAD,
@@ -181,12 +211,12 @@ is required. A layout counts as signed off only when its run gives
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command that CI runs: model and vectors, testbenches with mutants, configurations, the derivative's checks, flow through placement, placed-design check, equivalence and early sign-off |
+| `bash .ci/run` | the test command that CI runs: model and vectors, testbenches with mutants, configurations, the derivative's checks and its 1.6 hold cases, flow through placement, placed-design check, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage of the five layouts from a clean checkout, the five sign-off runs and the own checks on the five layouts |
-| `make views` | the hand-off views of the four block releases and of the derivative |
+| `make signoff` | every stage of the six layouts from a clean checkout, the six sign-off runs and the own checks on the six layouts |
+| `make views` | the hand-off views of the four block releases and of the derivative's 1.4 and 1.6 layouts |
 
 Each release layout has make targets of its own.
 
@@ -196,7 +226,8 @@ Each release layout has make targets of its own.
 | 1.1 | `make overrun-layout` | `make overrun-checks` | `make overrun-paths` | `signoff run signoff/csf_overrun.toml --release` |
 | 1.2 | `make leakage-layout` | `make leakage-checks` | `make leakage-paths` | `signoff run signoff/csf_leakage.toml --release` |
 | 1.5 | `make port-reset-layout` | `make port-reset-checks` | `make port-reset-paths` | `signoff run signoff/csf_port_reset.toml --release` |
-| `csf_c3` | `make c3-layout` | `make c3-checks` | `make c3-paths` | `signoff run signoff/csf_c3.toml --release` |
+| `csf_c3` 1.4 | `make c3-layout` | `make c3-checks` | `make c3-paths` | `signoff run signoff/csf_c3.toml --release` |
+| `csf_c3` 1.6 | `make c3-hold-layout` | `make c3-hold-checks` | `make c3-hold-paths` | `signoff run signoff/csf_c3_overrun_hold.toml --release` |
 
 ## Hand-off views
 
@@ -204,7 +235,7 @@ Each release layout has make targets of its own.
 `make gds` and `make checks`: the database, DEF, GDS and final netlist, the
 SDC of each mode, SPEF, LEF, Liberty models at three corners and the clock
 report. The floorplan and flow document, section 11, says how each was made,
-and the integration notes, sections 10 to 13, say what changed in each
+and the integration notes, sections 10 to 14, say what changed in each
 release.
 
 | Layout | Folder |
@@ -213,7 +244,8 @@ release.
 | 1.1 | `build/overrun/build/csf/handoff/` |
 | 1.2 | `build/leakage/build/csf/handoff/` |
 | 1.5 | `build/port_reset/build/csf/handoff/` |
-| `csf_c3` | `build/c3/leakage/build/csf/handoff/` |
+| `csf_c3` 1.4 | `build/c3/leakage/build/csf/handoff/` |
+| `csf_c3` 1.6 | `build/c3_hold/build/csf/handoff/` |
 
 ## Documents
 
@@ -225,10 +257,11 @@ release.
 | [doc/design_review.rst](doc/design_review.rst) | review findings on the plan and on later changes, and their fixes |
 | [doc/flow.rst](doc/flow.rst) | floorplan, grid, scan, clock tree, ECO and the hand-off views |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks of the targets that sign-off does not measure |
-| [doc/releases.rst](doc/releases.rst) | release history from 1.0 to 1.4, with each release's targets and closed items |
+| [doc/releases.rst](doc/releases.rst) | release history from 1.0 to 1.6, with the targets and closed items of each release before the current ones |
 | [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1 |
 | [eco/leakage/README.rst](eco/leakage/README.rst) | the leakage recovery of release 1.2 |
 | [eco/port_reset/README.rst](eco/port_reset/README.rst) | the register port reset ECO of release 1.5 |
+| [eco/c3_overrun_hold/README.rst](eco/c3_overrun_hold/README.rst) | the metal-only overrun hold ECO of `csf_c3` 1.6 |
 | [derivative/c3/README.rst](derivative/c3/README.rst) | the three-column derivative `csf_c3` |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
