@@ -523,3 +523,13 @@ Spares left for the next fix             604 of 608: island w22 has no AOI21x1, 
                                          and one SDFHx1 left, island e02 no AND2x2; the
                                          other 30 islands are full
 =======================================  ================================================
+
+The hand-off views of release 1.6 are built by ``make views`` under
+``build/c3_hold/build/csf/handoff/``. Against the 1.4 views, both built on
+the working build in run 32, the LEF keeps the outline, the pins and their
+shapes, lists the pins in another order and has the new wires in its M4 and
+M5 obstructions. The shift-mode SDC is unchanged. The functional SDC names
+another register as the reference of the port budgets, the one nearest the
+tree's mean arrival on the ECO layout. In the Liberty models no arc moves by
+more than 0.15 ps (``out_i[0]`` at the slow corner), and the leakage is
+unchanged. Idle power at SS is 1.456 mW (1.455 mW in 1.4).
