@@ -18,7 +18,7 @@ the commit that the run built.
 =======  ======  ==============================================  =======  ======
 Release  Design  Change                                          Commit   Run
 =======  ======  ==============================================  =======  ======
-1.6      csf_c3  ``out_valid`` held low after an overrun, in     \-       33
+1.6      csf_c3  ``out_valid`` held low after an overrun, in     cc23646  33
                  the metal layers on the 1.4 spares
 1.5      csf     handshake outputs low through the register      e2771a4  31
                  reset

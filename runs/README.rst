@@ -67,6 +67,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 30   ECO, port reset outputs       +14.3      0       +8.3       0           0      6,729        7d1cfa5
 31   release 1.5 (PASS)            +14.3      0       +8.3       0           0      6,729        e2771a4
 32   ECO, csf_c3 overrun hold      +14.4      0       +7.7       0           0      5,880        7fd1cfa
+33   release 1.6 (PASS)            +14.4      0       +7.7       0           0      5,880        cc23646
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -142,4 +143,7 @@ The records are these:
   finished 1.4 derivative: the first route on the full database, the scratch
   route among held wires, the review's fixes, the paths, bench, random
   starts, equivalence and sign-off on the working build;
+* ``33_release_1_6.rst``, the whole sign-off of the six layouts, the
+  release run of version 1.6 of csf_c3 and the hand-off views on one clean
+  clone, with CI's wall time;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -38,6 +38,26 @@ csf_c3,setup_slack_ns,0.014369
 csf_c3,synth_cells,31820
 csf_c3,timed_endpoints,32370
 csf_c3,wire_length_um,182304
+csf_c3_overrun_hold,bench_cycles_per_output_bw100,8
+csf_c3_overrun_hold,bench_cycles_per_output_bw20,32
+csf_c3_overrun_hold,bench_idle_end_ns,6720
+csf_c3_overrun_hold,bench_idle_start_ns,4119
+csf_c3_overrun_hold,bench_load_end_ns,3919
+csf_c3_overrun_hold,bench_load_start_ns,1294
+csf_c3_overrun_hold,cell_area_um2,5879.94
+csf_c3_overrun_hold,cell_leakage_power_mw,0.252481
+csf_c3_overrun_hold,core_area_um2,15295
+csf_c3_overrun_hold,die_area_um2,15845.5
+csf_c3_overrun_hold,excepted_endpoints,28
+csf_c3_overrun_hold,exceptions,8
+csf_c3_overrun_hold,hold_slack_ns,0.007666
+csf_c3_overrun_hold,max_delays_ns,11
+csf_c3_overrun_hold,period_ns,1
+csf_c3_overrun_hold,power_mw,97.1741
+csf_c3_overrun_hold,setup_slack_ns,0.014367
+csf_c3_overrun_hold,synth_cells,31900
+csf_c3_overrun_hold,timed_endpoints,32372
+csf_c3_overrun_hold,wire_length_um,182493
 csf_leakage,bench_cycles_per_output_bw100,8
 csf_leakage,bench_cycles_per_output_bw20,32
 csf_leakage,bench_idle_end_ns,7040

@@ -63,9 +63,11 @@ The derivative's current release is 1.6, a metal-only ECO on the spare
 cells of its finished 1.4 layout that holds `out_valid` low from an input
 overrun to the next core reset ([plan](eco/c3_overrun_hold/README.rst),
 interface section 2.1). Four spares and ten nets change, on M1 to M5 and V1
-to V4 only. On the working build `make c3-hold-signoff` passed every check of the
-sign-off command but `record`, which waits for the release run's row, and
-every own check (run 32). The table gives its figures, from run 32.
+to V4 only. On one clean clone of commit cc23646, `make signoff` gave **SIGNOFF PASS**
+on all six configurations with every own check passing, and the 1.6 release
+run gave **SIGNOFF PASS** with 5 of 5 faults caught (run 33). CI passed on a
+second clean clone in 826 s. The table gives the figures, from run 33
+unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,7 +76,7 @@ every own check (run 32). The table gives its figures, from run 32.
 | Top's assertion from random starts | none before the first core reset | 0 of 3,000 (41 on the 1.4 RTL) | `make c3-hold-sweep`, run 32 |
 | Cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 10 (ECO plan) | 0, 0, 0, 0; 10 | sign-off `frozen` |
 | Base layers, clock tree, V0, V5 to V9, M6 to M9, Pad, ports, pins, outline against 1.4 | unchanged | unchanged; no held net changed | sign-off `frozen`, `wires.py compare` |
-| Spares used, and left | plan | 4 (SDFHx1, AOI21x1, BUFx2 in w22; AND2x2 in e02); 604 of 608 left | `make c3-hold-layout`, run 32 |
+| Spares used, and left | plan | 4 (SDFHx1, AOI21x1, BUFx2 in w22; AND2x2 in e02); 604 of 608 left | `make c3-hold-layout` |
 | Spare reserve on `out_valid`'s D, SS | 110 ps | 64.4 ps used | `make c3-hold-paths`, run 32 |
 | Setup slack, SS, 5% OCV, both modes | 0 ps or more | +14.4 ps | sign-off `slack` |
 | Hold slack, SS, TT and FF | 0 ps or more | +7.7 ps (FF), +22.4 ps (SS), +14.2 ps (TT); new paths +41.6 ps or more (FF) | sign-off `slack`, `make c3-hold-paths` |
@@ -85,7 +87,7 @@ every own check (run 32). The table gives its figures, from run 32.
 | SLVT cells | 32% | 4.7% | `make c3-hold-checks` |
 | Leakage, SS, with the SRAMs; standard cells | 2.588 and 0.267 mW | 2.5727 and 0.2525 mW | sign-off `goals` |
 | Static drop, worst rail | 3% | 2.49% | sign-off `ir` |
-| Die area | 15,845 to 15,846 um2 | 15,846 um2 | sign-off `goals` |
+| Die area | 15,845 to 15,846 um2 | 15,845.5 um2 | sign-off `goals` |
 | Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench |
 | Scan shift through all 8 chains | no failure | 0 chains fail | `make c3-hold-checks` |
 | Gate-level runs, synthesized and finished netlists | pass | 24 of 24 | sign-off `gatesim` |
@@ -94,7 +96,7 @@ every own check (run 32). The table gives its figures, from run 32.
 | Equivalence job on the finished ECO netlist | proved | proved in 18 s | `make c3-hold-equiv`, run 32 |
 | Coverage of lines and branches | 90% | 100% and 98.6% | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 100% and 100%, none drawn on the new lines | sign-off `mutants` |
-| Release faults | all caught | five faults of the hold planted, each failing `make c3-hold-bench` | run 32 |
+| Release faults | all caught | 5 of 5 caught | release run |
 | Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
 Figures on the SRAM paths of both designs rest on the kit's abstract SRAM
