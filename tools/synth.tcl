@@ -50,7 +50,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set_thread_count $threads
-read_sdc -read_dir /opt/signoff flow/csf_func.sdc
+
+# A product closed with less room than the block asks for a late margin on
+# the paths between registers, on top of the constraints' derate.
+if {[info exists env(SYNTH_DERATE)] && $env(SYNTH_DERATE) ne ""} {
+    set_layout_estimate -figures [list derate $env(SYNTH_DERATE)]
+}
+# The functional constraints are the block's, or those of the product that
+# FUNC_SDC names, which read the block's from the flow folder.
+set func_sdc [expr {[info exists env(FUNC_SDC)] && $env(FUNC_SDC) ne "" ? $env(FUNC_SDC) : "flow/csf_func.sdc"}]
+read_sdc -read_dir /opt/signoff -read_dir flow $func_sdc
 
 # Gates that the RTL keeps open would otherwise be folded into the clock net.
 set_dont_touch [get_cells -hierarchical *u_gate_*u_cell]
@@ -79,6 +88,7 @@ report_cell_usage -flat         > $out_dir/cells.rpt
 report_design_area              > $out_dir/area.rpt
 report_estimate -path_count 4   > $out_dir/estimate.rpt
 report_checks -path_count 20    > $out_dir/timing.rpt
+report_checks -group_path_count 5000 -slack_max 60 -format end > $out_dir/endpoints.rpt
 
 # ------------------------------------------------------------------------------
 # Summary
