@@ -14,13 +14,23 @@ export SPARE_CELLS
 
 # The product's sign-off name: csf at four columns, csf_c3 at three
 PRODUCT    := $(if $(filter 4,$(COLUMNS)),$(DESIGN),$(DESIGN)_c$(COLUMNS))
+export PRODUCT
+
+# A speed grade names its own functional constraints, which read the block's
+# with another period, the pins that it copies from the block's layout, and
+# the late margin of its synthesis.
+FUNC_SDC     ?= flow/csf_func.sdc
+PIN_DEF      ?=
+SYNTH_DERATE ?=
+export FUNC_SDC PIN_DEF SYNTH_DERATE
+GRADE_SDC    := $(filter-out flow/csf_func.sdc,$(FUNC_SDC))
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
 
 RTL        := $(sort $(wildcard rtl/*.sv))
-COMMON     := flow/settings.tcl flow/csf_func.sdc tools/tools.mk
+COMMON     := flow/settings.tcl flow/csf_func.sdc $(GRADE_SDC) tools/tools.mk
 LAYOUT_COMMON := $(COMMON) flow/sram_views.tcl flow/reports.tcl
 
 # The kit's cell layouts are merged into the routed DEF. The SRAMs have no
@@ -56,8 +66,8 @@ $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,1_synth,$(RTL) tools/synth.tcl tools/tools.mk flow/csf_func.sdc,$(COLUMNS) $(THREADS)))
-$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth/inputs.sha256 flow/floorplan.tcl flow/spares.tcl $(COMMON),$(THREADS) $(SPARE_CELLS)))
+$(eval $(call stamp,1_synth,$(RTL) tools/synth.tcl tools/tools.mk flow/csf_func.sdc $(GRADE_SDC),$(COLUMNS) $(THREADS) $(SYNTH_DERATE)))
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth/inputs.sha256 flow/floorplan.tcl flow/spares.tcl $(COMMON) $(PIN_DEF),$(THREADS) $(SPARE_CELLS)))
 $(eval $(call stamp,3_global_place,$(BUILD)/2_floorplan/inputs.sha256 flow/global_place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,3_scan_stitch,$(BUILD)/3_global_place/inputs.sha256 flow/scan_stitch.tcl flow/spares.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,4_place,$(BUILD)/3_scan_stitch/inputs.sha256 flow/place.tcl $(COMMON),$(THREADS)))
@@ -221,6 +231,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
 	$(MAKE) --no-print-directory port-reset-signoff || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
 	$(MAKE) --no-print-directory c3-hold-signoff || status=1; \
+	$(MAKE) --no-print-directory g11-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -237,3 +248,5 @@ include eco/leakage/leakage.mk
 include eco/port_reset/port_reset.mk
 include derivative/c3/c3.mk
 include eco/c3_overrun_hold/c3_hold.mk
+# The copies of the earlier releases link no grade folder.
+include $(wildcard grade/g11/g11.mk)

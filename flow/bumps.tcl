@@ -45,14 +45,22 @@ set half_pad  [expr {$bump_pad / 2.0}]
 set centre_x  [expr {([um [$die xMin]] + [um [$die xMax]]) / 2.0}]
 set centre_y  [expr {([um [$die yMin]] + [um [$die yMax]]) / 2.0}]
 set reach_x   [expr {int(floor(([um [$die xMax]] - $centre_x) / $step))}]
-set reach_y   [expr {int(floor(([um [$die yMax]] - $centre_y) / $step))}]
+
+# A study of the chip's bump placement moves the lattice north by
+# BUMP_SHIFT_UM and writes its feed points to POWER_FEED_OUT.
+if {[info exists ::env(BUMP_SHIFT_UM)]} {
+    set centre_y [expr {$centre_y + $::env(BUMP_SHIFT_UM)}]
+    set power_feed_file $::env(POWER_FEED_OUT)
+}
+set low_y     [expr {int(ceil(([um [$die yMin]] - $centre_y) / $step))}]
+set high_y    [expr {int(floor(([um [$die yMax]] - $centre_y) / $step))}]
 
 foreach rail {VDD VSS} {
     set bumps($rail)  0
     set points($rail) {}
 }
 for {set i [expr {-$reach_x}]} {$i <= $reach_x} {incr i} {
-    for {set j [expr {-$reach_y}]} {$j <= $reach_y} {incr j} {
+    for {set j $low_y} {$j <= $high_y} {incr j} {
         if {($i + $j) % 2} continue
         set rail [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
         set bump_x [expr {$centre_x + $i * $step}]

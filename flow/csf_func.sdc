@@ -3,7 +3,9 @@
 # Functional mode constraints of csf
 # ------------------------------------------------------------------------------
 
-set core_period 1000
+# The block's core clock period. The speed grade's constraints set it before
+# they read this file.
+if {![info exists core_period]} { set core_period 1000 }
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -294,17 +294,60 @@ proc port_names {patterns} {
 # The clock enters at the middle of the south gap, or of the middle cluster's
 # channel, with the resets and scan ports beside it.
 set gap_middle [expr {($gap_llx + $gap_urx) / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_v -location [list $gap_middle 0] -force_to_die_boundary
-
 set west_zone_end [expr {$row_start - $macro_halo_x}]
-set south_names [lsearch -all -inline -not -exact [port_names $south_pins] clk_core]
-set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins]  -region right:*
-set_io_pin_constraint -pin_names [port_names $north_pins] \
-    -region top:[expr {$core_llx + 1.0}]-$west_zone_end
-set_io_pin_constraint -pin_names $south_names \
-    -region bottom:[expr {$gap_llx + 0.2}]-[expr {$gap_urx - 0.2}]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+if {$pin_def eq ""} {
+    place_pin -pin_name clk_core -layer $pin_layer_v -location [list $gap_middle 0] -force_to_die_boundary
+    set south_names [lsearch -all -inline -not -exact [port_names $south_pins] clk_core]
+    set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:*
+    set_io_pin_constraint -pin_names [port_names $east_pins]  -region right:*
+    set_io_pin_constraint -pin_names [port_names $north_pins] \
+        -region top:[expr {$core_llx + 1.0}]-$west_zone_end
+    set_io_pin_constraint -pin_names $south_names \
+        -region bottom:[expr {$gap_llx + 0.2}]-[expr {$gap_urx - 0.2}]
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+} else {
+    # A product that replaces the block takes its pins shape for shape from
+    # the block's layout, since the pin placer follows the netlist.
+    set source [open $pin_def]
+    set pin_lines [split [read $source] "\n"]
+    close $source
+    set copied 0
+    set in_pins 0
+    set scale 0
+    foreach line $pin_lines {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+            set scale [expr {$dbu / $def_units}]
+            if {$scale * $def_units != $dbu} { error "$pin_def: $def_units units against $dbu" }
+        }
+        if {[regexp {^PINS } $line]} { set in_pins 1; continue }
+        if {[regexp {^END PINS} $line]} break
+        if {!$in_pins} continue
+        if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+            set bterm [$block findBTerm $name]
+            set shape {}
+            continue
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+            continue
+        }
+        if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} continue
+        if {$bterm eq "NULL"} continue
+        if {![llength $shape]} { error "$pin_def: pin $name has no shape" }
+        if {!$scale} { error "$pin_def: no units ahead of the pins" }
+        lassign $shape layer x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$scale * ($x + $x1)}] [expr {$scale * ($y + $y1)}] \
+            [expr {$scale * ($x + $x2)}] [expr {$scale * ($y + $y2)}]
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        incr copied
+    }
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
+    if {$copied != $signal_ports} { error "$pin_def: copied $copied pins for $signal_ports signal ports" }
+    puts "pins: $copied copied from $pin_def"
+}
 
 # ------------------------------------------------------------------------------
 # Scan flops

@@ -38,7 +38,9 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend fast_libs $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_32x46.lib
 
-set func_sdc    flow/csf_func.sdc
+# The functional constraints are the block's, or those of the product that
+# FUNC_SDC names, which read the block's with another clock period.
+set func_sdc    [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "flow/csf_func.sdc"}]
 set shift_sdc   flow/csf_shift.sdc
 
 # Cells kept out of the layout, as in synthesis. The small and delay cells
@@ -89,6 +91,9 @@ set north_pins         {s_axi_* reg_clk_phase gl_* sym_strobe}
 set south_pins         {clk_core rst_core_n rst_reg_n test_mode scan_*}
 set pin_layer_h        M4
 set pin_layer_v        M5
+
+# A product that replaces the block copies the block's pins from its layout.
+set pin_def            [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -199,7 +204,9 @@ set bump_pitch         50.0
 set bump_pad           16.0
 set feed_layer         M9
 set feed_step          4.0
-set power_feed_file    signoff/[expr {$tap_columns == 4 ? "csf" : "csf_c$tap_columns"}].power.toml
+set product            [expr {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne "" ? $::env(PRODUCT) :
+                              ($tap_columns == 4 ? "csf" : "csf_c$tap_columns")}]
+set power_feed_file    signoff/$product.power.toml
 
 # ------------------------------------------------------------------------------
 # Common steps

@@ -92,7 +92,7 @@ $(HANDOFF)/csf_%.sdc: flow/csf_%.sdc $(HANDOFF)/csf.odb $(HANDOFF)/csf_slow.spef
 	$(call view_run,sdc_$*,$(VIEW_ENV) VIEW_MODE=$* $(LAYOUT_RUN) flow/views_sdc.tcl)
 	$(call view_written,sdc_$*)
 
-$(HANDOFF)/csf_%.lib: $(HANDOFF)/csf.odb $(SPEFS) flow/csf_func.sdc flow/views_liberty.tcl flow/settings.tcl
+$(HANDOFF)/csf_%.lib: $(HANDOFF)/csf.odb $(SPEFS) flow/csf_func.sdc $(GRADE_SDC) flow/views_liberty.tcl flow/settings.tcl
 	$(call view_run,liberty_$*,$(VIEW_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views_liberty.tcl)
 	$(call view_written,liberty_$*)
 

@@ -28,9 +28,21 @@ read_db $view_dir/csf.odb
 
 # The driving cells of the inputs are dropped, because the model would count
 # the clock port's driver into every arc. The top places its own drivers.
-set source [open $func_sdc]
-set lines [split [read $source] "\n"]
-close $source
+# A grade's constraints read the block's, whose lines are taken in their place.
+proc sdc_lines {path} {
+    set source [open $path]
+    set lines {}
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^\s*source\s+(flow/\S+\.sdc)\s*$} $line -> nested]} {
+            lappend lines {*}[sdc_lines $nested]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $source
+    return $lines
+}
+set lines [sdc_lines $func_sdc]
 set model_sdc $view_log/csf_func_$corner.sdc
 set channel [open $model_sdc w]
 foreach line $lines {

@@ -1,19 +1,7 @@
 # ------------------------------------------------------------------------------
 # csf.common.toml
-# Modes, budgets and structure shared by the csf configurations
+# Budgets and structure shared by the csf configurations
 # ------------------------------------------------------------------------------
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/csf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/csf_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets outside the locked modes

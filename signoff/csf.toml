@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The supply feed points follow the layout and are written by the flow.
-include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.common.toml"]
+include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.modes.toml", "signoff/csf.common.toml"]
 design  = "design.json"
 
 [files]

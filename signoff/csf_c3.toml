@@ -5,7 +5,7 @@
 
 # The supply feed points follow the derivative's layout and are written by
 # its flow.
-include = ["signoff/csf_c3.limits.toml", "signoff/csf_c3.power.toml", "signoff/csf.common.toml"]
+include = ["signoff/csf_c3.limits.toml", "signoff/csf_c3.power.toml", "signoff/csf.modes.toml", "signoff/csf.common.toml"]
 name    = "csf_c3"
 design  = "build/c3/design.json"
 

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The ECO keeps the 1.4 grid, so the derivative's feed points serve it too.
-include = ["signoff/csf_c3.limits.toml", "signoff/csf_c3.power.toml", "signoff/csf.common.toml"]
+include = ["signoff/csf_c3.limits.toml", "signoff/csf_c3.power.toml", "signoff/csf.modes.toml", "signoff/csf.common.toml"]
 name    = "csf_c3_overrun_hold"
 design  = "build/c3_hold/design.json"
 

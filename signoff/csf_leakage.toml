@@ -5,7 +5,7 @@
 
 # The swap keeps the 1.1 grid and cells in place, so the 1.0 feed points serve
 # it too.
-include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.common.toml"]
+include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.modes.toml", "signoff/csf.common.toml"]
 name    = "csf_leakage"
 design  = "build/overrun/design.json"
 

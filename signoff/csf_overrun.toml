@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The ECO keeps the 1.0 grid, so the 1.0 feed points serve it too.
-include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.common.toml"]
+include = ["signoff/csf.limits.toml", "signoff/csf.power.toml", "signoff/csf.modes.toml", "signoff/csf.common.toml"]
 name    = "csf_overrun"
 design  = "build/overrun/design.json"
 
