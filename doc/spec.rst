@@ -617,3 +617,51 @@ The other targets are SLVT at most 32% of cells, hold buffers under 10% of
 standard-cell area, static drop at most 3% per rail, skew at most 80 ps over
 core-clock flops and SRAM internal clock points, and the insertion limits of
 section 6.1.
+
+10 Speed grade csf_g11
+======================
+
+The speed grade ``csf_g11`` is the block of release 1.5 closed at 1.1 GHz.
+It keeps the block's function, register map, ports, pins, pin order and die,
+and replaces the block on the chip. This section gives what differs. Every
+other section holds for it as written for ``csf`` at ``COLUMNS`` = 4.
+
+The core clock runs at 909 ps and the register clock at 1818 ps, half the
+core clock as before, at SS 0.63 V 100 C with the same uncertainties, 5% OCV
+and the same scan shift clock of 10 ns. Each tap column multiplies in three
+stages instead of two (section 4.1), so the pipeline cycles of section 5.6
+grow by one at every ratio, equally on both paths.
+
+=====  =======================  =======================
+R      Pipeline cycles, csf     Pipeline cycles, g11
+=====  =======================  =======================
+1      27 (27.0 ns)             28 (25.5 ns)
+2      40 (40.0 ns)             41 (37.3 ns)
+4      61 (61.0 ns)             62 (56.4 ns)
+8      66 (66.0 ns)             67 (60.9 ns)
+=====  =======================  =======================
+
+The latency step of a cut from ratio 1 to 8 stays at 39 core cycles, 35.5 ns
+at the grade's clock. The crossfade, the gain-loop handshake and the symbol
+strobe keep their cycle counts. The port delays outside the block are those
+of the block in nanoseconds, so the grade's budgets inside the block are
+shorter by the difference of the periods.
+
+=============================  =================================  ==============================
+Path                           Derivation                         Remaining
+=============================  =================================  ==============================
+``in_*`` to first register     909 - 400 - 30 ps, less 5% OCV     about 455 ps
+last register to ``out_*``     909 - 500 - 30 ps, less 5% OCV     about 360 ps, less the clock
+                                                                  latency above the mean
+``gl_*``, ``sym_strobe``       909 - 550 - 30 ps                  about 330 ps
+``s_axi_*`` on ``clk_reg``     1818 - 1000 - 60 ps                about 760 ps
+=============================  =================================  ==============================
+
+The SRAMs' power at full rate scales with the clock to 1.65 mW for each
+256x32 and 1.1 mW for each 32x46 macro. The limits of section 9 on skew,
+insertion, hold buffers, SLVT share, idle ratio and static drop hold for the
+grade unchanged.
+
+The register ``ID`` keeps the block's value, so software cannot tell the
+grade from the block through the register port. The chip that instantiates
+the grade knows its clock.

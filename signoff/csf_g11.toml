@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------------------
+# csf_g11.toml
+# Sign-off configuration of the 1.1 GHz speed grade
+# ------------------------------------------------------------------------------
+
+# The grade signs off in the block's modes with its own functional
+# constraints. The supply feed points follow its layout and are written by
+# its flow.
+include = ["signoff/csf_g11.limits.toml", "signoff/csf_g11.power.toml", "signoff/csf_g11.modes.toml", "signoff/csf.common.toml"]
+name    = "csf_g11"
+design  = "build/g11/design.json"
+
+[files]
+synth = "build/g11/build/csf/1_synth/csf.v"
+def   = "build/g11/build/csf/7_finish/csf.def"
+gds   = "build/g11/build/csf/7_finish/csf.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen against the block
+# ------------------------------------------------------------------------------
+
+# The grade replaces the block on the chip, so its die, pins and pin order
+# are those of the finished 1.5 layout.
+[frozen]
+start  = "build/port_reset/build/csf/7_finish/csf.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "speed grade that replaces the block: same die, pins and pin order as release 1.5"
+
+# ------------------------------------------------------------------------------
+# Faults of the grade's pipeline
+# ------------------------------------------------------------------------------
+
+# Each fault is planted in the copy's RTL, which the copy keeps while its
+# sources are unchanged, and must fail the released testbench's runs.
+[[fault]]
+name    = "g11_first_flag_early"
+patch   = "tests/faults/g11_first_flag_early.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+release = true
+
+[[fault]]
+name    = "g11_nibble_shift"
+patch   = "tests/faults/g11_nibble_shift.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+release = true
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# Each own check is shown at every release to fail on the grade's layout with
+# the bad input on which it was first seen to fail on csf.
+[[fault]]
+name    = "g11_start_utilization_60"
+build   = "sed -i 's/^utilization .*/utilization             0.600/' build/g11/build/csf/2_floorplan/outline.txt"
+command = "make g11-check-utilization"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/4_place/csf.def", "build/g11/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "g11_rotated_macro"
+build   = "python3 tests/faults/damage_layout.py rotate-macro build/g11/build/csf/4_place/csf.def"
+command = "make g11-check-floorplan"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/4_place/csf.def"]
+release = true
+
+[[fault]]
+name    = "g11_skew_without_tree"
+build   = "cp build/g11/build/csf/4_place/csf.def build/g11/build/csf/7_finish/csf.def"
+command = "make g11-check-skew"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/4_place/csf.def", "build/g11/build/csf/7_finish/csf.def",
+           "build/g11/build/csf/checks/routed.spef"]
+release = true
+
+[[fault]]
+name    = "g11_insertion_without_tree"
+build   = "cp build/g11/build/csf/4_place/csf.def build/g11/build/csf/7_finish/csf.def"
+command = "make g11-check-insertion"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/4_place/csf.def", "build/g11/build/csf/7_finish/csf.def",
+           "build/g11/build/csf/checks/routed.spef"]
+release = true
+
+[[fault]]
+name    = "g11_hold_buffers_alone"
+build   = "python3 tests/faults/damage_layout.py keep-hold build/g11/build/csf/7_finish/csf.def"
+command = "make g11-check-hold"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "g11_every_cell_slvt"
+build   = "python3 tests/faults/damage_layout.py all-slvt build/g11/build/csf/7_finish/csf.def"
+command = "make g11-check-slvt"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/7_finish/csf.def"]
+release = true
+
+[[fault]]
+name    = "g11_idle_window_at_load"
+build   = "cp build/g11/build/csf/checks/power/load_pins.saif build/g11/build/csf/checks/power/idle_pins.saif"
+command = "make g11-check-power-figures"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/7_finish/csf.def", "build/g11/build/csf/checks/routed.spef",
+           "build/g11/build/csf/checks/power/load_pins.saif", "build/g11/build/csf/checks/power/idle_pins.saif"]
+release = true
+
+[[fault]]
+name    = "g11_broken_scan_chain"
+build   = "python3 tests/faults/damage_layout.py tie-si build/g11/build/csf/7_finish/csf.v build/g11/build/csf/3_scan_stitch/scan_chains.tsv 3 100"
+command = "make g11-check-scan"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/7_finish/csf.v", "build/g11/build/csf/3_scan_stitch/scan_chains.tsv",
+           "build/g11/build/csf/checks/cells.v"]
+release = true
+
+# The RTL faults are planted in the released RTL, from which the grade's copy
+# is made again before the check.
+[[fault]]
+name    = "g11_bvalid_without_reset"
+patch   = "tests/faults/bvalid_without_reset.patch"
+command = "make g11-check-reset"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/1_synth/csf.v", "build/g11/build/csf/checks/cells.v"]
+release = true
+
+[[fault]]
+name    = "g11_core_leaves_reset_early"
+patch   = "tests/faults/core_leaves_reset_early.patch"
+build   = "make g11-synth"
+command = "make g11-check-xstart FINAL_NETLIST=build/csf/1_synth/csf.v FINAL_STAGE=synthesized"
+says    = "BENCH FAIL"
+needs   = ["build/g11/build/csf/checks/cells.v"]
+release = true
