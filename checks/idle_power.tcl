@@ -8,13 +8,32 @@ source checks/load_design.tcl
 set limit_pct 15.0
 
 # Every connected output pin and every input port must take its activity from
-# the simulation. Spare cells are left out, since their tie outputs are
-# constant and their flops' outputs feed only scan inputs.
+# the simulation. A spare cell's output is left out only where its net has no
+# load but scan inputs, because a metal-only ECO can put any spare to use. The
+# connection is read from the database, since the timer returns a net named
+# NULL for an unconnected pin.
 set drivers [llength [all_inputs]]
+set spare_outputs {}
+set spares_left_out 0
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
-    if {[string match spare_* [get_full_name $pin]]} continue
-    if {[llength [get_nets -quiet -of_objects $pin]]} { incr drivers }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[string match spare_* [get_full_name $pin]]} {
+        set loads 0
+        if {$net ne "NULL"} {
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { incr loads }
+            }
+        }
+        if {!$loads} {
+            incr spares_left_out
+            continue
+        }
+        lappend spare_outputs $pin
+    }
+    if {$net ne "NULL"} { incr drivers }
 }
+puts "spare outputs: [llength $spare_outputs] counted, $spares_left_out left out"
 
 # ------------------------------------------------------------------------------
 # Cell sets
@@ -85,6 +104,17 @@ proc window_power {saif} {
         error "$saif annotates $annotated of $::drivers driver pins"
     }
 
+    # The allowance above would hide the few spares that an ECO connects, so
+    # each counted spare output must be annotated.
+    set missing {}
+    foreach pin $::spare_outputs {
+        if {[lindex [get_property $pin activity] 2] ne "saif"} { lappend missing [get_full_name $pin] }
+    }
+    if {[llength $missing]} {
+        error "$saif annotates no activity on [llength $missing] of [llength $::spare_outputs] counted spare\
+               outputs: [lrange $missing 0 4]"
+    }
+
     set figures [dict create annotated $annotated]
     with_output_to_variable report { report_power -digits 9 }
     foreach group {Sequential Combinational Clock Macro Pad Total} {
@@ -143,6 +173,8 @@ puts $report [format "%-28s %10.4f %10.4f" "Register clock domain" \
 puts $report [format "%-28s %10.4f %10.4f" "Standard cells" $load_mw $idle_mw]
 puts $report [format "%-28s %10.4f %10.4f" "SRAMs" [dict get $load Macro total] [dict get $idle Macro total]]
 puts $report [format "%-28s %10d %10d" "Driver pins annotated" [dict get $load annotated] [dict get $idle annotated]]
+puts $report ""
+puts $report "$drivers driver pins counted, with [llength $spare_outputs] spare outputs, and $spares_left_out spare outputs left out"
 
 set idle_pct [expr {100.0 * $idle_mw / $load_mw}]
 set verdict [expr {$idle_pct <= $limit_pct ? "PASS" : "FAIL"}]

@@ -114,3 +114,17 @@ command = "make c3-hold-bench"
 says    = "BENCH FAIL"
 needs   = ["build/c3_hold/design.json", "build/c3_hold/copy.sha256", "build/c3_hold/bench/cells.v"]
 release = true
+
+# The four spares that the ECO connects lose their activity in both windows.
+# The idle check must find each of them, which its 1% allowance on the
+# annotated driver count alone does not.
+[[fault]]
+name    = "c3_hold_spares_without_activity"
+build   = "python3 tests/faults/damage_saif.py drop-instances spare_w22_15,spare_w22_9,spare_w22_13,spare_e02_7 build/c3_hold/build/csf/checks/power/load_pins.saif build/c3_hold/build/csf/checks/power/idle_pins.saif"
+command = "make c3-hold-check-power-figures"
+says    = "counted spare outputs"
+needs   = ["build/c3_hold/design.json", "build/c3_hold/build/csf/7_finish/csf.def",
+           "build/c3_hold/build/csf/checks/routed.spef",
+           "build/c3_hold/build/csf/checks/power/load_pins.saif",
+           "build/c3_hold/build/csf/checks/power/idle_pins.saif"]
+release = true
