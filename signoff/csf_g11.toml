@@ -48,6 +48,33 @@ says    = "BENCH FAIL"
 needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
 release = true
 
+# The released runs do not look at the history fill or at the last output
+# before a pause, so these faults fail the grade's own runs fill_edges and
+# fill_strobe, which the same target runs.
+[[fault]]
+name    = "g11_fill_delay_long"
+patch   = "tests/faults/g11_fill_delay_long.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+release = true
+
+[[fault]]
+name    = "g11_fill_delay_short"
+patch   = "tests/faults/g11_fill_delay_short.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+release = true
+
+[[fault]]
+name    = "g11_activity_span_block"
+patch   = "tests/faults/g11_activity_span_block.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+release = true
+
 # ------------------------------------------------------------------------------
 # Faults of the own checks
 # ------------------------------------------------------------------------------

@@ -31,11 +31,11 @@ G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 # ------------------------------------------------------------------------------
 
 # The released RTL and testbench take the patches of releases 1.1 and 1.5 and
-# then the grade's. The design description names the copy's files from the
+# then the grade's. The grade's testbench patch only adds runs. The design description names the copy's files from the
 # project's root, where sign-off runs, and the grade's clock.
 G11_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json \
               eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch eco/port_reset/tb.patch \
-              $(G11_PLAN)/rtl.patch
+              $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch
 
 $(G11)/copy.sha256: $(G11_SOURCES) FORCE
 	@mkdir -p $(@D)
@@ -50,7 +50,7 @@ $(G11)/design.json: $(G11)/copy.sha256
 	@cp -r rtl $(G11)/rtl
 	@cp tb/*.sv tb/bench.f $(G11)/tb/
 	cd $(G11) && for patch in eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch \
-	        eco/port_reset/tb.patch $(G11_PLAN)/rtl.patch; do \
+	        eco/port_reset/tb.patch $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch; do \
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11)/$$link; done
@@ -116,13 +116,15 @@ g11-place-base: port-reset-copy
 # Function, checks, sign-off and views
 # ------------------------------------------------------------------------------
 
-# Every run of the released testbench on the copy's RTL, each with its own log.
+# Every run of the released testbench and the grade's two runs on the history
+# fill and the last output before a pause, on the copy's RTL, each with its
+# own log.
 # The release faults of the grade plant their faults in the copy and must make
 # this target fail.
 G11_BENCH_DIR  := $(G11)/bench
 G11_CELLS      := $(G11_BENCH_DIR)/cells.v
 G11_RUNS       := workload bw20 crossfade cut timeout ownership core_reset reg_reset phase registers \
-                  detectors gainloop
+                  detectors gainloop fill_edges fill_strobe
 
 $(G11_CELLS): checks/cell_models.py
 	@mkdir -p $(@D)
