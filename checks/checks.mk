@@ -27,6 +27,9 @@ MACRO_MODELS    := rtl/macros/fakeram7_256x32.v rtl/macros/fakeregfile_32x46.v
 BENCH           := tb/csf_tb_pkg.sv tb/csf_tb.sv
 SIM_RUN         ?= tools/simulate.sh --threads $(THREADS)
 
+# A product with another clock runs the power workload at its own period.
+POWER_PLUSARGS  ?=
+
 # The checks read the flow's outputs and never rebuild them. A missing input
 # fails its check.
 CHECK_NAMES     := utilization skew insertion hold slvt power scan reset xstart
@@ -111,7 +114,7 @@ POWER_DIR := $(CHECKS)/power
 check-power: $(CELL_MODELS) $(FINAL_SPEF)
 	$(call check_run,idle_power_simulation,python3 checks/power_windows.py $(POWER_DIR) -- \
 	    $(SIM_RUN) --top csf_tb --gates --random-start 1 $(CELL_MODELS) $(MACRO_MODELS) \
-	    $(FINAL_NETLIST) $(BENCH) +test=workload)
+	    $(FINAL_NETLIST) $(BENCH) +test=workload $(POWER_PLUSARGS))
 	$(call check_run,idle_power_load_pins,python3 checks/saif_pins.py $(FINAL_NETLIST) \
 	    $(POWER_DIR)/load.saif $(POWER_DIR)/load_pins.saif $(CELL_LEFS))
 	$(call check_run,idle_power_idle_pins,python3 checks/saif_pins.py $(FINAL_NETLIST) \

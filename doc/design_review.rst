@@ -1261,3 +1261,265 @@ C12   Run 32 in the records.                    low       The plan cites run 32 
 
 C1 must be fixed before the layout that sign-off judges is built, and C3
 before the ECO's release run. C8, C11 and C12 need text or a comment.
+
+12 Review of the 1.1 GHz speed grade plan
+=========================================
+
+This review of the plan of the speed grade ``csf_g11`` (*1.1 GHz speed grade
+csf_g11*) took place before its first placement. The review read the plan as
+committed in a576e08, the grade's RTL patch as applied in the patched copy,
+its functional constraints with those of the block, its make include, its
+sign-off configuration and limits, sections 3, 4, 5.6, 6, 8 and 9 of the
+specification, the interface document, section 8 of the integration notes and
+the trial data of the plan. The grade's testbench patch, which adds the runs
+``fill_edges`` and ``fill_strobe`` and three release faults (9e7e9e6), reached
+the tree while the review ran and was read too, as were section 10 of the
+specification and section 6 of the interface document.
+
+In the simulator, the twelve released runs and the grade's two runs ran on the
+patched RTL at 1.0 ns and at 0.909 ns, and on the 1.5 RTL, with a trace of the
+gain-loop ports, the strobe and the paths' history flags. Six faults were
+planted in scratch copies of the patched RTL, and each ran the twelve released
+runs: the fill delay and the activity span left at the block's values, alone
+and together, the first or the last flag skipping the new stage, and the
+second nibble product of I added one bit too low. The first three also ran the
+grade's two runs. The arithmetic of the new stage was checked in a numerical
+model with the RTL's widths. Synthesis ran on the 1.5 and on the patched RTL
+at 909 ps with the plan's margin of 5%, into a scratch folder. Timing sessions
+read the finished 1.0 layout, which predates the leakage stage, with the
+flow's parasitics against the grade's constraints. The idle power check ran on
+the finished 1.5 layout with the grade's constraints and the 1.5 workload
+activity. No placement, layout, sign-off run, equivalence check or drop
+analysis was run, so the grade's drop and idle figures below are estimates, as
+are all figures of paths that touch an SRAM.
+
+The table gives the budget of each path class at 909 ps in the form of section
+9 of the specification, with the worst slack at the slow corner against the
+grade's constraints. The 1.0 layout was timed by this review, and the 1.5
+figures are those of the plan's trial. "Above 50" means that no endpoint of
+the class came within 50 ps.
+
+==============================  ========================  ========================  ==========  ====================
+Path                            Derivation                Remaining                 1.0 layout  1.5 layout
+==============================  ========================  ========================  ==========  ====================
+register to register            909 - 30 ps, less 5% OCV  about 835 ps              -69.9 ps    -76.7 ps
+accumulate loop, partial-sum    one cycle                 36-bit and 38-bit adders  -50.8 ps    -76.7 ps
+chain
+SRAM read to read register      909 - 30 - 240 ps (218    about 640 ps, less setup  above 50    above 50
+                                ps x 1.10)
+read register to pre-add        one cycle                 select and 15-bit adder   -29.5 ps    -69.3 ps
+register port to coefficient    909 - 30 ps               one core cycle            above 50    +25.7 ps
+SRAM address
+``in_*`` to first register      909 - 400 - 30 ps, less   about 455 ps              above 50    above 50
+                                5% OCV
+last register to ``out_*``      909 - 500 - 30 ps, less   about 360 ps, less the    above 50    above 50
+                                5% OCV                    clock latency above the
+                                                          mean
+``reg_clk_phase`` on clk_core   909 - 500 - 30 ps, less   as ``out_*``              above 50    above 50
+                                5% OCV
+``gl_*``, ``sym_strobe``        909 - 550 - 30 ps         about 330 ps              above 50    +22.9 ps
+                                                                                                (``gl_switch_req``)
+``s_axi_*`` on clk_reg          1818 - 1000 - 60 ps       about 760 ps              above 50    above 50
+==============================  ========================  ========================  ==========  ====================
+
+Synthesis at 909 ps with the margin of 5% gave the figures below. The failing
+endpoints are those of its timing report, which has no repair and takes wires
+from the fan-out. The start is the utilization that the floorplan computes
+from the synthesized cells and the 4,443.3 um2 of macros in the 19,105.6 um2
+core.
+
+==================================  ========================  ========================
+Figure                              1.5 RTL                   Patched RTL
+==================================  ========================  ========================
+Cells, cell area                    38,910, 5,875.7 um2       41,322, 6,461.1 um2
+SLVT share                          16.0%                     13.4%
+Layout estimate                     met, 2 ps to spare        met, 5 ps to spare
+Failing endpoints, worst            20, -33.3 ps (15x9 and    7, -50.7 ps (15x4
+                                    15x8 products)            products)
+Accumulate loop, worst              +20.6 ps                  +18.5 ps
+Start utilization                   54.0%                     57.1%
+==================================  ========================  ========================
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+No.   Case                                      Severity  Finding or fix                            Covered by
+====  ========================================  ========  ========================================  ============================
+G1    Path classes at 909 ps other than the     high      The finished 1.0 layout misses 909 ps by  timing of the 1.0 layout at
+      column multiply.                                    69.9 ps on 283 endpoints in 50 classes.   909 ps (this review), slack
+                                                          The detectors (-69.9 ps), the             by class after placement of
+                                                          crossfade's ramp product (-67.8 ps) and   both netlists, sign-off
+                                                          the cascade (-57.5 ps) miss by as much    ``slack``
+                                                          as the column multiply (-63.4 ps). The
+                                                          accumulate loop and the partial-sum
+                                                          chain (-50.8 ps, 46 endpoints) repeat in
+                                                          all eight columns, and the loop cannot
+                                                          take a stage. The patch reaches the
+                                                          multiply alone, and the plan gives the
+                                                          other classes no budget and no remedy.
+                                                          The load flag ``product_first`` drives
+                                                          72 select inputs, and in the trial
+                                                          synthesis at 6% the loop missed by 137.6
+                                                          ps. The plan must give each class its
+                                                          budget and the step that closes it, and
+                                                          the load flag should be copied so that
+                                                          each copy drives a few bits.
+G2    The synthesis margin and the evidence     medium    The plan quotes the runs at a margin of   synthesis at 5% (this
+      for the patch.                                      6% (5,867 and 6,444 um2) as results of    review), placement record of
+                                                          the 5% that the make include sets. At 5%  both netlists
+                                                          the patched RTL still misses by 50.7 ps
+                                                          in its 15x4 products, more than the 1.5
+                                                          RTL misses in its byte products (33.3
+                                                          ps), because synthesis builds both as
+                                                          ripple chains. The extra stage therefore
+                                                          does not shorten the path by itself. The
+                                                          rule of section 9 of the plan decides
+                                                          nothing when A is better than B by 0 to
+                                                          10 ps. The plan should quote the 5%
+                                                          runs, state how the adders are made
+                                                          fast, and complete the rule, with the
+                                                          slack of each class and the total
+                                                          negative slack beside the worst slack.
+G3    Starting utilization in the block's       high      The patched RTL starts at (6,461.1 +      utilization and floorplan
+      outline.                                            4,443.3) / 19,105.6 = 57.1%. The block's  checks on both placements
+                                                          utilization check and the floorplan
+                                                          check hold the start to 54% within one
+                                                          point, so both fail on the grade, while
+                                                          the plan compares the start with the
+                                                          placed limit of 70%. The 1.5 RTL starts
+                                                          at 54.0%. Over the clusters the 1.5
+                                                          layout fills 49.2% of the free rows and
+                                                          54.6% of the band. The 680 um2 that the
+                                                          patch adds, with the scan swap of its
+                                                          flops, raise the clusters to about 57%,
+                                                          or the band to about 73% if it took them
+                                                          all. The plan must state how the start
+                                                          target applies to a product whose
+                                                          outline the block has fixed. CI runs no
+                                                          floorplan check on the grade.
+G4    The grade's latency at the ports, and     medium    The testbench learns each ratio's         the fourteen runs with the
+      the activity span.                                  latency from its first output. The runs   planted faults (this
+                                                          ``fill_edges`` and ``fill_strobe`` pass   review), run ``fill_edges``
+                                                          on the 1.5 RTL (27, 40 and 66 cycles at
+                                                          ratios 1, 2 and 8) as on the grade (28,
+                                                          41 and 67), so no run checks the figures
+                                                          that section 10 of the specification and
+                                                          section 6 of the interface document
+                                                          give, and a cycle added to both paths
+                                                          would pass. With the activity span at
+                                                          the block's value the twelve released
+                                                          runs pass although each output at ratio
+                                                          8 comes 87 cycles after its sample
+                                                          instead of 67, and only ``fill_edges``
+                                                          fails, on the output before a pause. The
+                                                          fill delay at the block's value passes
+                                                          all fourteen runs, as the plan states.
+                                                          The grade's testbench patch should check
+                                                          the pipeline cycles of each ratio
+                                                          against the specification.
+G5    The idle ratio at the grade's clock.      medium    The block's idle power check simulates    idle power check of the
+                                                          the workload at the testbench's 1.0 ns,   grade at the three corners
+                                                          and the activity annotates all 46,684
+                                                          driver pins, clock buffers included.
+                                                          With the grade's constraints on the
+                                                          finished 1.5 layout it read 11.6% at SS
+                                                          (idle 1.478 mW, load 12.788 mW) against
+                                                          10.9%. The idle window gained 6.3% and
+                                                          the load window 0.7%, so the windows do
+                                                          not scale alike as the plan states. With
+                                                          the added registers and an SLVT share of
+                                                          13 to 16% from synthesis against 4.6%,
+                                                          about 12.5 to 14% is expected at SS.
+                                                          Sign-off's power analysis runs the
+                                                          testbench at the constraints' period.
+                                                          The check should do the same for the
+                                                          grade, and the plan's trigger for the
+                                                          leakage stage should rest on that
+                                                          figure.
+G6    Static drop and the integration           medium    The plan's scaling holds (2.53% x         sign-off ``ir`` on the
+      requirement.                                        141/128.3 = 2.78% on VDD, and 3.42% with  grade's layout, drop
+                                                          the lattice moved 25 um). The headroom    analysis with the lattice
+                                                          that section 8 of the integration notes   moved
+                                                          leaves on VDD for the feed between bump
+                                                          and straps falls from 0.47% (3.0 mV) to
+                                                          about 0.2% (1.4 mV), which the plan does
+                                                          not pass on to the integration notes.
+                                                          Wider M8 and M9 straps would change the
+                                                          supply shapes of the abstract on which
+                                                          the chip's bumps land, while the plan
+                                                          keeps the block's grid. The plan should
+                                                          say whether the grid may change.
+G7    How software tells the grade from the     medium    ``ID`` reads 0x43534601 in both, as       runs ``registers`` and
+      block.                                              section 6 of the interface document now   ``phase`` on the grade
+                                                          states, while times at the register port
+                                                          differ. The reset value of
+                                                          ``STROBE_TIMEOUT`` (100,000 cycles)
+                                                          lasts 100 us in the block and 90.9 us in
+                                                          the grade, and the latency at ratio 1 is
+                                                          27.0 ns against 25.5 ns. Software that
+                                                          sets the timeout in time, or aligns to
+                                                          the latency, must know the product. The
+                                                          grade should take an ``ID`` value of its
+                                                          own, as ``csf_c3`` did, with its
+                                                          testbench patch reading it in runs
+                                                          ``registers`` and ``phase``.
+G8    Comments and widths of the patch.         low       The patch's comment says that the         \-
+                                                          columns multiply in two cycles, one more
+                                                          than the block, while they take three
+                                                          stages against two. The comment on the
+                                                          activity window still gives P + COLUMNS
+                                                          + 7 cycles. The three unsigned nibble
+                                                          products span -245,760 to 245,745 and
+                                                          need 19 bits, so 48 kept flops repeat
+                                                          the bit beside them.
+G9    Arithmetic of the new stage and its       none      The nibble products are exact in their    numerical check and planted
+      flags.                                              widths, both byte halves are exact for    faults of this review
+                                                          all 32,768 pre-add values and all 256
+                                                          byte values, and the product is exact on
+                                                          4.39 million pairs, including all 65,536
+                                                          coefficients at the pre-add's extremes.
+                                                          The flags pass the new stage with their
+                                                          data. A first or last flag that skips
+                                                          the stage, or a nibble product one bit
+                                                          too low, fails 10 of the twelve runs.
+G10   Latency, equal paths and crossfade.       none      The runs measured 28, 41, 62 and 67       runs ``crossfade`` and
+                                                          cycles at ratios 1, 2, 4 and 8 (27, 40,   ``cut``
+                                                          61 and 66 in 1.5), and a cut from 1 to 8
+                                                          keeps its 39 cycles. The RTL's assertion
+                                                          of equal path outputs held in all runs.
+                                                          Five registers lie between the filter
+                                                          output register and the port (select,
+                                                          difference, product, sum and output),
+                                                          and the accumulate stays in one cycle.
+G11   Gain loop and strobe at the ports.        none      All fourteen runs pass at 1.0 and at      runs ``gainloop`` and
+                                                          0.909 ns, at 8.0 and 32.0 cycles per      ``fill_strobe``
+                                                          output. ``gl_gain_ack`` followed
+                                                          ``gl_gain_req`` by one cycle at all 154
+                                                          edges (150 in 1.5). The request rises
+                                                          one cycle later after the history fills
+                                                          and falls one cycle later after the
+                                                          strobe, and a first start takes a strobe
+                                                          from 22 cycles after the sample that
+                                                          completes the history, against 21. No
+                                                          figure of the interface fixes these
+                                                          cycles.
+G12   Port and SRAM budgets, skew, insertion,   none      The table above holds on the 1.0 layout,  skew, insertion and hold
+      hold and scan.                                      with no port or SRAM endpoint within 50   checks, sign-off ``clocks``
+                                                          ps. Neither the skew and insertion        and ``slack``
+                                                          limits nor hold move with the period.
+                                                          The block read 25.5 and 50.3 ps of skew
+                                                          (80 ps is 8.8% of 909 ps) and 286.1 and
+                                                          284.0 ps of insertion. Its worst hold at
+                                                          FF is +7.76 ps in the shift mode, where
+                                                          the plan quotes the functional +8.3 ps.
+                                                          The patch adds 128 flop-to-flop bits
+                                                          without logic, as many as the product
+                                                          stage has. The eight chains grow to
+                                                          about 1,240 flops. The clock tree step
+                                                          bounds no skew, so the first tree should
+                                                          be checked at FF.
+====  ========================================  ========  ========================================  ============================
+
+G1 and G3 must be settled before the first placement, G2 before the choice
+between the two netlists, and G4 before the grade's release. G5 to G7 need
+text in the plan, the integration notes and the interface document.

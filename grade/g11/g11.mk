@@ -20,7 +20,7 @@ G11_PLAN       := grade/g11
 G11_LINKS      := Makefile checks derivative eco flow grade model signoff tests tools
 G11_VARS       := G11_COPY=1 C3_COPY=1 C3_HOLD_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 PORT_RESET_COPY=1 \
                   COLUMNS=4 PRODUCT=$(DESIGN)_g11 FUNC_SDC=$(G11_PLAN)/csf_g11_func.sdc \
-                  PIN_DEF=$(G11_PLAN)/pins.def SYNTH_DERATE=0.05
+                  PIN_DEF=$(G11_PLAN)/pins.def SYNTH_DERATE=0.05 POWER_PLUSARGS=+period_ns=0.909
 G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 
 .PHONY: g11-copy g11-synth g11-place g11-layout g11-function g11-bench g11-checks g11-signoff g11-views \
