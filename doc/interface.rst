@@ -415,20 +415,9 @@ Outputs of both paths in the cycle of a cut     The active path's output is drop
 =====================
 
 The speed grade ``csf_g11`` has the ports, pins, register map and behaviour
-given here, with ``clk_core`` at 1.1 GHz (909 ps) and the register clock at
-half of it (1818 ps). Its budgets at the ports are the block's delays
-outside it in nanoseconds (specification, section 10). The one difference
-at the ports is the latency from the sample that completes an output to
-``out_valid``, which is one core cycle longer at every ratio.
-
-=====  ======================  =========================
-Ratio  ``csf`` (core cycles)   ``csf_g11`` (core cycles)
-=====  ======================  =========================
-1      27                      28
-2      40                      41
-4      61                      62
-8      66                      67
-=====  ======================  =========================
-
-``ID`` reads the block's value in the grade, so software cannot tell the two
-apart through the register port.
+given here, cycle for cycle, with ``clk_core`` at 1.1 GHz (909 ps) and the
+register clock at half of it (1818 ps). Its budgets at the ports are the
+block's delays outside it in nanoseconds (specification, section 10), and
+every latency and timeout counted in core cycles takes 0.909 of the block's
+time. ``ID`` reads the block's value in the grade, so software cannot tell
+the two apart through the register port.

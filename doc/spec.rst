@@ -628,22 +628,24 @@ other section holds for it as written for ``csf`` at ``COLUMNS`` = 4.
 
 The core clock runs at 909 ps and the register clock at 1818 ps, half the
 core clock as before, at SS 0.63 V 100 C with the same uncertainties, 5% OCV
-and the same scan shift clock of 10 ns. Each tap column multiplies in three
-stages instead of two (section 4.1), so the pipeline cycles of section 5.6
-grow by one at every ratio, equally on both paths.
+and the same scan shift clock of 10 ns. The grade keeps the block's
+pipeline, so the cycle counts of section 5.6 hold unchanged, and the times
+shrink with the clock.
 
-=====  =======================  =======================
-R      Pipeline cycles, csf     Pipeline cycles, g11
-=====  =======================  =======================
-1      27 (27.0 ns)             28 (25.5 ns)
-2      40 (40.0 ns)             41 (37.3 ns)
-4      61 (61.0 ns)             62 (56.4 ns)
-8      66 (66.0 ns)             67 (60.9 ns)
-=====  =======================  =======================
+=====  ==============  ==================  ==================
+R      Core cycles     csf at 1000 ps      csf_g11 at 909 ps
+=====  ==============  ==================  ==================
+1      27              27.0 ns             24.5 ns
+2      40              40.0 ns             36.4 ns
+4      61              61.0 ns             55.4 ns
+8      66              66.0 ns             60.0 ns
+=====  ==============  ==================  ==================
 
 The latency step of a cut from ratio 1 to 8 stays at 39 core cycles, 35.5 ns
 at the grade's clock. The crossfade, the gain-loop handshake and the symbol
-strobe keep their cycle counts. The port delays outside the block are those
+strobe keep their cycle counts. Times that software sets in cycles shrink
+with the clock, for example the reset value of ``STROBE_TIMEOUT``, 100,000
+cycles, is 90.9 us. The port delays outside the block are those
 of the block in nanoseconds, so the grade's budgets inside the block are
 shorter by the difference of the periods.
 

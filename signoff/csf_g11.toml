@@ -27,22 +27,24 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "speed grade that replaces the block: same die, pins and pin order as release 1.5"
 
 # ------------------------------------------------------------------------------
-# Faults of the grade's pipeline
+# Faults of the grade's RTL and testbench
 # ------------------------------------------------------------------------------
 
 # Each fault is planted in the copy's RTL, which the copy keeps while its
-# sources are unchanged, and must fail the released testbench's runs.
+# sources are unchanged, and must fail the testbench's runs. A copy of the
+# accumulators' load select taken a cycle late or early fails the released
+# runs.
 [[fault]]
-name    = "g11_first_flag_early"
-patch   = "tests/faults/g11_first_flag_early.patch"
+name    = "g11_select_copy_late"
+patch   = "tests/faults/g11_select_copy_late.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
 needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
 release = true
 
 [[fault]]
-name    = "g11_nibble_shift"
-patch   = "tests/faults/g11_nibble_shift.patch"
+name    = "g11_select_copy_early"
+patch   = "tests/faults/g11_select_copy_early.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
 needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
@@ -50,7 +52,7 @@ release = true
 
 # The released runs do not look at the history fill or at the last output
 # before a pause, so these faults fail the grade's own runs fill_edges and
-# fill_strobe, which the same target runs.
+# fill_strobe, or its check of the specified latency.
 [[fault]]
 name    = "g11_fill_delay_long"
 patch   = "tests/faults/g11_fill_delay_long.patch"
@@ -68,8 +70,8 @@ needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/ce
 release = true
 
 [[fault]]
-name    = "g11_activity_span_block"
-patch   = "tests/faults/g11_activity_span_block.patch"
+name    = "g11_activity_span_short"
+patch   = "tests/faults/g11_activity_span_short.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
 needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
