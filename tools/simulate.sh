@@ -51,6 +51,15 @@ poppy sim --threads "$threads" --top "$top" --status "$status" --status-ended \
     "${options[@]}" "${arguments[@]}" || true
 result=$(sed -n 1p "$status")
 ending=$(sed -n 2p "$status")
+
+# Where the window end falls between two events, as with a clock period that
+# is not a whole number of nanoseconds, the timeout reports the last event
+# before it. Up to one nanosecond earlier is taken as the window end.
+stopped_at=${ending#timeout }
+if [[ "$ending" == timeout\ * ]] && [[ "$stopped_at" =~ ^[0-9]+$ ]] && \
+        (( stopped_at <= window_end && window_end - stopped_at < 1000 )); then
+    ending="timeout $window_end"
+fi
 if [ "$ending" != "timeout $window_end" ] && [ "$result $ending" != "ran 0 finish $window_end" ]; then
     echo "simulate.sh: the run ended with '$result $ending', not at the window end $window_end" >&2
     exit 1
