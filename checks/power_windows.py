@@ -57,7 +57,10 @@ def main():
         if window.returncode != 0 or not saif.exists():
             sys.exit(f"power_windows: the {name} window run failed, see {folder / (name + '.log')}")
         duration, (low, high, unknown, toggles) = port_activity(saif, "in_valid")
-        if duration != end_ps - start_ps:
+        # The testbench prints its window edges to 0.1 ns, so under a clock that
+        # is not a whole number of nanoseconds a window ends at the last event
+        # before the printed end.
+        if not 0 <= (end_ps - start_ps) - duration < 1000:
             sys.exit(f"power_windows: {saif} lasts {duration} ps, not {end_ps - start_ps}")
         if name == "idle" and (high != 0 or toggles != 0 or unknown != 0):
             sys.exit(f"power_windows: in_valid is not low for the whole idle window ({high} ps high)")
