@@ -1523,3 +1523,33 @@ G12   Port and SRAM budgets, skew, insertion,   none      The table above holds 
 G1 and G3 must be settled before the first placement, G2 before the choice
 between the two netlists, and G4 before the grade's release. G5 to G7 need
 text in the plan, the integration notes and the interface document.
+
+12.1 Outcome
+------------
+
+The findings were answered as the table gives, ahead of the placement trial
+of run 34.
+
+====  ==========================================================================
+Id    Outcome
+====  ==========================================================================
+G1    Every class got a remedy in the plan (section 2). The accumulators took a
+      copy of the load select each. Both candidates met 909 ps at placement.
+G2    The plan quotes the 5% runs, and its rule is complete. The multiply
+      stage gained nothing at placement and was dropped, so the nibble
+      products are gone.
+G3    Without the multiply stage the grade starts at 53.9%, within the
+      block's 54 +- 1%.
+G4    The grade's testbench patch checks each learned latency against the
+      specification (27, 40, 61 and 66 cycles). A short activity span now
+      fails ``crossfade`` and ``cut`` as well as ``fill_edges``.
+G5    The grade's power check runs the workload at 0.909 ns.
+G6    The grid is the block's. The integration notes give the grade's drop
+      and headroom, and the analysis with the lattice moved 25 um.
+G7    Open. The released testbench checks ``ID``, and the grade must pass it
+      unchanged, so the grade keeps the block's value. Specification section
+      10 gives the time of ``STROBE_TIMEOUT`` at the grade's clock.
+G8    Gone with the multiply stage.
+G12   The first tree read 33.0 ps of skew at SS before routing (run 34), and
+      the skew check reads both corners on the finished layout.
+====  ==========================================================================

@@ -545,3 +545,33 @@ DEF, writes the database, netlist and parasitics, and ``wires.py compare``
 fails it if any other net, or any line outside the nets, differs from the 1.4
 DEF. The GDS is merged as in every other layout. ``eco/c3_overrun_hold/README.rst``
 gives the plan, and the ECO record in ``runs/`` the result.
+
+17 Speed grade csf_g11
+======================
+
+The speed grade runs the block's flow from synthesis in a patched copy under
+``build/g11``, with make's parameters in place of copies of the scripts.
+
+==================  ==========================================================
+Parameter           Effect in the grade
+==================  ==========================================================
+``FUNC_SDC``        ``grade/g11/csf_g11_func.sdc``, which sets the core period
+                    to 909 ps and reads ``flow/csf_func.sdc``; synthesis, every
+                    stage, the checks and the views read it
+``PIN_DEF``         ``grade/g11/pins.def``: the floorplan copies every signal
+                    pin, shape and place, from the 1.5 layout, in place of the
+                    pin placer, which follows the netlist
+``SYNTH_DERATE``    0.05: synthesis times register paths 5% late on top of the
+                    constraints' derate
+``PRODUCT``         ``csf_g11``: the feed point file ``signoff/csf_g11.power.toml``
+``POWER_PLUSARGS``  ``+period_ns=0.909``: the power check's workload runs at the
+                    grade's clock
+==================  ==========================================================
+
+With none of them set, the flow builds the earlier layouts byte for byte
+(run 34). The outline, macros, channels, grid, taps, scan, clock tree and
+repairs are the block's, and no stage needed another setting at 909 ps.
+``flow/bumps.tcl`` can move the bump lattice north or south
+(``BUMP_SHIFT_UM``) for the drop study of ``make g11-drop-moved``, which
+writes its feed points and a copy of the configuration under
+``build/g11/trial``.

@@ -533,3 +533,63 @@ another register as the reference of the port budgets, the one nearest the
 tree's mean arrival on the ECO layout. In the Liberty models no arc moves by
 more than 0.15 ps (``out_i[0]`` at the slow corner), and the leakage is
 unchanged. Idle power at SS is 1.456 mW (1.455 mW in 1.4).
+
+15 Speed grade csf_g11
+======================
+
+The speed grade ``csf_g11`` replaces the block on the chip at 1.1 GHz. Its
+die, pins, pin shapes, pin order and port names are those of the block's
+1.5 layout, which sign-off shows against the 1.5 final DEF, so the chip's
+floorplan and routing to the block do not change. Its function is that of
+release 1.5, cycle for cycle (specification, section 10). The table gives
+what changes for chip integration, from the layout of run 34 as signed off
+in run 35.
+
+=======================================  ================================================
+Item                                     Change
+=======================================  ================================================
+``clk_core``                             909 ps (1.1 GHz), in place of 1000 ps
+Register clock                           1818 ps, half the core clock as before
+Scan shift clock                         10 ns, unchanged
+Latency, cycles                          unchanged: 27, 40, 61 and 66 core cycles at
+                                         ratios 1, 2, 4 and 8
+Latency, time                            24.5, 36.4, 55.4 and 60.0 ns
+Delays outside the block                 unchanged in nanoseconds (section 2)
+Power at the workload, SS                141.1 mW, 126.4 mW of it in the SRAMs at the
+                                         specification's estimate (128.3 and 115.3 mW
+                                         in 1.5)
+Leakage, SS                              3.520 mW, 0.427 mW of it in the standard cells
+                                         (3.375 and 0.282 mW in 1.5)
+Static drop, analysed lattice            2.78% (17.5 mV) on VDD and 2.44% on VSS
+Static drop, lattice moved 25 um         3.43% on VDD, above the 3% share
+``ID``                                   the block's value
+=======================================  ================================================
+
+The slack that the grade leaves at each port group, at the slow corner for
+setup and the fast corner for hold, after the outside delays of section 2,
+is given below from the sign-off run's endpoint tables. Input setup of the
+register port is not separated there, because a register path is the worst
+at every endpoint that a ``s_axi_*`` input reaches.
+
+====================================================  ==========  ==========
+Ports                                                 Setup, SS   Hold, FF
+====================================================  ==========  ==========
+``in_valid``, ``in_i``, ``in_q``                      +239.1 ps   +11.0 ps
+``out_valid``, ``out_i``, ``out_q``, ``out_set``      +215.9 ps   +48.8 ps
+``s_axi_*`` outputs                                   +539.0 ps   +57.1 ps
+``s_axi_*`` inputs                                    \-          +24.0 ps
+``reg_clk_phase``                                     +210.0 ps   +60.8 ps
+``gl_switch_ack``, ``gl_gain_req``, ``sym_strobe``    +128.4 ps   +9.6 ps
+``gl_switch_req``, ``gl_gain_ack``                    +102.5 ps   +80.1 ps
+====================================================  ==========  ==========
+
+The drop with the bumps on the analysed lattice leaves 0.22% (1.4 mV) of
+the 3% share on VDD, against 0.47% in the block, so the chip must land the
+bumps on that lattice (``signoff/csf_g11.power.toml``). Moved 25 um north
+or south, the lattice is the same set of sites shifted by one step, and
+the drop reads 3.43% at an SRAM near the south edge
+(``make g11-drop-moved``). The grid cannot take that back: the M8 and M9
+straps are at the kit's largest width, 2.0 um, and fill their 6.4 um pitch
+with the rule's spacing, and a wider strap stops the grid generator
+(PDN-0107). The grade's views are built by ``make views`` under
+``build/g11/build/csf/handoff/``.

@@ -15,6 +15,10 @@ MODEL_CORNERS  := slow typical fast
 LAYOUT_COPIES  := $(addprefix $(HANDOFF)/,$(FINISH_FILES))
 WRITTEN_SDCS   := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/csf_$(mode).sdc)
 SOURCE_SDCS    := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/source/csf_$(mode).sdc)
+
+# A grade's functional constraints go with the block's, which they read.
+GRADE_SOURCE   := $(if $(GRADE_SDC),$(HANDOFF)/source/$(notdir $(GRADE_SDC)))
+SOURCE_SDCS    += $(GRADE_SOURCE)
 SPEFS          := $(foreach corner,$(SPEF_CORNERS),$(HANDOFF)/csf_$(corner).spef)
 MODELS         := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/csf_$(corner).lib)
 REPORTS        := clock_report_slow.txt:check-insertion clock_report_fast.txt:check-insertion \
@@ -86,6 +90,12 @@ $(HANDOFF)/csf_%.spef: $(HANDOFF)/csf.odb flow/views_spef.tcl flow/settings.tcl
 $(HANDOFF)/source/csf_%.sdc: flow/csf_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+ifneq ($(GRADE_SOURCE),)
+$(GRADE_SOURCE): $(GRADE_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 $(HANDOFF)/csf_%.sdc: flow/csf_%.sdc $(HANDOFF)/csf.odb $(HANDOFF)/csf_slow.spef flow/views_sdc.tcl \
         flow/settings.tcl

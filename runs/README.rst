@@ -30,7 +30,8 @@ leakage stage, and runs 27 to 29 its finished layout. From run 30 on, the
 figures are those of the ECO layout of release 1.5 of csf, whose changes
 were committed as 918b05d to 7d1cfa5. From run 32 on, they are those of the
 metal-only ECO layout of release 1.6 of csf_c3, whose changes were committed
-as 20301a8 to 7fd1cfa.
+as 20301a8 to 7fd1cfa. From run 34 on, they are those of the speed grade
+csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -68,6 +69,8 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 31   release 1.5 (PASS)            +14.3      0       +8.3       0           0      6,729        e2771a4
 32   ECO, csf_c3 overrun hold      +14.4      0       +7.7       0           0      5,880        7fd1cfa
 33   release 1.6 (PASS)            +14.4      0       +7.7       0           0      5,880        cc23646
+34   grade, trial and layout       +21.0      0       +5.3       0           0      6,849        8556e7d
+35   grade sign-off (FAIL)         +26.9      0       +4.7       0           0      6,849        8556e7d+
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -146,4 +149,9 @@ The records are these:
 * ``33_release_1_6.rst``, the whole sign-off of the six layouts, the
   release run of version 1.6 of csf_c3 and the hand-off views on one clean
   clone, with CI's wall time;
+* ``34_g11_plan_and_layout.rst``, the speed grade's timing at 909 ps for
+  its plan, the rebuild of the earlier layouts, the placement trial of the
+  two candidate netlists and the first layout;
+* ``35_g11_signoff.rst``, the grade's sign-off, own checks and drop study
+  on the working build;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

@@ -169,3 +169,13 @@ command = "make g11-check-xstart FINAL_NETLIST=build/csf/1_synth/csf.v FINAL_STA
 says    = "BENCH FAIL"
 needs   = ["build/g11/build/csf/checks/cells.v"]
 release = true
+
+# The proof that the control mutant of the last-product flag changes no
+# output of the grade's path, shown to refute a mutant that does
+[[fault]]
+name    = "g11_visible_mutant_proof"
+patch   = "tests/faults/visible_mutant.patch"
+command = "make g11-check-mutant-proofs"
+says    = "refuted FAIL"
+needs   = ["build/g11/design.json"]
+release = true

@@ -33,7 +33,7 @@ G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 # The released RTL and testbench take the patches of releases 1.1 and 1.5 and
 # then the grade's. The grade's testbench patch only adds runs. The design description names the copy's files from the
 # project's root, where sign-off runs, and the grade's clock.
-G11_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json \
+G11_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) $(wildcard tb/proofs/*) tb/bench.f design.json \
               eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch eco/port_reset/tb.patch \
               $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch
 
@@ -49,6 +49,7 @@ $(G11)/design.json: $(G11)/copy.sha256
 	@mkdir -p $(G11)/tb
 	@cp -r rtl $(G11)/rtl
 	@cp tb/*.sv tb/bench.f $(G11)/tb/
+	@cp -r tb/proofs $(G11)/tb/
 	cd $(G11) && for patch in eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch \
 	        eco/port_reset/tb.patch $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch; do \
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \

@@ -14,11 +14,47 @@ the slow corner (SS, 0.63 V, 100 C).
 Its derivative product `csf_c3` has three tap columns in each path: 48 taps at
 the 100 MHz setting, 192 at 20 MHz and below, 18 SRAM macros and about 36,000
 standard cells, laid out from its own synthesis in an outline of its own at
-the same targets.
+the same targets. Its speed grade `csf_g11` is the block of release 1.5
+closed at 1.1 GHz in the block's die, pins and pin order, a new layout from
+synthesis that replaces the block on the chip.
 
 ![Layout of csf](doc/layout.png)
 
 ## Targets
+
+Release 1.7 is the speed grade `csf_g11` ([plan](grade/g11/README.rst),
+specification section 10). It keeps the block's function and pipeline cycle
+for cycle, with one copy of the accumulate loop's load select for each
+accumulator, and runs the core clock at 909 ps and the register clock at
+1818 ps. A third multiply stage was planned and dropped, since it gained
+nothing at placement (run 34). The table gives the figures of the working
+build's sign-off run of the layout (run 35).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup slack, SS, 5% OCV, both modes, 909 and 1818 ps | 0 ps or more | +26.9 ps | sign-off `slack` |
+| Hold slack, SS, TT and FF, both modes | 0 ps or more | +17.1 ps (SS), +10.3 ps (TT), +4.7 ps (FF) | sign-off `slack` |
+| Ports, pins, pin order, outline against 1.5 | unchanged | 0 changes | sign-off `frozen` |
+| Pipeline cycles at ratios 1, 2, 4, 8 | 27, 40, 61, 66 (specification 5.6) | 27, 40, 61, 66 | `make g11-bench` |
+| Cycles per output, 100 MHz and 20 MHz settings | 8 and 32 | 8.0 and 32.0 | testbench |
+| Skew over core-clock flops and SRAM internal clock points | 80 ps | 31.3 ps (SS), 47.3 ps (FF) | `make g11-checks` |
+| Insertion delay, clk_core and clk_reg | 350 ps and 420 ps | 292.6 ps and 289.5 ps (SS) | `make g11-checks` |
+| Hold buffers | under 10% of cell area | 0.75% | `make g11-checks` |
+| Idle over full-load standard-cell power, workload at 0.909 ns | 15% at each corner | 9.0% (TT), 11.9% (SS), 8.8% (FF) | `make g11-checks` |
+| SLVT cells | 32% | 9.4% | `make g11-checks` |
+| Static drop per rail, SS, analysed bump lattice | 3% | 2.78% VDD, 2.44% VSS | sign-off `ir` |
+| Static drop, lattice moved 25 um | study | 3.43% VDD | `make g11-drop-moved`, run 35 |
+| Power at the workload, SS | none | 141.1 mW (126.4 mW SRAMs) | sign-off `power` |
+| Cells | 80,000 | 38,919 from synthesis, 42,804 placed | sign-off `size` |
+| Die area | 19,719 to 19,720 um2 | 19,719.2 um2 | sign-off `goals` |
+| Scan shift through all 8 chains | no failure | 0 chains fail | `make g11-checks` |
+| Gate-level runs from the command's starts | pass | 24 of 24 | sign-off `gatesim` |
+| Unknown control outputs after reset, unknown start | none | 0 cycles (RTL and synthesized), workload passes on the routed netlist | `make g11-checks` |
+| Equivalence of the layout | proved | 8,655 registers and 81 outputs | sign-off `equiv` |
+| Equivalence job on the finished netlist | proved | proved | `make g11-equiv` |
+| Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 90% | sign-off `mutants` |
+| Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
 Release 1.5 of the block is a functional ECO on the finished 1.2 layout that
 holds the register port's five handshake outputs low from the fall of
@@ -197,11 +233,32 @@ Release 1.6 of `csf_c3` adds these.
 - The project's equivalence job proves the ECO netlist only with the hold
   register renamed in its copy to the synthesis name (`EQUIV_NAMES`). Without
   that the job gives no answer.
-- The idle power check counts spare outputs as read by scan inputs alone
-  when it reports its annotation, which no longer holds for the four spares
-  used, although the workload annotates them (finding C11).
 - Release 1.4 of the derivative keeps the unspecified output after an
   overrun in its own RTL.
+
+Release 1.7 of `csf_g11` adds these.
+
+- `ID` reads the block's value in the grade, because the released testbench
+  checks it, so software cannot tell the grade from the block through the
+  register port (design review, finding G7).
+- The drop leaves 1.4 mV of VDD's 3% share with the bumps on the analysed
+  lattice, and reads 3.43% with the lattice moved 25 um. The M8 and M9
+  straps are at the kit's largest width, so the grid cannot take that back,
+  and the feed points stay a requirement on the chip.
+- Hold at FF is +4.7 ps, on a scan path into `held_odd`, against +7.8 ps in
+  the block.
+- The sign-off draw on the grade has the two control survivors of the 1.5
+  draw. The one on the multiply flags is proved to change no output of the
+  grade's path (`make g11-check-mutant-proofs`, 6.7 s). The one on the read
+  data step stays a miss, as in the block.
+- The grade's runs `fill_edges` and `fill_strobe` do not run ratio 4, and a
+  fill delay up to eight cycles short is masked at the ports. The testbench's
+  reset helper lets the block take samples after the reset while the input
+  stays enabled, which the epoch does not count.
+- The idle power check reads the idle window's activity file after the load
+  window's, and a pin that the second file lacks keeps the first file's
+  activity, so its idle annotation count is not independent of the load
+  window's.
 
 ## Building and sign-off
 
@@ -213,12 +270,12 @@ is required. A layout counts as signed off only when its run gives
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command that CI runs: model and vectors, testbenches with mutants, configurations, the derivative's checks and its 1.6 hold cases, flow through placement, placed-design check, equivalence and early sign-off |
+| `bash .ci/run` | the test command that CI runs: model and vectors, testbenches with mutants, configurations, the derivative's checks and its 1.6 hold cases, the grade's runs and early checks, flow through placement, placed-design check, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, scan and placement under `build/csf/` |
 | `make gds` | clock tree, routing, the post-route ECO, fill and GDS |
 | `make checks` | the project's own checks |
-| `make signoff` | every stage of the six layouts from a clean checkout, the six sign-off runs and the own checks on the six layouts |
-| `make views` | the hand-off views of the four block releases and of the derivative's 1.4 and 1.6 layouts |
+| `make signoff` | every stage of the seven layouts from a clean checkout, the seven sign-off runs and the own checks on the seven layouts |
+| `make views` | the hand-off views of the four block releases, the derivative's 1.4 and 1.6 layouts and the speed grade |
 
 Each release layout has make targets of its own.
 
@@ -230,6 +287,7 @@ Each release layout has make targets of its own.
 | 1.5 | `make port-reset-layout` | `make port-reset-checks` | `make port-reset-paths` | `signoff run signoff/csf_port_reset.toml --release` |
 | `csf_c3` 1.4 | `make c3-layout` | `make c3-checks` | `make c3-paths` | `signoff run signoff/csf_c3.toml --release` |
 | `csf_c3` 1.6 | `make c3-hold-layout` | `make c3-hold-checks` | `make c3-hold-paths` | `signoff run signoff/csf_c3_overrun_hold.toml --release` |
+| `csf_g11` 1.7 | `make g11-layout` | `make g11-checks` | `make g11-paths` | `signoff run signoff/csf_g11.toml --release` |
 
 ## Hand-off views
 
@@ -237,7 +295,7 @@ Each release layout has make targets of its own.
 `make gds` and `make checks`: the database, DEF, GDS and final netlist, the
 SDC of each mode, SPEF, LEF, Liberty models at three corners and the clock
 report. The floorplan and flow document, section 11, says how each was made,
-and the integration notes, sections 10 to 14, say what changed in each
+and the integration notes, sections 10 to 15, say what changed in each
 release.
 
 | Layout | Folder |
@@ -248,6 +306,7 @@ release.
 | 1.5 | `build/port_reset/build/csf/handoff/` |
 | `csf_c3` 1.4 | `build/c3/leakage/build/csf/handoff/` |
 | `csf_c3` 1.6 | `build/c3_hold/build/csf/handoff/` |
+| `csf_g11` 1.7 | `build/g11/build/csf/handoff/` |
 
 ## Documents
 
@@ -259,12 +318,13 @@ release.
 | [doc/design_review.rst](doc/design_review.rst) | review findings on the plan and on later changes, and their fixes |
 | [doc/flow.rst](doc/flow.rst) | floorplan, grid, scan, clock tree, ECO and the hand-off views |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks of the targets that sign-off does not measure |
-| [doc/releases.rst](doc/releases.rst) | release history from 1.0 to 1.6, with the targets and closed items of each release before the current ones |
+| [doc/releases.rst](doc/releases.rst) | release history from 1.0 to 1.7, with the targets and closed items of each release before the current ones |
 | [eco/overrun/README.rst](eco/overrun/README.rst) | the overrun flag ECO of release 1.1 |
 | [eco/leakage/README.rst](eco/leakage/README.rst) | the leakage recovery of release 1.2 |
 | [eco/port_reset/README.rst](eco/port_reset/README.rst) | the register port reset ECO of release 1.5 |
 | [eco/c3_overrun_hold/README.rst](eco/c3_overrun_hold/README.rst) | the metal-only overrun hold ECO of `csf_c3` 1.6 |
 | [derivative/c3/README.rst](derivative/c3/README.rst) | the three-column derivative `csf_c3` |
+| [grade/g11/README.rst](grade/g11/README.rst) | the 1.1 GHz speed grade `csf_g11` |
 | [tb/README.rst](tb/README.rst) | testbench runs and the answer to every surviving mutant |
 | [runs/README.rst](runs/README.rst) | table and records of the layout and sign-off runs |
 
