@@ -12,8 +12,10 @@ are ECOs on that layout, which keep its ports, pins, outline and placement,
 and release 1.5 is an ECO on the 1.2 layout. Releases 1.3 and 1.4 are those
 of the three-column derivative csf_c3, which is laid out by the block's own
 flow scripts in an outline of its own, and release 1.6 is a metal-only ECO
-on the 1.4 derivative. The table lists each release with its release run and
-the commit that the run built.
+on the 1.4 derivative. Release 1.7 is the speed grade csf_g11, the 1.5
+block laid out again from synthesis at 1.1 GHz in the block's die and pins.
+The table lists each release with its release run and the commit that the
+run built.
 
 =======  ======  ==============================================  =======  ======
 Release  Design  Change                                          Commit   Run
@@ -30,12 +32,15 @@ Release  Design  Change                                          Commit   Run
 =======  ======  ==============================================  =======  ======
 
 
-1 Releases 1.5 and 1.6
-======================
+1 Releases 1.5, 1.6 and 1.7
+============================
 
-Release 1.5 of the block and release 1.6 of the derivative are described in
-the README until later releases supersede them. The 1.4 derivative's table
-is in section 2.
+Release 1.5 of the block, release 1.6 of the derivative and release 1.7 of
+the speed grade are described in the README until later releases supersede
+them. The 1.4 derivative's table is in section 2. Release 1.7 closed the
+open item of release 1.6 on the idle power check's count of spare outputs:
+the count now follows each spare's connections (109 counted and 499 left
+out on the 1.6 layout), and every counted spare output must be annotated.
 
 
 2 Release 1.4, spare cells in csf_c3

@@ -149,9 +149,15 @@ g11-function: $(G11)/design.json
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/g11_function
 
+# The placement check reads the placed layout and never rebuilds it, so that a
+# damaged DEF is judged as it stands.
+g11-check-floorplan: $(G11)/design.json
+	@test -s $(G11_BUILD)/4_place/csf.def || { echo "FAIL: $(G11_BUILD)/4_place/csf.def is missing"; exit 1; }
+	cd $(G11) && PLACED_DEF=build/$(DESIGN)/4_place/csf.def $(CHECK_RUN) flow/check_placed.tcl
+
 g11-checks: $(G11)/design.json
 	@status=0; \
-	$(G11_MAKE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory g11-check-floorplan || status=1; \
 	$(G11_MAKE) checks || status=1; \
 	exit $$status
 

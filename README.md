@@ -247,6 +247,9 @@ Release 1.7 of `csf_g11` adds these.
   and the feed points stay a requirement on the chip.
 - Hold at FF is +4.7 ps, on a scan path into `held_odd`, against +7.8 ps in
   the block.
+- The sign-off command's mutation draw put no mutant on the lines that the
+  grade's patch changes. The two faults of the load select copies stand in
+  as release faults.
 - The sign-off draw on the grade has the two control survivors of the 1.5
   draw. The one on the multiply flags is proved to change no output of the
   grade's path (`make g11-check-mutant-proofs`, 6.7 s). The one on the read
