@@ -17,19 +17,21 @@ block laid out again from synthesis at 1.1 GHz in the block's die and pins.
 The table lists each release with its release run and the commit that the
 run built.
 
-=======  ======  ==============================================  =======  ======
-Release  Design  Change                                          Commit   Run
-=======  ======  ==============================================  =======  ======
-1.6      csf_c3  ``out_valid`` held low after an overrun, in     cc23646  33
-                 the metal layers on the 1.4 spares
-1.5      csf     handshake outputs low through the register      e2771a4  31
-                 reset
-1.4      csf_c3  spare cells, coefficient read and reset fixes   e4a62b6  29
-1.3      csf_c3  three tap columns per path, own outline         627ba25  25
-1.2      csf     threshold-voltage swap for leakage              e37863d  21
-1.1      csf     ``STATUS.OVERRUN`` flag                         02aedb6  19
-1.0      csf     first layout                                    dda62fe  14, 15
-=======  ======  ==============================================  =======  ======
+=======  =======  ==============================================  =======  ======
+Release  Design   Change                                          Commit   Run
+=======  =======  ==============================================  =======  ======
+1.7      csf_g11  the block at 1.1 GHz, laid out again in its     a660194  36
+                  die and pins
+1.6      csf_c3   ``out_valid`` held low after an overrun, in     cc23646  33
+                  the metal layers on the 1.4 spares
+1.5      csf      handshake outputs low through the register      e2771a4  31
+                  reset
+1.4      csf_c3   spare cells, coefficient read and reset fixes   e4a62b6  29
+1.3      csf_c3   three tap columns per path, own outline         627ba25  25
+1.2      csf      threshold-voltage swap for leakage              e37863d  21
+1.1      csf      ``STATUS.OVERRUN`` flag                         02aedb6  19
+1.0      csf      first layout                                    dda62fe  14, 15
+=======  =======  ==============================================  =======  ======
 
 
 1 Releases 1.5, 1.6 and 1.7

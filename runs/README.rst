@@ -71,6 +71,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 33   release 1.6 (PASS)            +14.4      0       +7.7       0           0      5,880        cc23646
 34   grade, trial and layout       +21.0      0       +5.3       0           0      6,849        8556e7d
 35   grade sign-off (FAIL)         +26.9      0       +4.7       0           0      6,849        8556e7d+
+36   release 1.7 (PASS)            +26.9      0       +4.7       0           0      6,849        a660194
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -154,4 +155,6 @@ The records are these:
   two candidate netlists and the first layout;
 * ``35_g11_signoff.rst``, the grade's sign-off, own checks and drop study
   on the working build;
+* ``36_release_1_7.rst``, the grade's sign-off with its record and its
+  release run on a clean clone, and CI on another;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

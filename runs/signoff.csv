@@ -58,6 +58,25 @@ csf_c3_overrun_hold,setup_slack_ns,0.014367
 csf_c3_overrun_hold,synth_cells,31900
 csf_c3_overrun_hold,timed_endpoints,32372
 csf_c3_overrun_hold,wire_length_um,182493
+csf_g11,bench_cycles_per_output_bw100,8
+csf_g11,bench_cycles_per_output_bw20,32
+csf_g11,bench_idle_end_ns,6876
+csf_g11,bench_idle_start_ns,4272.4
+csf_g11,bench_load_end_ns,4090.4
+csf_g11,bench_load_start_ns,1469.7
+csf_g11,cell_area_um2,6849.23
+csf_g11,core_area_um2,19105.6
+csf_g11,die_area_um2,19719.2
+csf_g11,excepted_endpoints,28
+csf_g11,exceptions,8
+csf_g11,hold_slack_ns,0.004719
+csf_g11,max_delays_ns,10.909
+csf_g11,period_ns,0.909
+csf_g11,power_mw,141.127
+csf_g11,setup_slack_ns,0.026866
+csf_g11,synth_cells,38919
+csf_g11,timed_endpoints,37170
+csf_g11,wire_length_um,235296
 csf_leakage,bench_cycles_per_output_bw100,8
 csf_leakage,bench_cycles_per_output_bw20,32
 csf_leakage,bench_idle_end_ns,7040

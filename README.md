@@ -27,8 +27,13 @@ specification section 10). It keeps the block's function and pipeline cycle
 for cycle, with one copy of the accumulate loop's load select for each
 accumulator, and runs the core clock at 909 ps and the register clock at
 1818 ps. A third multiply stage was planned and dropped, since it gained
-nothing at placement (run 34). The table gives the figures of the working
-build's sign-off run of the layout (run 35).
+nothing at placement (run 34). On a clean clone of commit a660194,
+`make g11-signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** with every
+own check passing, and the release run gave **SIGNOFF PASS** with 16 of 16 faults caught (run 36). CI passed
+27 of 27 steps on a second clean clone in 967 s. The whole sign-off of all
+seven layouts on one clone was not run for this release (see the open
+items). The table gives the figures of run 36, equal to those of run 35,
+and [doc/g11_layout.png](doc/g11_layout.png) shows the layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,6 +59,7 @@ build's sign-off run of the layout (run 35).
 | Equivalence job on the finished netlist | proved | proved | `make g11-equiv` |
 | Coverage of lines and branches | 90% | 100% and 98.5% | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 100% and 90% | sign-off `mutants` |
+| Release faults | all caught | 16 of 16 caught | release run |
 | Router, DRC and LVS | clean | 0 violations, pass | sign-off |
 
 Release 1.5 of the block is a functional ECO on the finished 1.2 layout that
@@ -238,6 +244,11 @@ Release 1.6 of `csf_c3` adds these.
 
 Release 1.7 of `csf_g11` adds these.
 
+- The whole sign-off of all seven layouts on one clean clone
+  (`make signoff SIGNOFF_ARGS=--record`) and `make views` of all seven were
+  not run for this release. The six earlier configurations were last signed
+  off together in run 33 (commit cc23646), and their final DEFs rebuilt
+  identical after the flow's changes (runs 34 and 36).
 - `ID` reads the block's value in the grade, because the released testbench
   checks it, so software cannot tell the grade from the block through the
   register port (design review, finding G7).
