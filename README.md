@@ -267,7 +267,7 @@ Release 1.7 of `csf_g11` adds these.
   data step stays a miss, as in the block.
 - The grade's runs `fill_edges` and `fill_strobe` do not run ratio 4, and a
   fill delay up to eight cycles short is masked at the ports. The testbench's
-  reset helper lets the block take samples after the reset while the input
+  reset task lets the block take samples after the reset while the input
   stays enabled, which the epoch does not count.
 - The idle power check reads the idle window's activity file after the load
   window's, and a pin that the second file lacks keeps the first file's
