@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------------------
 .. releases.rst
-.. Release history of csf and csf_c3
+.. Release history of csf, csf_c3 and csf_g11
 .. ------------------------------------------------------------------------------
 
 ==============================
@@ -38,11 +38,240 @@ Release  Design   Change                                          Commit   Run
 ============================
 
 Release 1.5 of the block, release 1.6 of the derivative and release 1.7 of
-the speed grade are described in the README until later releases supersede
-them. The 1.4 derivative's table is in section 2. Release 1.7 closed the
-open item of release 1.6 on the idle power check's count of spare outputs:
-the count now follows each spare's connections (109 counted and 499 left
-out on the 1.6 layout), and every counted spare output must be annotated.
+the speed grade are the current releases. The README gives their figures
+against the targets that every release shares. This section gives the
+targets that belong to one of them only, and the detail of their open items.
+The 1.4 derivative's table is in section 2.
+
+
+1.1 Release 1.7, the speed grade csf_g11
+-----------------------------------------
+
+Release 1.7 is the speed grade csf_g11 (1.1 GHz speed grade csf_g11, and the
+specification, section 10). It keeps the block's function and pipeline cycle
+for cycle, with one copy of the accumulate loop's load select for each
+accumulator, and runs the core clock at 909 ps and the register clock at
+1818 ps. Setup and hold are timed at those periods, and the idle ratio is
+taken with the workload at 0.909 ns. A third multiply stage was planned and
+dropped, since it gained nothing at placement (run 34).
+
+On a clean clone of commit a660194, ``make g11-signoff SIGNOFF_ARGS=--record``
+gave **SIGNOFF PASS** with every own check passing, and the release run gave
+**SIGNOFF PASS** with 16 of 16 faults caught (run 36). CI passed 27 of 27
+steps on a second clean clone in 967 s. The figures of run 36 equal those of
+run 35. The picture shows the layout.
+
+.. image:: g11_layout.png
+   :alt: Layout of csf_g11 1.7
+
+Release 1.7 closed the open item of release 1.6 on the idle power check's
+count of spare outputs. The count now follows each spare's connections (109
+counted and 499 left out on the 1.6 layout), and every counted spare output
+must be annotated.
+
+The table gives the targets that belong to 1.7 alone. Figures are from run 36
+unless the row says otherwise.
+
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Target                         | Limit                  | Measured                         | Source                       |
++================================+========================+==================================+==============================+
+| Ports, pins, pin order and     | unchanged              | 0 changes                        | sign-off ``frozen``, run 36  |
+| outline against 1.5            |                        |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Pipeline cycles at ratios 1,   | 27, 40, 61, 66         | 27, 40, 61, 66                   | ``make g11-bench``, run 36   |
+| 2, 4 and 8                     | (specification,        |                                  |                              |
+|                                | section 5.6)           |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Static drop, bump lattice      | study                  | 3.43% VDD                        | ``make g11-drop-moved``, run |
+| moved 25 um                    |                        |                                  | 35                           |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+
+1.1.1 Open items
+~~~~~~~~~~~~~~~~
+
+- The whole sign-off of all seven layouts on one clean clone
+  (``make signoff SIGNOFF_ARGS=--record``) and ``make views`` of all seven
+  were not run for this release, because run 36 ended before them. The six
+  earlier configurations were last signed off together in run 33 (commit
+  cc23646), and their final DEFs rebuilt identical after the flow's changes
+  (runs 34 and 36).
+- ``ID`` reads the block's value in the grade, because the released
+  testbench checks it, so software cannot tell the grade from the block
+  through the register port (design review, section 12, finding G7).
+- The drop leaves 1.4 mV of VDD's 3% share with the bumps on the analysed
+  lattice, and reads 3.43% with the lattice moved 25 um (run 35). The M8 and
+  M9 straps are at the kit's largest width, so the grid cannot take that
+  back, and the feed points stay a requirement on the chip.
+- Hold at FF is +4.7 ps, on a scan path into ``held_odd``, against +7.8 ps
+  in the block (run 36).
+- The sign-off command's mutation draw put no mutant on the lines that the
+  grade's patch changes. The two faults of the load select copies stand in
+  as release faults.
+- The sign-off draw on the grade has the two control survivors of the 1.5
+  draw. The one on the multiply flags is proved to change no output of the
+  grade's path (``make g11-check-mutant-proofs``, 6.7 s, run 35). The one on
+  the read data step stays a miss, as in the block.
+- The grade's runs ``fill_edges`` and ``fill_strobe`` do not run ratio 4,
+  and a fill delay up to eight cycles short is masked at the ports. The
+  testbench's reset task lets the block take samples after the reset while
+  the input stays enabled, which the epoch does not count.
+- The idle power check reads the idle window's activity file after the load
+  window's, and a pin that the second file lacks keeps the first file's
+  activity. Its idle annotation count is therefore not independent of the
+  load window's.
+
+
+1.2 Release 1.6, output hold after an overrun in csf_c3
+--------------------------------------------------------
+
+Release 1.6 of the derivative is a metal-only ECO on the spare cells of its
+finished 1.4 layout that holds ``out_valid`` low from an input overrun to the
+next core reset (Output hold after an input overrun in csf_c3, and the
+interface, section 2.1). Four spares and ten nets change, on M1 to M5 and V1
+to V4 only. On one clean clone of commit cc23646, ``make signoff`` gave
+**SIGNOFF PASS** on all six configurations with every own check passing, and
+the 1.6 release run gave **SIGNOFF PASS** with 5 of 5 faults caught
+(run 33). CI passed on a second clean clone in 826 s.
+
+The table gives the targets that belong to 1.6 alone. Figures are from run 33
+unless the row says otherwise.
+
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Target                         | Limit                  | Measured                         | Source                       |
++================================+========================+==================================+==============================+
+| ``out_valid`` after an overrun | low from cycle n+3 to  | five directed runs and the hold  | ``make c3-hold-bench``, run  |
+|                                | the next core reset    | check of every run pass, and     | 32                           |
+|                                | (interface, section    | fail on the 1.4 RTL. No output   |                              |
+|                                | 2.1)                   | is marked at or beyond the first |                              |
+|                                |                        | that each of 17 overruns can     |                              |
+|                                |                        | reach.                           |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Hold start against the first   | ahead of it            | 20 cycles ahead (shortest reach  | ``make c3-hold-bench``, run  |
+| reachable output               |                        | 26 cycles at three columns)      | 32                           |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Top's assertion from random    | none before the first  | 0 of 3,000 (41 on the 1.4 RTL)   | ``make c3-hold-sweep``, run  |
+| starts                         | core reset             |                                  | 32                           |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Cells added, removed, moved,   | 0, 0, 0, 0 and 10 (ECO | 0, 0, 0, 0 and 10                | sign-off ``frozen``, run 33  |
+| resized, and nets rerouted     | plan)                  |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Base layers, clock tree, V0,   | unchanged              | unchanged, and no held net       | sign-off ``frozen`` and      |
+| V5 to V9, M6 to M9, Pad,       |                        | changed                          | ``wires.py compare``, run 33 |
+| ports, pins and outline        |                        |                                  |                              |
+| against 1.4                    |                        |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Spares used, and left          | plan                   | 4 (SDFHx1, AOI21x1 and BUFx2 in  | ``make c3-hold-layout``, run |
+|                                |                        | w22, AND2x2 in e02), 604 of 608  | 33                           |
+|                                |                        | left                             |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Spare reserve on the D input   | 110 ps                 | 64.4 ps used                     | ``make c3-hold-paths``, run  |
+| of ``out_valid``, SS           |                        |                                  | 32                           |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Hold slack of the new paths,   | 0 ps or more           | +41.6 ps or more                 | ``make c3-hold-paths``, run  |
+| FF                             |                        |                                  | 32                           |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Leakage, SS, with the SRAMs,   | 2.588 and 0.267 mW     | 2.5727 and 0.2525 mW             | sign-off ``goals``, run 33   |
+| and of the standard cells      |                        |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+
+1.2.1 Open items
+~~~~~~~~~~~~~~~~
+
+- Release 1.4 of the derivative keeps the unspecified output after an
+  overrun in its own RTL.
+- The sign-off command's mutation draw put no mutant on the new RTL lines.
+  Four planted faults of the hold and the 1.4 RTL stand in as release
+  faults.
+- The five hold runs are not in sign-off's bench, which takes at most 12
+  runs. Its runs carry the hold check, and ``make c3-hold-bench`` runs the
+  five in CI.
+- The router judged the new wires against special stand-ins of the held
+  wires. KLayout found two M4.S.5 markers between the end of the long net
+  and a held net, a class that the sign-off deck does not judge and of which
+  the 1.4 layout has 660 in the same window (run 32, and design review,
+  section 11, finding C10).
+- The long net is 146 um for 110 um between its ends, since it steps under
+  the north macros on M5. Its slew is 206 ps at SS against 320 ps (run 32).
+- ``out_i``, ``out_q`` and ``out_set`` go on changing during the hold, with
+  values that are not specified.
+- The project's equivalence job proves the ECO netlist only with the hold
+  register renamed in its copy to the synthesis name (``EQUIV_NAMES``).
+  Without that the job gives no answer (run 32).
+
+
+1.3 Release 1.5, register port outputs in reset
+------------------------------------------------
+
+Release 1.5 of the block is a functional ECO on the finished 1.2 layout that
+holds the register port's five handshake outputs low from the fall of
+``rst_reg_n`` to the end of the register reset, from any start state, with
+one register and nine cells more (Register port outputs in reset). On one
+clean clone of commit e2771a4, ``make signoff`` gave **SIGNOFF PASS** on all
+five configurations with every own check passing, and the release run gave
+**SIGNOFF PASS** with 4 of 4 faults caught (run 31). CI passed on a second
+clean clone in 625 s. Hold at FF is +8.3 ps in the functional mode and
++7.8 ps in the shift mode, and the gate-level runs include start state seed3.
+
+The table gives the targets that belong to 1.5 alone. Figures are from run 31
+unless the row says otherwise.
+
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Target                         | Limit                  | Measured                         | Source                       |
++================================+========================+==================================+==============================+
+| Handshake outputs low through  | from the fall of       | directed case passes, and fails  | ``make port-reset-bench``    |
+| the register reset             | ``rst_reg_n``          | on the 1.2 RTL. 0 of 3,000       | and ``make                   |
+|                                | (interface, section    | random starts fail (400 on the   | port-reset-sweep``, run 30   |
+|                                | 4.5)                   | 1.2 RTL).                        |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| First ready after              | 6 or 7, 6 or 5, and 10 | 6 and 7, 6 and 5, and 10         | directed case, run 30        |
+| ``rst_reg_n``, ``rst_core_n``  | core cycles            |                                  |                              |
+| and both                       |                        |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Cells added, removed, moved,   | 16, 0, 0 and 40 (ECO   | 10, 0, 0 and 19                  | sign-off ``frozen``, run 31  |
+| and nets routed again          | plan)                  |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Ports, pins, pin order,        | unchanged              | unchanged                        | sign-off ``frozen``, run 31  |
+| outline and placement against  |                        |                                  |                              |
+| 1.2                            |                        |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Leakage, SS, at the workload   | 3.40004 mW (1.2 goal   | 3.3751 mW (3.375 mW in 1.2)      | sign-off ``goals``, run 31   |
+|                                | and the new cells)     |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Leakage of the standard cells  | 0.28204 mW (1.2 goal   | 0.28152 mW (0.2815 mW in 1.2)    | sign-off ``goals``, run 31   |
+|                                | and the new cells)     |                                  |                              |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Recovery and removal of the    | 0 ps or more           | +724.5 ps (SS), +33.9 ps (FF)    | ``make port-reset-paths``,   |
+| clear of ``port_open``         |                        |                                  | run 30                       |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+| Handshake outputs against 1.0  | 0 ps or more           | +643.0 ps setup (SS), +67.5 ps   | ``make port-reset-paths``,   |
+| ns of output delay on clk_reg  |                        | hold (FF)                        | run 30                       |
++--------------------------------+------------------------+----------------------------------+------------------------------+
+
+1.3.1 Open items
+~~~~~~~~~~~~~~~~
+
+- The handshake outputs fall asynchronously with ``rst_reg_n``, 513.8 ps
+  after it at SS on the ECO layout (run 30). The path is reported by
+  ``make port-reset-paths``, not timed against a limit (design review,
+  section 10, finding R6).
+- A write whose ready is high when ``rst_reg_n`` falls in the core cycle
+  before the handshake edge is taken and takes effect, although the master
+  sees no handshake. The interface states it. The derivative's 1.6 bench
+  checks it (``hold_reg_reset``), and the block's bench has no case for it
+  (finding R7).
+- The sign-off command's mutation draw put no mutant on the new RTL lines.
+  Three planted faults of the new register stand in as release faults.
+- The directed case runs in the four-state simulator only and was not run on
+  a netlist. In two-state runs the bench judges the power-up reset from the
+  first marked register clock edge, so the stopped-clock start is judged by
+  the directed case alone (csf top-level testbench, section 9).
+- ``port_open`` is on no scan chain. A test program that takes it as unknown
+  cannot observe it, its inverter, the five AND gates or the five output
+  buffers behind them.
+- The worst hold slack fell from +8.3 ps in 1.2 to +7.8 ps, on the path from
+  ``s_axi_awaddr[0]`` to ``u_regs.write_address[0]`` in the shift mode at FF
+  (run 30). That register is a sink of the register clock leaf that
+  ``port_open`` joined, which the repair may not touch.
 
 
 2 Release 1.4, spare cells in csf_c3
@@ -196,6 +425,14 @@ Release 1.4 closed these items of the derivative.
   the root gates. The review ran after the first placement, not before it.
   The reserve binds the layout only, so a later layout change must keep it
   by the same setting.
+
+2.2 Open items
+--------------
+
+- Spare flops on a root gate's leaf capture only while that branch runs, and
+  the 14 on the ungated clock toggle in the idle block. The derivative's idle
+  ratio at SS rose from 13.3% (run 27) to 13.8% (run 29) with them and the
+  other changes, which leaves little margin against 15%.
 
 
 3 Release 1.3, the derivative csf_c3
@@ -541,6 +778,20 @@ The table gives the targets of 1.1 with the figures of its release run
   over set, a history one cycle short, a register reset that clears the bit,
   a late read) each fail them at every release of 1.1.
 
+5.2 Open items
+--------------
+
+- The block relies on the input being valid in at most one cycle of any
+  four. A faster input sets ``STATUS.OVERRUN`` from release 1.1, but in csf
+  the output is not specified until the next core reset, and ``out_valid``
+  may go on rising. csf_c3 holds it low from release 1.6. The integration
+  notes state the rule as a requirement on the front-end decimator.
+- The outcome of a register reset that meets a clearing ``STATUS`` write is
+  left free by the specification, and no case checks it.
+- The mutation test of the 1.1 configuration drew no mutant on the new RTL
+  lines, so the new cases were checked against deliberate faults of a model
+  of the flag instead (run 16).
+
 
 6 Release 1.0
 =============
@@ -647,3 +898,38 @@ The closure work before 1.0 fixed these at their cause.
   which changes no output of the filter path (``make check-mutant-proofs``,
   added after the release commit). The other survivor, in the tap column,
   stays open.
+
+6.2 Open items
+--------------
+
+- One control mutant of the tap column (the core reset no longer clears the
+  read data step of a column) survives the mutation test, and no run found a
+  port that it changes. A proof did not conclude. The mutation test caught
+  18 of 20 control mutants against a bar of 14 (csf top-level testbench,
+  section 6).
+- The DRC deck runs on 44 of the die's 216 windows, as the sign-off command
+  chooses, so the wide M8 and M9 straps were checked there only (run 14).
+- The hand-off timing models carry no derate, and the slow and fast SPEF are
+  equal, since the kit has one set of extraction rules. The integration
+  notes give the derate that the top must add.
+- A settings clock gate stuck open would change only power, and only the
+  register clock domain line of the idle power report shows it (0.114 mW
+  idle at the slow corner, against 0.324 mW without the gate, run 13). The
+  other 142 register port flops stay on the register clock and are clocked
+  in the idle window.
+- The drop limit holds only with the bumps on the analysed lattice, centred
+  on the block. With the lattice moved 25 um north or south the 1.0 layout
+  reads 3.11% on VDD, and the derivative at most 2.84% with its lattice
+  moved by 12.5 or 25 um (design review, section 8). The integration notes
+  make the feed points a requirement on the chip. The grade's figure is in
+  section 1.1.1.
+- Releases 1.0 to 1.2 keep the power-up weakness that release 1.5 fixes.
+  From 16 of the 2,048 start states of the clock and reset unit the register
+  clock stops before the register port takes a clock edge in reset, and the
+  handshake outputs keep their start values while both resets last (design
+  review, section 10). Their RTL and testbench are unchanged in their
+  releases.
+- In the 1.0 to 1.2 RTL the top's assertion that two full paths at one ratio
+  give their outputs in the same cycle fires at the first clock edge from 43
+  of 3,000 random starts (run 30). The 1.5 RTL holds it off until the first
+  core reset.
