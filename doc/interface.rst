@@ -197,7 +197,7 @@ named read as 0.
 =======  ================  ======  ===========  ===========================================
 Offset   Name              Access  Reset        Fields
 =======  ================  ======  ===========  ===========================================
-0x000    ID                RO      0x43534601   block identifier (0x43534603 in ``csf_c3``, 4.4)
+0x000    ID                RO      0x43534601   product identifier (4.4)
 0x004    CTRL              RW      0x00000400   [0] ENABLE, [1] CLASS_OVERRIDE,
                                                 [7:4] CLASS_VALUE, [11:8] XFADE_SHIFT
 0x008    STATUS            RO/W1C  0x00000000   see 4.3
@@ -291,9 +291,21 @@ gets SLVERR and changes nothing, neither a coefficient of either path's copy
 nor a register. Neither reaches a coefficient macro, so each is answered like
 a register access (4.1).
 
-The ``ID`` register tells the products apart by its low byte. It reads
-0x43534601 in the block and 0x43534603 in ``csf_c3``, so a driver reads the
-column count before it loads a set.
+The ``ID`` register tells the products apart by its low byte. The upper
+three bytes read 0x435346 in every product. The low nibble of the low byte
+gives the product line (1 for the block at four columns, 3 for the
+three-column derivative) and its high nibble the clock grade (0 for 1.0 GHz,
+1 for 1.1 GHz). A driver reads ``ID`` before it loads a set, so that it
+knows the column count and the clock.
+
+=============  ========  ==========
+Product        Release   ``ID``
+=============  ========  ==========
+``csf``        all       0x43534601
+``csf_c3``     all       0x43534603
+``csf_g11``    to 1.7    0x43534601
+``csf_g11``    from 1.8  0x43534611
+=============  ========  ==========
 
 4.5 Handshake outputs in reset
 ------------------------------
@@ -419,5 +431,56 @@ given here, cycle for cycle, with ``clk_core`` at 1.1 GHz (909 ps) and the
 register clock at half of it (1818 ps). Its budgets at the ports are the
 block's delays outside it in nanoseconds (specification, section 10), and
 every latency and timeout counted in core cycles takes 0.909 of the block's
-time. ``ID`` reads the block's value in the grade, so software cannot tell
-the two apart through the register port.
+time. Up to release 1.7 ``ID`` reads the block's value in the grade, so
+software cannot tell the two apart through the register port. From release
+1.8 it reads 0x43534611 (4.4).
+
+6.1 Output after an overrun in csf_g11
+--------------------------------------
+
+From release 1.8 of ``csf_g11`` an overrun holds ``out_valid`` low until the
+next core reset, exactly as section 2.1 gives for ``csf_c3`` 1.6, with the
+same cycles. Cycle n is the cycle in which the sample that sets ``OVERRUN``
+is taken, the overrun's second sample.
+
+================================  ==============================================
+Cycle or event                    ``out_valid`` in ``csf_g11`` 1.8
+================================  ==============================================
+up to n+2                         as without the overrun; outputs that the
+                                  pipeline held before the overrun may still be
+                                  marked valid
+n+3 to the next core reset        0, whatever the pipeline delivers
+a write that clears               no change
+``STATUS.OVERRUN``
+a register reset alone            no change
+the core reset                    0 while it lasts; the hold is cleared with
+                                  the core's other registers
+after the core reset              as after any core reset: low until the first
+                                  set has started, then one cycle for each
+                                  output (specification, section 5.5)
+================================  ==============================================
+
+The hold register takes ``OVERRUN`` at the end of cycle n+1, and the output
+register takes the hold at the end of cycle n+2. A clear of the bit takes
+effect at the end of cycle n+1 at the earliest, when the hold register has
+already seen it set. At four columns the pipeline takes 27, 40, 61 and 66
+core cycles from the sample that completes an output to its ``out_valid``
+(specification, section 5.6). The overrun's first sample is taken in cycle
+n-3 at the earliest, so the first output that it can reach comes in cycle
+n+24 at the earliest, 21 cycles after the hold has started (specification,
+section 10). In the output sequence, no output from ``first_output_reached``
+of the reference model on is marked valid.
+
+Samples exactly four cycles apart never set ``OVERRUN`` and never start the
+hold. A sample in the first cycle after a core reset never sets it, since
+cycles in reset count as cycles without a sample (section 5). While the hold
+lasts, ``out_i``, ``out_q`` and ``out_set`` go on taking the pipeline's
+outputs in the cycles in which an output would have been marked. Their
+values are not specified then, and they are 0 after the core reset.
+
+Software that finds ``STATUS.OVERRUN`` set, or sees the output stop while
+samples are sent, corrects the sample rate and applies a core reset by
+``rst_core_n``. The core reset keeps the register file, the coefficient sets
+and the register clock, so the block restarts as at its first start and
+needs no new settings. Clearing ``STATUS.OVERRUN`` alone does not restart
+the output.

@@ -38,9 +38,10 @@ The input may be valid in at most one cycle of any four, which is the filter's
 capacity at 1.0 GHz. Two samples taken closer together set the sticky bit
 ``STATUS.OVERRUN`` (*Pulsatilla-CSF interface*, section 4.3), and the output
 is not specified from then until the next core reset. From release 1.6 of
-``csf_c3``, ``out_valid`` is held low over that time instead, from the third
-cycle after the overrun's second sample (interface, section 2.1), so that no
-output that the overrun may have spoiled is marked valid. The cascade ratio R selects the stream that a path
+``csf_c3`` and release 1.8 of ``csf_g11``, ``out_valid`` is held low over
+that time instead, from the third cycle after the overrun's second sample
+(interface, sections 2.1 and 6.1), so that no output that the overrun may
+have spoiled is marked valid. The cascade ratio R selects the stream that a path
 filters, and the path decimates that stream by two. Each tap column handles one
 symmetric tap pair in each cycle, so a column handles P pairs for each output,
 with P = min(8R, 32). The tap count is N = 2CP. The table gives the settings.
@@ -664,6 +665,31 @@ The SRAMs' power at full rate scales with the clock to 1.65 mW for each
 insertion, hold buffers, SLVT share, idle ratio and static drop hold for the
 grade unchanged.
 
-The register ``ID`` keeps the block's value, so software cannot tell the
-grade from the block through the register port. The chip that instantiates
-the grade knows its clock.
+Up to release 1.7 the register ``ID`` keeps the block's value, so software
+cannot tell the grade from the block through the register port. From
+release 1.8 it reads 0x43534611 (interface, section 4.4), and the output is
+held invalid after an input overrun until the next core reset, as in
+``csf_c3`` (interface, section 6.1).
+
+At four columns the hold starts in cycle n+3, where cycle n takes the
+overrun's second sample. The overrun's first sample is taken in cycle n-3 at
+the earliest, and the shortest latency from a sample to the ``out_valid`` of
+the first output that it completes is 27 cycles (ratio 1), so the first
+output that the overrun can reach comes in cycle n+24 at the earliest, 21
+cycles after the hold has started. The table gives that margin at each
+ratio.
+
+=====  =======  ===============================  =============
+R      Latency  First reachable output, at most  Margin
+=====  =======  ===============================  =============
+1      27       n+24                             21 cycles
+2      40       n+37                             34 cycles
+4      61       n+58                             55 cycles
+8      66       n+63                             60 cycles
+=====  =======  ===============================  =============
+
+The margin is the same in the output sequence. With the overrun's first
+sample the k-th since the core reset (from 0), the first output that it can
+reach is output k div 2R of the path, which the reference model gives
+(``first_output_reached``) and checks at four columns against the path's
+outputs with each sample set to both ends of the input range.

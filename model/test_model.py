@@ -224,6 +224,10 @@ class ReachTest(unittest.TestCase):
                     self.assertIn(m, [first_changed[k] for k in reach if reach[k] == m])
 
 
+class ReachFourColumnTest(ReachTest):
+    columns = 4
+
+
 # ------------------------------------------------------------------------------
 # Crossfade
 # ------------------------------------------------------------------------------
