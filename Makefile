@@ -250,3 +250,4 @@ include derivative/c3/c3.mk
 include eco/c3_overrun_hold/c3_hold.mk
 # The copies of the earlier releases link no grade folder.
 include $(wildcard grade/g11/g11.mk)
+include eco/g11_overrun_hold/g11_hold.mk

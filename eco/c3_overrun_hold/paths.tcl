@@ -12,6 +12,7 @@ source flow/sram_views.tcl
 read_corner_db $::env(PATHS_DB)
 set_parasitics
 set control_reserve_ps 0
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "c3_hold"}]
 
 set report $::env(PATHS_REPORT)
 set channel [open $report w]
@@ -26,7 +27,7 @@ proc append_report {text} {
 
 proc eco_endpoints {} {
     set pins [get_pins {u_crossfade.out_valid*/D}]
-    set next [get_nets -quiet c3_hold_next]
+    set next [get_nets -quiet ${::eco_prefix}_next]
     if {[llength $next]} {
         foreach pin [get_pins -of_objects $next -filter "direction == input"] { lappend pins $pin }
     }
@@ -42,7 +43,9 @@ proc hold_paths {mode} {
             }
             report_checks -path_delay $delay -corner $corner -from [get_cells {u_crossfade.sum_valid*}] \
                 -to [get_pins {u_crossfade.out_valid*/D}] -digits 1 -fields {fanout cap slew}
-            set east [get_nets -quiet c3_hold_east]
+            report_checks -path_delay $delay -corner $corner -to [get_ports out_valid] -digits 1 \
+                -fields {fanout cap slew}
+            set east [get_nets -quiet ${::eco_prefix}_east]
             if {[llength $east]} {
                 report_checks -path_delay $delay -corner $corner -through $east -digits 1 -fields {fanout cap slew}
             }
@@ -58,7 +61,7 @@ proc rerouted_paths {} {
     set names [split [string trim [read $channel]] "\n"]
     close $channel
     foreach name $names {
-        if {[string match c3_hold_* $name] || [string match spare_*_low* $name]} continue
+        if {[string match ${::eco_prefix}_* $name] || [string match spare_*_low* $name]} continue
         set net [get_nets -quiet $name]
         if {![llength $net]} { error "no net $name in $::env(PATHS_DB)" }
         foreach {delay corner} {max slow min fast} {
@@ -78,9 +81,27 @@ rerouted_paths
 
 with_output_to_variable text {
     puts "\nfunc, the new nets, slow corner"
-    foreach net [get_nets -quiet c3_hold_*] { report_net -digits 1 $net }
+    foreach net [get_nets -quiet ${eco_prefix}_*] { report_net -digits 1 $net }
 }
 append_report $text
+
+# The worst hold into the other sinks of the hold register's clock leaf, if
+# one is named, since the leaf gained a pin and was routed again
+if {[info exists ::env(PATHS_LEAF)]} {
+    with_output_to_variable text {
+        puts "\nfunc, hold, fast corner, sinks of $::env(PATHS_LEAF)"
+        set sinks {}
+        foreach pin [get_pins -of_objects [get_nets $::env(PATHS_LEAF)] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match overrun_hold* [get_full_name $cell]]} continue
+            foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_full_name $data] ne [get_full_name $pin]} { lappend sinks $data }
+            }
+        }
+        report_checks -path_delay min -corner fast -to $sinks -digits 1
+    }
+    append_report $text
+}
 
 set ::clock_tree_built 1
 read_sdc -mode shift $shift_sdc

@@ -8,13 +8,14 @@ source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
+set ::eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "c3_hold"}]
 
-# The used spares are the drivers and loads of the new nets. The other wires
-# are hidden, so that the long net from the west zone to the east shows.
+# The ECO's cells are the drivers and loads of its nets. The other wires
+# are hidden, so that the long net across the block shows.
 set block [ord::get_db_block]
 set ::picture_cells {}
 foreach net [$block getNets] {
-    if {![string match c3_hold_* [$net getName]]} continue
+    if {![string match ${::eco_prefix}_* [$net getName]]} continue
     foreach iterm [$net getITerms] { lappend ::picture_cells [[$iterm getInst] getName] }
 }
 if {![llength $::picture_cells]} { error "no new nets in $::env(PICTURE_DEF)" }
@@ -27,7 +28,7 @@ set controls {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     foreach name [lsort -unique $::picture_cells] { select -type Inst -name $name -highlight 0 }
-    select -type Net -name c3_hold_* -highlight 1
+    select -type Net -name ${::eco_prefix}_* -highlight 1
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $controls false

@@ -22,10 +22,13 @@ file mkdir $repair_dir
 # Objects of the ECO
 # ------------------------------------------------------------------------------
 
-# The edit names its cells and nets port_reset_*, and the register by its RTL
-# name. Everything else is 1.2 and stays untouched.
+# The edit names its cells and nets with its prefix, and the register by its
+# RTL name. Everything else is from the start layout and stays untouched.
+set eco_prefix   [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "port_reset"}]
+set eco_register [expr {[info exists ::env(ECO_REGISTER)] ? $::env(ECO_REGISTER) : "u_clock_reset.port_open*"}]
+
 proc is_new_inst {name} {
-    expr {[string match port_reset_* $name] || [string match {u_clock_reset.port_open*} $name]}
+    expr {[string match ${::eco_prefix}_* $name] || [string match $::eco_register $name]}
 }
 
 set new_cells {}
@@ -35,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 set new_net_names {}
 foreach net [$block getNets] {
-    if {[string match port_reset_* [$net getName]]} { lappend new_net_names [$net getName] }
+    if {[string match ${eco_prefix}_* [$net getName]]} { lappend new_net_names [$net getName] }
 }
 if {[llength $new_cells] == 0 || [llength $new_net_names] == 0} { error "no cell or net of the edit found" }
 
@@ -53,7 +56,7 @@ proc read_mode {mode} {
     foreach corner {slow fast} { read_spef -corner $corner $::spef }
 }
 
-# Every 1.2 cell and net is kept from the repair. The database stores the
+# Every cell and net of the start layout is kept from the repair. The database stores the
 # marks, so those that it held before are noted and given back at the end,
 # where the others are cleared: a supply net left marked gets no pins from
 # the finish stage's global connection.
@@ -119,13 +122,13 @@ proc new_cell_slack {delay} {
     return $worst
 }
 
-# The clock leaf that port_open joined takes one more pin. Its other sinks'
-# hold is reported, since the repair may not touch them.
+# The clock leaf that the new register joined takes one more pin. Its other
+# sinks' hold is reported, since the repair may not touch them.
 set open_flop {}
 foreach inst $new_cells {
-    if {[string match {u_clock_reset.port_open*} [$inst getName]]} { set open_flop $inst }
+    if {[string match $eco_register [$inst getName]]} { set open_flop $inst }
 }
-if {$open_flop eq ""} { error "no port_open register in the edited database" }
+if {$open_flop eq ""} { error "no register $eco_register in the edited database" }
 set open_leaf [[$open_flop findITerm CLK] getNet]
 
 proc leaf_sink_hold {} {
@@ -191,7 +194,7 @@ dict for {name entry} $cells_after {
 }
 foreach name $changed {
     if {![dict exists $cells_before $name]} continue
-    if {![is_new_inst $name]} { error "the repair changed the 1.2 cell $name" }
+    if {![is_new_inst $name]} { error "the repair changed the cell $name of the start layout" }
 }
 dict for {name entry} $cells_before {
     if {![dict exists $cells_after $name]} { error "the repair removed the cell $name" }
