@@ -109,6 +109,24 @@ says    = "BENCH FAIL"
 needs   = ["build/g11_hold/design.json", "build/g11_hold/copy.sha256", "build/g11_hold/bench/cells.v"]
 release = true
 
+# The grade's fill runs take ratio 4 and check the fill's timing against the
+# block's cycles, which no output shows.
+[[fault]]
+name    = "g11_hold_fill_ratio4_early"
+patch   = "tests/faults/g11_fill_ratio4_early.patch"
+command = "make g11-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11_hold/design.json", "build/g11_hold/copy.sha256", "build/g11_hold/bench/cells.v"]
+release = true
+
+[[fault]]
+name    = "g11_hold_fill_delay_eight_short"
+patch   = "tests/faults/g11_fill_delay_eight_short.patch"
+command = "make g11-hold-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11_hold/design.json", "build/g11_hold/copy.sha256", "build/g11_hold/bench/cells.v"]
+release = true
+
 # ------------------------------------------------------------------------------
 # Faults of the own checks
 # ------------------------------------------------------------------------------
