@@ -232,6 +232,7 @@ signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
 	$(MAKE) --no-print-directory c3-hold-signoff || status=1; \
 	$(MAKE) --no-print-directory g11-signoff || status=1; \
+	$(MAKE) --no-print-directory g11-hold-signoff || status=1; \
 	exit $$status
 
 clean:
