@@ -31,7 +31,8 @@ figures are those of the ECO layout of release 1.5 of csf, whose changes
 were committed as 918b05d to 7d1cfa5. From run 32 on, they are those of the
 metal-only ECO layout of release 1.6 of csf_c3, whose changes were committed
 as 20301a8 to 7fd1cfa. From run 34 on, they are those of the speed grade
-csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d.
+csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d. Run 38
+gives the flow's figures of the grade's overrun hold ECO for release 1.8.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -72,6 +73,8 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 34   grade, trial and layout       +21.0      0       +5.3       0           0      6,849        8556e7d
 35   grade sign-off (FAIL)         +26.9      0       +4.7       0           0      6,849        8556e7d+
 36   release 1.7 (PASS)            +26.9      0       +4.7       0           0      6,849        a660194
+37   seven layouts of 1.7 (PASS)   +26.9      0       +4.7       0           0      6,849        e614e04
+38   ECO trial, csf_g11 hold       +20.6      0       +5.3       0           0      6,851        5eeeced
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -157,4 +160,8 @@ The records are these:
   on the working build;
 * ``36_release_1_7.rst``, the grade's sign-off with its record and its
   release run on a clean clone, and CI on another;
+* ``37_seven_layouts_1_7.rst``, the whole sign-off of the seven layouts of
+  release 1.7 and their views on one clean clone;
+* ``38_g11_overrun_hold_trial.rst``, the trial of the grade's overrun hold
+  ECO for its plan: the edit, the paths and the first checks;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
