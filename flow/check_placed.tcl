@@ -544,13 +544,20 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# A routed layout, such as that of an ECO, has wires to read too.
+set wire_starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                     $::odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend misses "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode ni $wire_starts} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend misses "[$net getName] is routed on [$layer getName]"
             break
         }
     }
