@@ -1553,3 +1553,347 @@ G8    Gone with the multiply stage.
 G12   The first tree read 33.0 ps of skew at SS before routing (run 34), and
       the skew check reads both corners on the finished layout.
 ====  ==========================================================================
+
+13 Review of the csf_g11 overrun hold ECO
+=========================================
+
+The ECO of release 1.8 of ``csf_g11`` holds ``out_valid`` low from the third
+cycle after an input overrun to the next core reset and changes ``ID`` to
+0x43534611, with 13 new cells in free sites of the finished 1.7 layout. It
+was reviewed on its trial layout (run 38), before the layout that sign-off
+judges is built. The review read the requirements, the plan (*Overrun hold
+and ID of csf_g11 (ECO)*) as committed in 5eeeced, its RTL patch,
+``edit.tcl``, ``g11_hold.mk`` and the sign-off configuration of the ECO,
+sections 2, 2.1, 4.3, 4.4, 5, 6 and 6.1 of the interface document, sections
+2, 5.5, 5.6, 6.2 and 10 of the specification, and the record of run 38.
+Four commits reached the tree while the review ran: 69cadb1 (the ECO's
+testbench patch, its bench make include and seven release faults), e7e47c2
+(CI steps and ``make signoff``), f511060 (the records of runs 37 and 38) and
+62054b4 (the placement check on a routed DEF). They were read too, and the
+findings name them where they change the outcome.
+
+The shared copy ``build/g11_hold`` had release faults planted in it by bench
+runs during the review, so every run below used a scratch copy of the grade's
+1.7 RTL with the plan's RTL patch applied. In the simulator, the five hold
+runs of the ``csf_c3`` 1.6 testbench patch were ported to a scratch copy of
+the grade's testbench, with ``ID_VALUE`` at 0x43534611, and two runs of the
+review's own were added: a ``STATUS`` clear whose last core cycle lies 0 to 4
+cycles after the overrun's second sample, and an overrun on the first sample
+after a core reset followed by a first start. Each ran at 0.909 ns on the
+patched RTL and on the trial's finished netlist from unknown registers, with
+the 1.7 RTL and the finished 1.7 netlist as controls, and the reach check of
+``csf_c3`` on their logs. The twelve released runs and ``fill_edges`` and
+``fill_strobe`` ran on the patched RTL with the same testbench. The released
+testbench ran ``registers``, ``phase`` and ``core_reset`` on the patched RTL.
+The testbench patch of 69cadb1 was applied to another scratch copy, and its
+twelve runs of ``make g11-hold-bench`` ran by hand on the patched RTL, on the
+1.7 RTL and on two planted variants of the hold register (never set, and
+following the flag so that a clear lifts it). The twelve runs of the ECO's
+design description also ran on both variants with that testbench.
+
+Standalone timing sessions in OpenROAD read the trial and the 1.7 DEFs with
+their finish-stage parasitics, at SS and FF, in both modes, with and without
+the constraints' 5% derate. The clock path of ``overrun_flag`` was followed
+on the 1.7 DEF, the two DEFs were compared cell by cell and net by net, and
+the scan chains of the trial netlist were traced from ``scan_in`` to the end
+of each chain against the ECO's chain table. The project's equivalence job
+ran on the trial netlist against the patched RTL, with three controls. The
+power of both layouts was computed at the three corners from the 1.7
+workload's idle and load windows. The reference model's
+``first_output_reached`` was evaluated for every ratio and for samples 0 to
+259.
+
+No sign-off check, whole or partial, and none of the project's own checks
+(scan shift simulation, reset check, idle power check, skew and insertion)
+was run by the review. The edit, repair and finish were not run again, and no
+DRC, antenna check, LVS, mutant run, random-start sweep or view build was
+run. The standalone sessions found no capture clock behind the clock gates in
+the shift mode, so the shift-mode hold of the new chain link was not measured.
+All layout figures are those of the trial layout. Cycle n is that of the
+interface, the cycle in which the overrun's second sample is taken.
+
+The reach of the overrun is given below for each ratio. The overrun's first
+sample is taken in cycle n-3 at the earliest, and the first output that it
+can reach is the one that it completes or a later one, so that output comes
+at least one pipeline latency after it. The model gave output k div 2R for
+the k-th sample at every ratio, as section 10 of the specification states.
+The last column gives the last output marked valid in ``hold_boundary`` when
+an output was due in cycle n+2 and when one was due in cycle n+3.
+
+=====  =============  ========  ===============  ===========  ====================
+Ratio  Latency,       Measured  First reachable  After the    Last output marked,
+       specification            ``out_valid``    hold starts  n+2 and n+3 due
+=====  =============  ========  ===============  ===========  ====================
+1      27             27        n+24             21 cycles    n+2, n-5
+2      40             40        n+37             34 cycles    n+2, n-13
+4      61             61        n+58             55 cycles    n+2, n-29
+8      66             66        n+63             60 cycles    n+2, n-61
+=====  =============  ========  ===============  ===========  ====================
+
+The runs with an overrun are counted below by the outputs marked valid from
+cycle n+3 to the following core reset. The patched RTL and the trial netlist
+gave the same output sequence and the same reach lines in every run, and so
+did the two 1.7 controls. The reach check passed on all 22 overruns of the
+patched RTL and of the trial netlist, and failed on all 22 of both controls.
+
+============================================  =========  ==========  ===============
+Case                                          Overruns   1.8 RTL,    1.7 RTL and
+                                                         netlist     netlist
+============================================  =========  ==========  ===============
+``hold_boundary``, four ratios, outputs due   8          0           15 to 17 each
+in n+2 and n+3
+``hold_clear``, clear in n+1 and 100 cycles   2          0           64 and 79
+later
+``hold_reg_reset``, register reset alone      1          0           86
+``hold_restart``, core reset alone and both   5          0           9 each
+resets in four orders
+``hold_spacing``, then samples 4 or 5 apart   1          0           9
+clear 0 to 4 cycles after the set             5          0           63 to 65
+overrun on the first sample after a core      1          0           outputs from
+reset, then a first start                                            n+378
+============================================  =========  ==========  ===============
+
+A clear in the cycle of the set left ``STATUS.OVERRUN`` set, and a clear 1 to
+4 cycles later cleared it, while the hold stayed in all five. With the hold
+register following the flag, this run and ``hold_clear`` fail, and the
+twelve released runs pass. With a hold register that is never set, only
+``reg_reset`` of the twelve fails. The released testbench fails ``registers``
+(2 errors) and ``phase`` (11 errors) on the patched RTL, on ``ID`` alone. All
+21 runs of the ported testbench passed on the patched RTL, and
+``registers``, ``core_reset``, ``reg_reset``, ``phase`` and ``workload``
+passed on the trial netlist too.
+
+The testbench of 69cadb1 gave the results below for its twelve bench runs
+(the five hold runs, ``registers``, ``core_reset``, ``reg_reset``, ``phase``,
+the two fill runs and the register port reset case) and for the twelve runs
+of the ECO's design description, which sign-off's bench, gate-level runs and
+mutants use. Its reach check passed on the 17 overruns of the patched RTL.
+
+================================  ===================  ===================
+RTL                               Bench runs failed    Design description
+                                                       runs failed
+================================  ===================  ===================
+patched RTL                       0 of 12              not run
+1.7 RTL                           9 of 12              not run
+hold register following the flag  1 (``hold_clear``)   0 of 12
+hold register never set           6 of 12              1 (``reg_reset``)
+================================  ===================  ===================
+
+On the 1.7 DEF, ``overrun_flag`` is clocked by ``clknet_leaf_43_clk_core``
+(20 pins), which reaches the ``clk_core`` port through the eight buffers of
+the plan's table and no gate. The shift constraints set ``scan_en`` and
+``test_mode`` to 1 and hold no exception on that branch. The hold register's
+clock arrives at 139.8 ps at FF and 278.6 ps at SS. In the trial netlist it
+takes ``_00285_``, the QN of ``u_regs.detector_value[162]``, on SI and drives
+SI of ``u_regs.detector_value[76]`` from its QN, with the scan enable net
+``net388`` of its neighbours. Both neighbours are on the settings branch of
+the register clock (``clknet_leaf_3__09647_``). All eight chains traced in the
+netlist follow the ECO's table, chain 1 with 1,082 flops and the others with
+1,081.
+
+The table gives the paths of the ECO in the standalone sessions, with the 5%
+derate, at SS for setup and FF for hold. The figures of same-clock paths
+equal those of the plan's section 5, which therefore carry the derate
+(without it, setup into ``out_valid`` reads 363.2 ps). On paths from
+``clk_core`` to ``clk_reg`` at FF the standalone sessions read about 60 ps
+below the flow's timer on both layouts (``overrun_flag`` to
+``u_regs.detector_value[19]``, -52.2 ps here and 11.1 ps in the flow's
+report of 1.7, which was signed off), so those rows are comparable only
+between the two layouts.
+
+============================================  =====  ========  =========
+Path                                          Check  1.7 (ps)  1.8 (ps)
+============================================  =====  ========  =========
+core reset logic into ``out_valid``           setup  387.0     325.3
+``sum_valid`` to ``out_valid``                setup  661.6     626.3
+hold QN through the long net to               setup  none      582.5
+``out_valid``
+into the hold register                        setup  none      586.3
+worst through ``restart_edges[0]``'s QN       setup  108.9     76.1
+worst through ``restart_edges[1]``'s QN       setup  120.2     94.0
+worst through ``core_request``'s QN           setup  183.4     170.0
+into ``s_axi_rdata[4]``, from ``clk_core``    setup  180.1     143.2
+sinks of the hold register's clock leaf       setup  18.8      18.5
+``sum_valid`` to ``out_valid``                hold   40.8      55.6
+hold QN to ``out_valid``                      hold   none      86.4
+into the hold register                        hold   none      37.4
+sinks of the hold register's clock leaf       hold   8.1       8.6
+worst through ``core_request``'s QN           hold   8.6       11.4
+into ``s_axi_rdata[4]``, from ``clk_core``    hold   10.2      -1.9
+into SI of ``u_regs.detector_value[76]``      hold   40.2      -51.9
+============================================  =====  ========  =========
+
+The path into ``s_axi_rdata[4]`` starts at ``reg_reset``, ``core_request``
+or ``restart_edges`` on the core clock and is timed from the core edge at
+909 ps to the register clock edge at 1818 ps, so it has one core period, not
+the 1818 ps that the plan gives. Its shortest path now passes three gates
+(``g11_eco_gate_id_a``, ``id_term`` and ``id_merge``). The chain link into
+``u_regs.detector_value[76]`` came from a flop of the same branch in 1.7 and
+now comes from the core clock leaf, as ``overrun_flag``'s own link does. The
+run 38 record gives 11.42 ps as the worst hold of the new cells in both modes
+in the flow's timer, but the plan's path report names neither path.
+
+The three held nets that the router changed keep their timing within 1.0 ps.
+``_10894_`` and ``_10923_`` are ``waddr_in[3]`` and ``wdata_in[27]`` of the
+front history macro of path 0, column 0, with hold 16.9 to 17.2 ps and 25.4
+to 25.6 ps at FF, and ``_12242_`` is a 10-pin net beside the hold register.
+The comparison of the DEFs finds 13 cells added, none of 1.7 moved or
+removed, 10 fill cells removed, 7 refilled with a narrower cell at the same
+origin and 14 added, about 6.4 um of decap row taken, and 41 nets changed
+(13 new, 25 with changed pins, 3 with wires alone). The clock leaf has 21
+pins, is routed on M1 to M6 in place of M1 to M4, and its wire capacitance
+falls from 6.85 to 6.54 fF. ``g11_eco_east`` carries 18.7 fF of wire on M1
+to M7, and the BUFx4f sees 19.0 to 19.2 fF (limit 184 fF), with a slew of
+97.8 ps at the AND2's B pin at SS against 320 ps. No slew, capacitance or
+fanout violator was reported.
+
+The idle and load powers of the standard cells are given below, with the 1.7
+workload's activity on both layouts and the hold register's QN held static.
+The 1.7 ratios differ from those of the idle power check by up to 0.1 point
+because the finish-stage parasitics were read. The hold register's clock pin
+takes 1.06 uW at SS in both windows, and the first ID gates switch with every
+read, not only with reads of ``ID``.
+
+=========  ============================  ============================  ==========
+Corner     1.7, idle / load              1.8, idle / load              New cells,
+                                                                       idle
+=========  ============================  ============================  ==========
+typical    8.96% (1.5851 / 17.6880 mW)   8.97% (1.5871 / 17.6906 mW)   1.33 uW
+slow       11.80% (1.7217 / 14.5898 mW)  11.81% (1.7233 / 14.5920 mW)  1.08 uW
+fast       8.76% (2.0124 / 22.9714 mW)   8.77% (2.0148 / 22.9749 mW)   1.69 uW
+=========  ============================  ============================  ==========
+
+The 1.7 read path loads ``BLOCK_ID`` into ``s_axi_rdata`` exactly when the
+register reset is low, ``read_state`` is R_EXECUTE (2'b01), the core reset is
+low and ``decode`` returns SEL_ID, which it does for the 13-bit address 0
+alone. The new term checks all 13 address bits, both state bits, ``reg_reset``
+and ``core_request`` with ``restart_edges``, which is the core reset's own
+function. Reads during the core reset wait in R_EXECUTE with the term low
+and load 0x43534611 after it. Unaligned reads of addresses 1 to 3, the
+coefficient map and R_COEF give a low term, and back-to-back reads pass
+R_EXECUTE once each. The write port's ``port_value[1]`` feeds only the byte
+merge of writable registers, and a write to ``ID`` is ignored. The equivalence
+results below confirm that no other path sees the value.
+
+==================================================  ====================================
+Reference and netlist                               Result
+==================================================  ====================================
+patched RTL, trial netlist                          equivalent, 18 s
+patched RTL, finished 1.7 netlist                   not equivalent (``s_axi_rdata[4]``)
+1.7 RTL, trial netlist                              not equivalent (``s_axi_rdata[4]``)
+patched RTL without the ID change, 1.7 netlist      no answer
+sign-off ``equiv``, trial against patched           pass, 8,656 of 8,656 next states,
+synthesis (run 38)                                  ``scan_en`` at 0
+==================================================  ====================================
+
+The findings are listed below.
+
+====  ========================================  ========  ========================================  ============================
+Id    Finding                                   Severity  Required                                  Test or run
+====  ========================================  ========  ========================================  ============================
+H1    At 5eeeced ``tb.patch`` is empty and      high      The testbench patch with the hold runs,   ``make g11-hold-bench`` on
+      ``bench.mk`` does not exist, so                     the reach check and ``ID`` 0x43534611,    the patched RTL (pass) and
+      ``make g11-hold-bench``, which the six              and its make include, before the          the 1.7 RTL (fail), the
+      RTL faults name, has no rule. The                   signed-off layout is built. 69cadb1       ``g11_hold_*`` RTL faults
+      released testbench stops judging the                supplies both. Its runs pass on the
+      output after an overrun and fails                   patched RTL and fail 9 of 12 on the 1.7
+      ``registers`` and ``phase`` on the                  RTL in the review's runs.
+      patched RTL on ``ID`` alone.
+H2    The ECO's design description lists the    medium    List the hold runs in the ECO's design    ``make g11-hold-function``
+      twelve released runs, which sign-off's              description, or state in the plan why     with mutants, sign-off
+      bench, gate-level runs and mutants use.             sign-off's bench, gate-level runs and     ``gatesim`` on the ECO
+      With the testbench of 69cadb1, a hold               mutants leave the hold to equivalence.    netlist
+      register that follows the flag passes
+      all twelve, and one that is never set
+      fails ``reg_reset`` alone, so mutants
+      of the hold survive and no gate-level
+      run of sign-off exercises the clear.
+H3    The two new paths from ``clk_core`` to    medium    ``g11-hold-paths`` must report hold and   ``make g11-hold-paths``,
+      ``clk_reg`` (the ID term into                       setup into ``s_axi_rdata[4]`` and into    sign-off ``slack`` and
+      ``s_axi_rdata[4]`` and the hold QN into             the chain link's SI in both modes, and    ``corners`` on the ECO
+      SI of ``u_regs.detector_value[76]``) are            the chain rule must weigh hold across     layout
+      not in the path report. Their hold at FF            clock branches as well as setup.
+      falls by 12.1 ps and 92.1 ps against
+      1.7 in the standalone sessions, which
+      read this class about 60 ps below the
+      flow's timer, so they are not settled
+      here.
+H4    The plan's text on timing and power.      low       Section 5 should say that its figures     \-
+                                                          carry the 5% derate and that the ID
+                                                          term has one core period, and section 6
+                                                          that the first ID gates switch with
+                                                          every read.
+H5    Router changes to held nets.              low       The limit of 41 rerouted nets is the      rebuild by ``make
+                                                          trial's count. The edit routes on the     g11-hold-layout``, sign-off
+                                                          whole database, no wire comparison        ``frozen`` and ``goals``
+                                                          names the three held nets, and a rebuild
+                                                          may move others. Two of them are SRAM
+                                                          inputs. The held nets that may change
+                                                          should be compared and named, as the
+                                                          ``csf_c3`` 1.6 ECO does.
+H6    The shared copy and the fault runs.       low       Release faults plant their patch in       ``make g11-hold-synth`` and
+                                                          ``build/g11_hold/rtl``, which synthesis,  ``g11-hold-equiv`` after an
+                                                          the equivalence job and sign-off read,    interrupted fault run
+                                                          and the copy's stamp hashes only the
+                                                          patches. A run started while a fault is
+                                                          planted, or after an interrupted one,
+                                                          takes the fault without notice. The
+                                                          copy's RTL content should be checked
+                                                          against the patches before those jobs.
+H7    Interface and specification text.         low       The register map of the interface         \-
+                                                          (section 4.2) gives ``ID`` as 0x43534601
+                                                          for every product, and the table of
+                                                          section 10 of the specification heads
+                                                          its column "at most" where the cycle is
+                                                          the earliest.
+H8    Reach against the start of the hold.      none      The hold starts in cycle n+3, 21, 34,     ``hold_boundary`` and the
+                                                          55 and 60 cycles ahead of the first       reach check
+                                                          output that the overrun can reach at
+                                                          ratios 1, 2, 4 and 8.
+H9    Each reset alone and the clears.          none      Only the core reset lifts the hold. A     ``hold_clear``,
+                                                          clear in the cycle of the set or 1 to 4   ``hold_reg_reset``,
+                                                          cycles later, a late clear and the        ``hold_restart`` and a run
+                                                          register reset keep it, and an overrun    of the review's clear
+                                                          after a core reset holds the first        offsets 0 to 4
+                                                          start.
+H10   Clock and chain of the hold register.     none      No gate lies on its branch in any mode,   own scan shift check on the
+                                                          and the chain follows its table.          ECO netlist
+H11   ID read path, equivalence and idle        none      The term is exactly the condition under   ``registers``, sign-off
+      power.                                              which 1.7 loads ``ID``. The idle ratio    ``equiv``, idle power check
+                                                          rises by 0.01 point at each corner.       of the ECO layout
+====  ========================================  ========  ========================================  ============================
+
+H1 is settled by 69cadb1. H2 and H3 must be settled before the ECO's release
+run, and H4 to H7 need text or a check.
+
+13.1 Outcome
+------------
+
+The findings were answered as the table gives, ahead of the build of the
+layout that sign-off judges (run 39), which rebuilt the trial's final DEF
+unchanged.
+
+====  ==========================================================================
+Id    Outcome
+====  ==========================================================================
+H1    Settled by the testbench patch, its make include and the seven release
+      faults (69cadb1): ``make g11-hold-bench`` passes on the 1.8 RTL and fails
+      on 1.7.
+H2    Open. Sign-off's bench keeps the twelve released runs, and the ECO's own
+      bench and its release faults carry the hold. Equivalence proves the ECO
+      netlist against synthesis of the patched RTL, but no gate-level run
+      exercises the hold, and the mutation draw put no mutant on the new
+      lines.
+H3    Read from sign-off's endpoint tables and added to section 5 of the plan:
+      hold into the next flop's scan input 11.0 ps at FF (39.2 ps in 1.7),
+      into ``s_axi_rdata[4]`` 59.9 ps.
+H4    Plan text corrected: the figures carry the 5% derate, the ID term has one
+      core period, and the first ID gates switch with every read.
+H5    The three nets are named in the plan, and sign-off's ``frozen`` and
+      ``goals`` bound the count at 41. No comparison of held wires runs in the
+      layout target.
+H6    Open, as for every patched copy of the project: a fault left planted by
+      an interrupted run is taken by the jobs that read the copy.
+H7    The register map gives ``ID`` as "by product", and the table of
+      specification section 10 heads its column "earliest".
+====  ==========================================================================
