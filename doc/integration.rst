@@ -593,3 +593,64 @@ straps are at the kit's largest width, 2.0 um, and fill their 6.4 um pitch
 with the rule's spacing, and a wider strap stops the grid generator
 (PDN-0107). The grade's views are built by ``make views`` under
 ``build/g11/build/csf/handoff/``.
+
+16 Release 1.8 of csf_g11
+=========================
+
+Release 1.8 is the 1.7 grade with ``out_valid`` held low from an input
+overrun to the next core reset and ``ID`` at 0x43534611 (interface,
+sections 4.4 and 6.1), made as a functional ECO on the finished 1.7 layout
+(*Overrun hold and ID of csf_g11 (ECO)*). Thirteen cells are added in free
+sites of the fill, and no 1.7 cell moves or goes. The table gives what
+changes for chip integration, from the ECO layout signed off in run 39.
+
+=======================================  ================================================
+Item                                     Change
+=======================================  ================================================
+``out_valid`` after an overrun           low from the third cycle after the overrun's
+                                         second sample to the next core reset. A
+                                         ``STATUS`` clear or a register reset alone does
+                                         not lift it. In 1.7 the output was not
+                                         specified and ``out_valid`` went on rising.
+``out_i``, ``out_q``, ``out_set``        unchanged: they take the pipeline's outputs,
+                                         which are not specified during the hold
+Recovery                                 a core reset by ``rst_core_n``, which keeps the
+                                         register settings, coefficient sets and the
+                                         register clock
+``ID``                                   0x43534611, in place of the block's 0x43534601
+Cells added                              13 (one scan flop, 12 gates), 1.5 um2
+Masks                                    every layer may change, since cells are added;
+                                         die, pins, pin order and placement of the 1.7
+                                         cells are kept
+Scan                                     chain 1 takes the hold register at position
+                                         738 and grows from 1,081 to 1,082 flops
+Power at the workload, SS                141.1 mW, as in 1.7
+Idle ratio, TT, SS and FF                9.0, 11.9 and 8.8%, as in 1.7
+=======================================  ================================================
+
+The slack at each port group, after the outside delays of section 2, is
+given below from the sign-off runs' endpoint tables of 1.7 (run 35) and 1.8
+(run 39), at the slow corner for setup and the fast corner for hold. The
+change at ``out_*`` is the extraction's, since ``out_valid``'s register and
+its port path are those of 1.7.
+
+====================================================  ================  ================
+Ports                                                 Setup, SS         Hold, FF
+                                                      1.7 / 1.8 (ps)    1.7 / 1.8 (ps)
+====================================================  ================  ================
+``in_valid``, ``in_i``, ``in_q``                      239.1 / 238.9     11.0 / 10.1
+``out_valid``, ``out_i``, ``out_q``, ``out_set``      215.9 / 216.1     48.8 / 49.7
+``out_valid`` alone                                   235.4 / 235.5     56.3 / 57.2
+``s_axi_*`` outputs                                   539.0 / 536.9     57.1 / 56.7
+``s_axi_*`` inputs                                    \-                24.0 / 24.4
+``reg_clk_phase``                                     210.0 / 210.1     60.8 / 60.5
+``gl_switch_ack``, ``gl_gain_req``, ``sym_strobe``    128.4 / 128.8     9.6 / 8.4
+``gl_switch_req``, ``gl_gain_ack``                    102.5 / 101.8     80.1 / 81.4
+====================================================  ================  ================
+
+Inside the block, the setup of ``out_valid``'s D input at SS falls from
+395.3 to 334.4 ps with the new gate and its wire, and its hold at FF rises
+from 38.3 to 53.1 ps. The hold register's D input has 592.2 ps of setup at
+SS and 36.5 ps of hold at FF. The drop, the feed points and the bump lattice
+are those of 1.7 (section 15). The views of release 1.8 are built by
+``make views`` under ``build/g11_hold/build/csf/handoff/``.

@@ -197,7 +197,7 @@ named read as 0.
 =======  ================  ======  ===========  ===========================================
 Offset   Name              Access  Reset        Fields
 =======  ================  ======  ===========  ===========================================
-0x000    ID                RO      0x43534601   product identifier (4.4)
+0x000    ID                RO      by product   product identifier (4.4)
 0x004    CTRL              RW      0x00000400   [0] ENABLE, [1] CLASS_OVERRIDE,
                                                 [7:4] CLASS_VALUE, [11:8] XFADE_SHIFT
 0x008    STATUS            RO/W1C  0x00000000   see 4.3

@@ -680,7 +680,7 @@ cycles after the hold has started. The table gives that margin at each
 ratio.
 
 =====  =======  ===============================  =============
-R      Latency  First reachable output, at most  Margin
+R      Latency  Earliest reachable output         Margin
 =====  =======  ===============================  =============
 1      27       n+24                             21 cycles
 2      40       n+37                             34 cycles

@@ -131,7 +131,7 @@ check reads.
 The table gives the slack of the paths that the ECO changes, against the
 grade's clock of 909 ps, from ``make g11-hold-paths`` on the 1.7 layout and
 on the trial layout of section 8. Setup is at SS and hold at FF, on the
-layouts' extracted parasitics, without the OCV derate of sign-off.
+layouts' extracted parasitics, with the flow's 5% derate.
 
 ================================================  ==========  ==========  ===========
 Path                                              1.7 (ps)    1.8 (ps)    change (ps)
@@ -150,10 +150,33 @@ hold, other sinks of the clock leaf               8.2         8.6         +0.4
 
 The nets of 1.7 that are routed again serve other loads too. Their worst
 setup at SS falls by up to 89 ps, to 75.8 ps on ``restart_edges[0]``'s QN at
-the least, and their worst hold at FF is 11.4 ps or more. The ID gates work
-on the register clock, with 1818 ps, and their worst path has 202.0 ps of
-setup. The repair stage (``eco/port_reset/repair.tcl``) found no new net or
-cell below the setup and hold margins, so it added nothing.
+the least, and their worst hold at FF is 11.4 ps or more. The ID term
+starts at ``core_request`` and ``restart_edges`` on ``clk_core`` and ends at
+``s_axi_rdata[4]`` on the register clock, so it has one core period, 909 ps,
+and its worst path has 202.0 ps of setup. The repair stage
+(``eco/port_reset/repair.tcl``) found no new net or cell below the setup
+and hold margins, so it added nothing.
+
+Two paths of the ECO cross from ``clk_core`` to the register clock and are
+read from the sign-off run's endpoint tables (run 39), which the table below
+gives against 1.7 (run 35): the ID term into ``s_axi_rdata[4]`` and the hold
+register's QN into the scan input of ``u_regs.detector_value[76]``, the next
+flop of chain 1.
+
+==============================================  ==========  ==========
+Path, sign-off                                  1.7 (ps)    1.8 (ps)
+==============================================  ==========  ==========
+setup into ``s_axi_rdata[4]``, SS               248.5       211.5
+hold into ``s_axi_rdata[4]``, FF                62.8        59.9
+hold into the SI of the next flop, FF, both     39.2        11.0
+modes
+==============================================  ==========  ==========
+
+The hold of the chain link falls by 28.2 ps, since the hold register's
+leaf is earlier than the register clock's leaf at that flop, and it stays
+above the layout's worst hold slack of 4.7 ps. The chain
+rule weighs the setup of the earlier flop only, and a later ECO should weigh
+the hold across clock branches too.
 
 6 Power
 =======
@@ -161,7 +184,9 @@ cell below the setup and hold margins, so it added nothing.
 The hold register sits on a leaf that runs in idle too, so its clock pin
 adds about one flop's clock power to the idle window. The hold and ID
 gates switch only at an overrun, a core reset or a read of ``ID``, and the
-``out_valid`` gate switches with ``out_valid`` under load. The idle ratio is
+``out_valid`` gate switches with ``out_valid`` under load. The first ID
+gates switch with the read address and state at every register read. The
+idle ratio is
 therefore expected to stay near the 1.7 figures (9.0, 11.9 and 8.8% at TT,
 SS and FF), and the sign-off's own power check measures it on the ECO
 layout.
@@ -182,7 +207,8 @@ Figure              Limit  Reason
 ``cells_moved``     0      no 1.7 cell moves
 ``nets_rerouted``   41     13 new nets, 24 nets of 1.7 with a new or moved pin,
                            the clock leaf, and three neighbours that the router
-                           moved in the trial
+                           moved in the trial (``_10894_``, ``_10923_`` and
+                           ``_12242_``, two of them SRAM inputs)
 ==================  =====  =====================================================
 
 8 Trial and targets of make
