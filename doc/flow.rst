@@ -575,3 +575,34 @@ repairs are the block's, and no stage needed another setting at 909 ps.
 (``BUMP_SHIFT_UM``) for the drop study of ``make g11-drop-moved``, which
 writes its feed points and a copy of the configuration under
 ``build/g11/trial``.
+
+18 Functional ECO of release 1.8 of csf_g11
+===========================================
+
+The grade's ECO runs in the copy ``build/g11_hold``, which holds the grade's
+patched sources with the ECO's patches applied after them, and takes the
+grade's make parameters. The scripts of releases 1.5 and 1.6 serve it by
+parameters, as the table gives.
+
+=====================================  ===============================================
+Script                                 Use in the grade's ECO
+=====================================  ===============================================
+``eco/g11_overrun_hold/edit.tcl``      the ECO's own edit: cells by the register
+                                       records, fill taken for each cell, the hold
+                                       register on ``overrun_flag``'s leaf and on a
+                                       chain, the new and changed nets routed
+``eco/port_reset/fill.tcl``            the nearest run of fill wide enough for a cell
+``eco/port_reset/repair.tcl``          repair on the new nets alone, with
+                                       ``ECO_PREFIX=g11_eco`` and
+                                       ``ECO_REGISTER=overrun_hold*``
+``eco/c3_overrun_hold/paths.tcl``      the path report, with ``ECO_PREFIX`` and the
+                                       hold register's leaf in ``PATHS_LEAF``
+``eco/c3_overrun_hold/picture.tcl``    the picture, with ``ECO_PREFIX``
+=====================================  ===============================================
+
+With the parameters unset, the scripts act as in their own releases, and the
+1.5 layout rebuilt byte for byte after the change (run 38). The grade's
+finish stage then fills the layout and writes the GDS in the copy. The
+placement check reads the ECO's finished DEF, wires included, and the other
+own checks take the grade's placed DEF for the starting utilization and the
+ECO's chain table.

@@ -38,7 +38,8 @@ Release  Design   Change                                          Commit   Run
 ============================
 
 Release 1.5 of the block, release 1.6 of the derivative and release 1.7 of
-the speed grade are the current releases. The README gives their figures
+the speed grade are the current releases, and release 1.8 of the grade is
+in preparation (section 1.4). The README gives their figures
 against the targets that every release shares. This section gives the
 targets that belong to one of them only, and the detail of their open items.
 The 1.4 derivative's table is in section 2.
@@ -273,6 +274,54 @@ unless the row says otherwise.
   (run 30). That register is a sink of the register clock leaf that
   ``port_open`` joined, which the repair may not touch.
 
+
+1.4 Release 1.8 of csf_g11, in preparation
+-------------------------------------------
+
+Release 1.8 of the grade holds ``out_valid`` low from an input overrun to
+the next core reset and reads ``ID`` 0x43534611 (interface, sections 4.4 and
+6.1). It is a functional ECO on the finished 1.7 layout (*Overrun hold and
+ID of csf_g11 (ECO)*) that adds 13 cells in free sites and moves or removes
+none. On the working build at commit 0d2aab9 it passed sign-off, its release
+run with 19 of 19 faults caught, every own check and its views (run 39).
+The whole sign-off of the eight layouts and the release run from one clean
+clone are still to be made, so 1.8 is not yet released. The targets that
+belong to it alone are given below, from run 39.
+
+=================================  ========  ===================================
+Target                             Limit     Result
+=================================  ========  ===================================
+Frozen ports, pins, pin order,     none      0 changes
+outline and placement of 1.7
+Cells added                        13        13
+Cells removed and moved            0         0 and 0
+Nets rerouted                      41        41
+Hold cases on the 1.8 RTL          pass      12 runs pass, 17 overruns within
+                                             reach
+Hold cases on the 1.7 RTL          fail      9 of 12 runs and the reach check
+                                             fail
+Hold start ahead of reach          n+3       21 cycles ahead at ratio 1
+Random starts, outputs held        none      0 of 3,000 on 1.7 and on 1.8
+without an overrun
+=================================  ========  ===================================
+
+1.4.1 Open items
+~~~~~~~~~~~~~~~~
+
+* The release run from one clean clone, with the whole sign-off of all
+  eight layouts and the views of all eight, is open.
+* No gate-level run exercises the hold, and the mutation draw put no
+  mutant on the ECO's lines, so the ECO's bench and its release faults
+  stand in (design review, finding H2).
+* The layout target compares no held wires. The router moved three
+  neighbour nets in the trial, and sign-off bounds the count at 41
+  (finding H5).
+* A fault left planted by an interrupted fault run is taken by the jobs
+  that read the patched copy (finding H6).
+* The hold of the scan link into ``u_regs.detector_value[76]`` fell from
+  39.2 to 11.0 ps at FF, since the chain rule weighs setup only.
+* The fill runs pin the fill's timing to the block's cycles, which the
+  specification does not give (testbench README, section 12).
 
 2 Release 1.4, spare cells in csf_c3
 =====================================

@@ -32,7 +32,8 @@ were committed as 918b05d to 7d1cfa5. From run 32 on, they are those of the
 metal-only ECO layout of release 1.6 of csf_c3, whose changes were committed
 as 20301a8 to 7fd1cfa. From run 34 on, they are those of the speed grade
 csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d. Run 38
-gives the flow's figures of the grade's overrun hold ECO for release 1.8.
+gives the flow's figures of the grade's overrun hold ECO for release 1.8,
+and run 39 its sign-off figures.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -75,6 +76,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 36   release 1.7 (PASS)            +26.9      0       +4.7       0           0      6,849        a660194
 37   seven layouts of 1.7 (PASS)   +26.9      0       +4.7       0           0      6,849        e614e04
 38   ECO trial, csf_g11 hold       +20.6      0       +5.3       0           0      6,851        5eeeced
+39   ECO sign-off, csf_g11 (PASS)  +26.9      0       +4.7       0           0      6,851        0d2aab9
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -164,4 +166,7 @@ The records are these:
   release 1.7 and their views on one clean clone;
 * ``38_g11_overrun_hold_trial.rst``, the trial of the grade's overrun hold
   ECO for its plan: the edit, the paths and the first checks;
+* ``39_g11_overrun_hold_signoff.rst``, the sign-off, release run with its
+  faults, views and bench of the grade's overrun hold ECO on the working
+  build;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

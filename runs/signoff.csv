@@ -77,6 +77,25 @@ csf_g11,setup_slack_ns,0.026866
 csf_g11,synth_cells,38919
 csf_g11,timed_endpoints,37170
 csf_g11,wire_length_um,235296
+csf_g11_overrun_hold,bench_cycles_per_output_bw100,8
+csf_g11_overrun_hold,bench_cycles_per_output_bw20,32
+csf_g11_overrun_hold,bench_idle_end_ns,6876
+csf_g11_overrun_hold,bench_idle_start_ns,4272.4
+csf_g11_overrun_hold,bench_load_end_ns,4090.4
+csf_g11_overrun_hold,bench_load_start_ns,1469.7
+csf_g11_overrun_hold,cell_area_um2,6850.75
+csf_g11_overrun_hold,core_area_um2,19105.6
+csf_g11_overrun_hold,die_area_um2,19719.2
+csf_g11_overrun_hold,excepted_endpoints,28
+csf_g11_overrun_hold,exceptions,8
+csf_g11_overrun_hold,hold_slack_ns,0.004719
+csf_g11_overrun_hold,max_delays_ns,10.909
+csf_g11_overrun_hold,period_ns,0.909
+csf_g11_overrun_hold,power_mw,141.129
+csf_g11_overrun_hold,setup_slack_ns,0.026866
+csf_g11_overrun_hold,synth_cells,39182
+csf_g11_overrun_hold,timed_endpoints,37174
+csf_g11_overrun_hold,wire_length_um,235950
 csf_leakage,bench_cycles_per_output_bw100,8
 csf_leakage,bench_cycles_per_output_bw20,32
 csf_leakage,bench_idle_end_ns,7040
