@@ -1881,9 +1881,10 @@ H1    Settled by the testbench patch, its make include and the seven release
       on 1.7.
 H2    Open. Sign-off's bench keeps the twelve released runs, and the ECO's own
       bench and its release faults carry the hold. Equivalence proves the ECO
-      netlist against synthesis of the patched RTL, but no gate-level run
-      exercises the hold, and the mutation draw put no mutant on the new
-      lines.
+      netlist against synthesis of the patched RTL. Sign-off's gate-level
+      runs do not exercise the hold, and the mutation draw put no mutant on
+      the new lines. The ECO's hold runs passed on the routed netlist in an
+      own run (run 39).
 H3    Read from sign-off's endpoint tables and added to section 5 of the plan:
       hold into the next flop's scan input 11.0 ps at FF (39.2 ps in 1.7),
       into ``s_axi_rdata[4]`` 59.9 ps.

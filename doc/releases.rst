@@ -310,9 +310,11 @@ without an overrun
 
 * The release run from one clean clone, with the whole sign-off of all
   eight layouts and the views of all eight, is open.
-* No gate-level run exercises the hold, and the mutation draw put no
-  mutant on the ECO's lines, so the ECO's bench and its release faults
-  stand in (design review, finding H2).
+* Sign-off's gate-level runs do not exercise the hold, and the mutation
+  draw put no mutant on the ECO's lines, so the ECO's bench and its release
+  faults stand in (design review, finding H2). The hold runs passed on the
+  routed netlist in an own run (run 39), in which ``fill_strobe`` was
+  stopped at 30 minutes and ``port_reset_tb`` did not run.
 * The layout target compares no held wires. The router moved three
   neighbour nets in the trial, and sign-off bounds the count at 41
   (finding H5).

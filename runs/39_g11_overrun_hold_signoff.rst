@@ -104,11 +104,24 @@ overruns of 1.8 and failed on all 17 of 1.7. The random-start sweep of
 3,000 seeds held no output after the first core reset on either release
 (testbench README, section 12).
 
+After the run, the same target ran on the routed netlist of the ECO
+(``G11_HOLD_BENCH_RTL`` naming a folder that holds the finished
+``csf.v``), with the kit's cell models, under a limit of 30 minutes. The
+five hold runs, ``registers``, ``core_reset``, ``reg_reset``, ``phase`` and
+``fill_edges`` passed, and the reach check passed on their 17 overruns::
+
+    REACH PASS 17 overruns, no output marked valid at or beyond the first that each could reach
+
+``fill_strobe`` was still running at the limit and was stopped, so it did
+not pass, and the directed case of the register port reset did not run.
+
 5 Not run or open
 =================
 
 * The whole sign-off of the eight layouts on one clean clone, the release
   run there and the views of all eight.
-* No gate-level run exercises the hold, and sign-off's mutants do not reach
-  its lines (design review, finding H2).
+* Sign-off's gate-level runs do not exercise the hold, and its mutants do
+  not reach its lines (design review, finding H2). The hold runs passed on
+  the routed netlist in the own run of section 4, where ``fill_strobe`` was
+  stopped at its time limit and ``port_reset_tb`` did not run.
 * The held wires are not compared in the layout target (finding H5).

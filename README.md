@@ -93,7 +93,7 @@ Each item names the release under whose section the release history gives the de
 ### csf_g11
 - `ID` reads the block's value (1.7), fixed in 1.8 (0x43534611).
 - Release 1.8 is signed off on the working build only; its release run from one clean clone with all eight layouts is open (1.8, run 39).
-- No gate-level run exercises the 1.8 hold, and sign-off's mutants miss its lines (1.8, design review H2).
+- Sign-off's gate-level runs do not exercise the 1.8 hold and its mutants miss its lines; the hold runs pass on the routed netlist in an own run (1.8, run 39, design review H2).
 - The 1.8 layout target compares no held wires; sign-off bounds the rerouted nets at 41 (1.8, design review H5).
 - A fault left planted by an interrupted fault run is taken by jobs that read a patched copy (1.8, design review H6).
 - The 1.8 scan link into `detector_value[76]` keeps 11.0 ps of hold at FF, down from 39.2 ps (1.8, run 39).
