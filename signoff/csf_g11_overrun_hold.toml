@@ -149,6 +149,17 @@ says    = "FAIL"
 needs   = ["build/g11_hold/build/csf/7_finish/csf.def"]
 release = true
 
+# A held net of 1.7 that the router moved, which the goal's count alone
+# would not name
+[[fault]]
+name    = "g11_hold_held_wire_moved"
+build   = "python3 tests/faults/damage_layout.py move-held-wire build/g11_hold/build/csf/7_finish/csf.def build/g11_hold/build/csf/6_edit/nets.txt"
+command = "make g11-hold-check-wires"
+says    = "FAIL"
+needs   = ["build/g11/build/csf/7_finish/csf.def", "build/g11_hold/build/csf/7_finish/csf.def",
+           "build/g11_hold/build/csf/6_edit/nets.txt"]
+release = true
+
 [[fault]]
 name    = "g11_hold_skew_without_tree"
 build   = "cp build/g11/build/csf/4_place/csf.def build/g11_hold/build/csf/7_finish/csf.def"

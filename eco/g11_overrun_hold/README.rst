@@ -211,6 +211,12 @@ Figure              Limit  Reason
                            ``_12242_``, two of them SRAM inputs)
 ==================  =====  =====================================================
 
+The goal bounds the count of rerouted nets, and the frozen table keeps the
+cells, but neither names the nets. ``make g11-hold-check-wires``, one of the
+ECO's own checks, fails unless every net of the 1.7 layout outside the
+edit's 38 nets and the three neighbours above keeps its entry of the DEF's
+``NETS`` section, wires included (``held_wires.py``).
+
 8 Trial and targets of make
 ===========================
 

@@ -153,9 +153,26 @@ g11-hold-check-floorplan: $(G11_HOLD)/design.json
 	cd $(G11_HOLD) && PLACED_DEF=build/$(DESIGN)/7_finish/csf.def SCAN_CHAINS=build/$(DESIGN)/6_edit/scan_chains.tsv \
 	    $(CHECK_RUN) flow/check_placed.tcl
 
+# Every net of the 1.7 layout that the edit does not route keeps its wires,
+# except the neighbours that the plan lets the router move (section 7 of the
+# plan). Sign-off's frozen check keeps the cells, and its goal bounds the
+# count of rerouted nets, but neither names the nets.
+G11_HOLD_NEIGHBOURS := _10894_ _10923_ _12242_
+G11_HOLD_WIRES      := $(G11_HOLD_BUILD)/checks/wires
+
+g11-hold-check-wires: $(G11_HOLD)/design.json
+	@for file in $(G11_HOLD_START)/csf.def $(G11_HOLD_FINISH)/csf.def $(G11_HOLD_EDIT)/nets.txt; do \
+	    test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(G11_HOLD_WIRES)
+	@printf '%s\n' $(G11_HOLD_NEIGHBOURS) > $(G11_HOLD_WIRES)/neighbours.txt
+	python3 $(G11_HOLD_ECO)/held_wires.py $(G11_HOLD_START)/csf.def $(G11_HOLD_FINISH)/csf.def \
+	    $(G11_HOLD_EDIT)/nets.txt $(G11_HOLD_WIRES)/neighbours.txt $(G11_HOLD_WIRES)/report.txt
+
 g11-hold-checks: $(G11_HOLD)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory g11-hold-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory g11-hold-check-wires || status=1; \
 	$(G11_HOLD_MAKE) checks $(G11_HOLD_CHECK_ARGS) || status=1; \
 	exit $$status
 

@@ -213,11 +213,30 @@ def light_path_nets(text, table, start_def, final_def):
     return text
 
 
+# The first routed net outside a list of nets takes its first wire one metal
+# higher, as a router that moved a held net would leave it.
+def move_held_wire(text, nets_file):
+    listed = set(Path(nets_file).read_text().split())
+    section = re.search(r"^NETS \d+ ;$.*?^END NETS$", text, re.M | re.S)
+    if not section:
+        sys.exit("damage_layout: no NETS section")
+    for entry in re.finditer(r"^\s+- (\S+) .*?;$", section.group(0), re.M | re.S):
+        if entry.group(1) in listed:
+            continue
+        moved, count = re.subn(r"\+ ROUTED M(\d) ", lambda match: f"+ ROUTED M{int(match.group(1)) + 1} ",
+                               entry.group(0), count=1)
+        if count:
+            begin = section.start() + entry.start()
+            print(f"damage_layout: the first wire of {entry.group(1)} moved one metal up")
+            return text[:begin] + moved + text[begin + len(entry.group(0)):]
+    sys.exit("damage_layout: no routed net outside the list")
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: damage_layout.py keep-hold|all-slvt|rotate-macro|move-clock-pin|swap-clock-buffer DEF, "
                  "faster-path-cell DEF SLACK_TABLE START_DEF, light-path-nets SPEF SLACK_TABLE START_DEF DEF, "
-                 "tie-si NETLIST CHAIN_TABLE CHAIN POSITION, or remove-island DEF ISLAND")
+                 "tie-si NETLIST CHAIN_TABLE CHAIN POSITION, remove-island DEF ISLAND, or move-held-wire DEF NETS")
     action, path = sys.argv[1], Path(sys.argv[2])
     text = path.read_text()
     if action == "keep-hold":
@@ -236,6 +255,8 @@ def main():
         text = light_path_nets(text, *sys.argv[3:6])
     elif action == "tie-si" and len(sys.argv) == 6:
         text = tie_scan_input(text, *sys.argv[3:6])
+    elif action == "move-held-wire" and len(sys.argv) == 4:
+        text = move_held_wire(text, sys.argv[3])
     elif action == "remove-island" and len(sys.argv) == 4:
         text = remove_island(text, sys.argv[3])
     else:
