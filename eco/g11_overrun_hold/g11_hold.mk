@@ -48,12 +48,35 @@ $(G11_HOLD)/design.json: $(G11_HOLD)/copy.sha256 $(G11)/design.json
 	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11_HOLD)/$$link; done
 	@sed -e 's#"$(G11)/#"$(G11_HOLD)/#g' $(G11)/design.json > $@
 
+# The copy's stamps hash its sources and patches, not the copy's own files,
+# so a fault planted in the copy and left there by an interrupted run would
+# reach synthesis, the equivalence job and sign-off without notice. Before
+# those jobs the copy's RTL and testbench are compared with a scratch copy
+# made from the released files and all eight patches; any difference fails.
+# A fault planted in the released files reaches both and passes, as it must.
+G11_HOLD_ALL_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch \
+                       eco/port_reset/tb.patch $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch $(G11_HOLD_PATCHES)
+
+.PHONY: g11-hold-intact
+
+g11-hold-intact: $(G11_HOLD)/design.json
+	@scratch=$$(mktemp -d); trap 'rm -rf $$scratch' EXIT; \
+	mkdir -p $$scratch/tb && cp -r rtl $$scratch/rtl && cp tb/*.sv tb/bench.f $$scratch/tb/ && \
+	cp -r tb/proofs $$scratch/tb/ && \
+	(cd $$scratch && for patch in $(G11_HOLD_ALL_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done) || { echo "FAIL: the patches do not apply to the released RTL and testbench"; exit 1; }; \
+	if ! diff -rq $$scratch/rtl $(G11_HOLD)/rtl || ! diff -rq $$scratch/tb $(G11_HOLD)/tb; then \
+	    echo "FAIL: $(G11_HOLD) differs from the released files with its patches; remove $(G11_HOLD)/design.json to make it again"; \
+	    exit 1; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
 
 # The netlist against which sign-off proves the ECO
-g11-hold-synth: $(G11_HOLD)/design.json
+g11-hold-synth: $(G11_HOLD)/design.json g11-hold-intact
 	@$(G11_HOLD_MAKE) synth
 
 # ------------------------------------------------------------------------------
@@ -137,7 +160,7 @@ doc/g11_overrun_hold.png: $(G11_HOLD_FINISH)/csf.def eco/c3_overrun_hold/picture
 # Function, checks, sign-off and views of the ECO
 # ------------------------------------------------------------------------------
 
-g11-hold-function: $(G11_HOLD)/design.json
+g11-hold-function: $(G11_HOLD)/design.json g11-hold-intact
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11_overrun_hold.toml -j $(THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/g11_hold_function
 
@@ -180,10 +203,10 @@ g11-hold-check-%: $(G11_HOLD)/design.json
 	@$(G11_HOLD_MAKE) check-$* $(G11_HOLD_CHECK_ARGS)
 
 # The project's equivalence job on the ECO's finished netlist
-g11-hold-equiv: $(G11_HOLD)/design.json
+g11-hold-equiv: $(G11_HOLD)/design.json g11-hold-intact
 	@$(G11_HOLD_MAKE) -o build/$(DESIGN)/7_finish/csf.v equiv EQUIV_NETLIST=build/$(DESIGN)/7_finish/csf.v
 
-g11-hold-signoff: g11-hold-layout signoff/$(DESIGN)_g11.power.toml
+g11-hold-signoff: g11-hold-intact g11-hold-layout signoff/$(DESIGN)_g11.power.toml
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11_overrun_hold.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory g11-hold-checks || status=1; \
