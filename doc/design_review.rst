@@ -1891,10 +1891,19 @@ H3    Read from sign-off's endpoint tables and added to section 5 of the plan:
 H4    Plan text corrected: the figures carry the 5% derate, the ID term has one
       core period, and the first ID gates switch with every read.
 H5    The three nets are named in the plan, and sign-off's ``frozen`` and
-      ``goals`` bound the count at 41. No comparison of held wires runs in the
-      layout target.
-H6    Open, as for every patched copy of the project: a fault left planted by
-      an interrupted run is taken by the jobs that read the copy.
+      ``goals`` bound the count at 41. After release 1.8 (0d6b159), the own
+      check ``make g11-hold-check-wires`` fails unless every 1.7 net outside
+      the edit's 38 and the three named neighbours keeps its DEF entry, wires
+      included. It passes on the 1.8 layout with 41 nets changed, and fails
+      when one held net's first wire moves a metal up (release fault
+      ``g11_hold_held_wire_moved``).
+H6    Settled for the ECO's copy after release 1.8 (ed59a53): synthesis, the
+      equivalence job, sign-off and the function run first compare the copy
+      with one made afresh from the released files and all eight patches, and
+      fail on any difference. With the never-set fault planted in the copy,
+      ``make g11-hold-synth`` failed; with it removed, it passed. The five
+      other patched copies (those of 1.1, 1.5, csf_c3, its 1.6 ECO and the
+      grade) keep the weakness.
 H7    The register map gives ``ID`` as "by product", and the table of
       specification section 10 heads its column "earliest".
 ====  ==========================================================================
