@@ -348,3 +348,25 @@ start and 60.3% routed, skew 26.8 ps (SS) and 41.9 ps (FF), insertion
 1.68%, SLVT 5.2%, idle over full load 12.0%, 14.4% and 11.8% at the typical,
 slow and fast corners, 0 chains failing, 0 unknown cycles, 0 errors from an
 unknown start, 0 swap faults and 0 slack faults.
+
+14 ECO of csf_g11 1.8
+=====================
+
+``make g11-hold-checks`` runs the checks of section 1 on the ECO's layout
+in the copy under ``build/g11_hold``, with the grade's outline and placement
+for the starting utilization and the ECO's chain table, the placement check
+on the finished layout, and one check of the ECO itself, which the table
+lists. It was added after release 1.8 (0d6b159).
+
+=========================  ==============================  ==========  =================================  ================================
+Target                     Figure                          Limit       Input                              Seen to fail on
+=========================  ==============================  ==========  =================================  ================================
+``g11-hold-check-wires``   1.7 nets outside the edit's     0           final DEFs of 1.7 and 1.8, the     a DEF copy in which the first
+                           net list and the plan's three               edit's net list, the plan's        wire of one held net moves one
+                           neighbours whose DEF entry                  neighbours                         metal up (1 net)
+                           changed
+=========================  ==============================  ==========  =================================  ================================
+
+On the 1.8 layout of run 39 it passes with 41 nets changed: the edit's 38,
+of which 13 are new, and the three neighbours. ``signoff/csf_g11_overrun_hold.toml``
+replays the bad input as the release fault ``g11_hold_held_wire_moved``.
