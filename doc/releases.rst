@@ -13,13 +13,17 @@ and release 1.5 is an ECO on the 1.2 layout. Releases 1.3 and 1.4 are those
 of the three-column derivative csf_c3, which is laid out by the block's own
 flow scripts in an outline of its own, and release 1.6 is a metal-only ECO
 on the 1.4 derivative. Release 1.7 is the speed grade csf_g11, the 1.5
-block laid out again from synthesis at 1.1 GHz in the block's die and pins.
+block laid out again from synthesis at 1.1 GHz in the block's die and pins,
+and release 1.8 is a functional ECO on the finished 1.7 layout.
 The table lists each release with its release run and the commit that the
 run built.
 
 =======  =======  ==============================================  =======  ======
 Release  Design   Change                                          Commit   Run
 =======  =======  ==============================================  =======  ======
+1.8      csf_g11  ``out_valid`` held low after an overrun and     edd39cb  40
+                  the grade's own ``ID``, a functional ECO on
+                  the 1.7 layout
 1.7      csf_g11  the block at 1.1 GHz, laid out again in its     a660194  36
                   die and pins
 1.6      csf_c3   ``out_valid`` held low after an overrun, in     cc23646  33
@@ -34,15 +38,15 @@ Release  Design   Change                                          Commit   Run
 =======  =======  ==============================================  =======  ======
 
 
-1 Releases 1.5, 1.6 and 1.7
-============================
+1 Releases 1.5 to 1.8
+======================
 
-Release 1.5 of the block, release 1.6 of the derivative and release 1.7 of
-the speed grade are the current releases, and release 1.8 of the grade is
-in preparation (section 1.4). The README gives their figures
-against the targets that every release shares. This section gives the
-targets that belong to one of them only, and the detail of their open items.
-The 1.4 derivative's table is in section 2.
+Release 1.5 of the block, release 1.6 of the derivative and release 1.8 of
+the speed grade (section 1.4) are the current releases. The README gives
+their figures against the targets that every release shares. This section
+gives the targets that belong to one of them only, the figures of release
+1.7, which 1.8 replaces, and the detail of the open items. The 1.4
+derivative's table is in section 2.
 
 
 1.1 Release 1.7, the speed grade csf_g11
@@ -87,18 +91,49 @@ unless the row says otherwise.
 | moved 25 um                    |                        |                                  | 35                           |
 +--------------------------------+------------------------+----------------------------------+------------------------------+
 
+Release 1.8 replaced the 1.7 column of the README. The figures of 1.7
+against the targets that every release shares are these, from run 36 unless
+the row says otherwise.
+
+=========================================  ==============================  ==================================
+Target                                     Limit                           csf_g11 1.7, run 36
+=========================================  ==============================  ==================================
+Setup slack, SS, both modes                0 ps or more                    +26.9 ps
+Hold slack, SS, TT and FF                  0 ps or more                    +17.1, +10.3, +4.7 ps
+Skew, SS and FF                            80 ps                           31.3 and 47.3 ps
+Insertion, clk_core and clk_reg            350 and 420 ps                  292.6 and 289.5 ps
+Hold buffers, of cell area                 under 10%                       0.75%
+Idle ratio, TT, SS and FF                  15%                             9.0, 11.9, 8.8%
+SLVT cells                                 32%                             9.4%
+Static drop per rail, SS                   3%                              2.78% VDD, 2.44% VSS
+Power at the workload, SS                  none                            141.1 mW (126.4 mW SRAMs)
+Cells                                      80,000                          38,919 synthesized, 42,804 placed
+Utilization at the start                   54%                             53.9% (run 35)
+Die area, um2                              19,719 to 19,720                19,719.2
+Scan chains failing, of 8                  none                            0
+Unknown control-output cycles after reset  none                            0
+Gate-level runs                            pass                            24 of 24
+Equivalence of the layout                  proved                          8,655 registers, 81 outputs
+Equivalence job, finished netlist          proved                          proved (run 35)
+Cycles per output, 100 and 20 MHz          8 and 32                        8.0 and 32.0
+Coverage, lines and branches               90%                             100% and 98.5%
+Mutants caught, all and control            85% and 70%                     100% and 90%
+Release faults caught                      all                             16 of 16
+Router, DRC and LVS                        clean                           0 violations, pass
+=========================================  ==============================  ==================================
+
 1.1.1 Open items
 ~~~~~~~~~~~~~~~~
 
 - The whole sign-off of all seven layouts on one clean clone
   (``make signoff SIGNOFF_ARGS=--record``) and ``make views`` of all seven
-  were not run for this release, because run 36 ended before them. The six
-  earlier configurations were last signed off together in run 33 (commit
-  cc23646), and their final DEFs rebuilt identical after the flow's changes
-  (runs 34 and 36).
+  were not run for this release, because run 36 ended before them. They
+  ran after it, on a clean clone of e614e04 (run 37): all seven passed with
+  every own check, and every final DEF rebuilt identical.
 - ``ID`` reads the block's value in the grade, because the released
   testbench checks it, so software cannot tell the grade from the block
   through the register port (design review, section 12, finding G7).
+  Release 1.8 reads 0x43534611.
 - The drop leaves 1.4 mV of VDD's 3% share with the bumps on the analysed
   lattice, and reads 3.43% with the lattice moved 25 um (run 35). The M8 and
   M9 straps are at the kit's largest width, so the grid cannot take that
@@ -116,6 +151,8 @@ unless the row says otherwise.
   and a fill delay up to eight cycles short is masked at the ports. The
   testbench's reset task lets the block take samples after the reset while
   the input stays enabled, which the epoch does not count.
+  Release 1.8's runs take ratio 4 and catch the eight-cycle case (section
+  1.4).
 - The idle power check reads the idle window's activity file after the load
   window's, and a pin that the second file lacks keeps the first file's
   activity. Its idle annotation count is therefore not independent of the
@@ -275,18 +312,23 @@ unless the row says otherwise.
   ``port_open`` joined, which the repair may not touch.
 
 
-1.4 Release 1.8 of csf_g11, in preparation
--------------------------------------------
+1.4 Release 1.8 of csf_g11, output hold and ID
+-----------------------------------------------
 
 Release 1.8 of the grade holds ``out_valid`` low from an input overrun to
 the next core reset and reads ``ID`` 0x43534611 (interface, sections 4.4 and
 6.1). It is a functional ECO on the finished 1.7 layout (*Overrun hold and
 ID of csf_g11 (ECO)*) that adds 13 cells in free sites and moves or removes
-none. On the working build at commit 0d2aab9 it passed sign-off, its release
-run with 19 of 19 faults caught, every own check and its views (run 39).
-The whole sign-off of the eight layouts and the release run from one clean
-clone are still to be made, so 1.8 is not yet released. The targets that
-belong to it alone are given below, from run 39.
+none. On one clean clone of commit edd39cb, ``make signoff
+SIGNOFF_ARGS=--record`` gave **SIGNOFF PASS** on all eight configurations
+with every own check passing on every layout (10,324 s), and every final DEF
+rebuilt identical. ``signoff run signoff/csf_g11_overrun_hold.toml
+--release`` then gave **SIGNOFF PASS** with 19 of 19 faults caught (1,130 s),
+and ``make views`` built and checked the views of all eight (309 s, run 40).
+CI passed 30 of 30 steps on a clean clone of 4e35dca in 1,094 s. After the
+release, the held-wire check and the copy comparison were added (run 41),
+and the release run on the working build then caught 20 of 20 faults. The
+targets that belong to 1.8 alone are given below, from runs 39 and 40.
 
 =================================  ========  ===================================
 Target                             Limit     Result
@@ -308,18 +350,15 @@ without an overrun
 1.4.1 Open items
 ~~~~~~~~~~~~~~~~
 
-* The release run from one clean clone, with the whole sign-off of all
-  eight layouts and the views of all eight, is open.
 * Sign-off's gate-level runs do not exercise the hold, and the mutation
   draw put no mutant on the ECO's lines, so the ECO's bench and its release
   faults stand in (design review, finding H2). The hold runs passed on the
-  routed netlist in an own run (run 39), in which ``fill_strobe`` was
-  stopped at 30 minutes and ``port_reset_tb`` did not run.
-* The layout target compares no held wires. The router moved three
-  neighbour nets in the trial, and sign-off bounds the count at 41
-  (finding H5).
-* A fault left planted by an interrupted fault run is taken by the jobs
-  that read the patched copy (finding H6).
+  routed netlist in an own run (run 39), and ``fill_strobe`` passed there in
+  3,018 s (run 41). ``port_reset_tb`` forces registers by their RTL names
+  and cannot run on a netlist.
+* The five other patched copies of the project take a fault left planted
+  in them by an interrupted run; the 1.8 copy is compared before use from
+  ed59a53 (finding H6).
 * The hold of the scan link into ``u_regs.detector_value[76]`` fell from
   39.2 to 11.0 ps at FF, since the chain rule weighs setup only.
 * The fill runs pin the fill's timing to the block's cycles, which the

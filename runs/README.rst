@@ -33,7 +33,8 @@ metal-only ECO layout of release 1.6 of csf_c3, whose changes were committed
 as 20301a8 to 7fd1cfa. From run 34 on, they are those of the speed grade
 csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d. Run 38
 gives the flow's figures of the grade's overrun hold ECO for release 1.8,
-and run 39 its sign-off figures.
+run 39 its sign-off figures, run 40 its release run and run 41 the checks
+added after it.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -77,6 +78,8 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 37   seven layouts of 1.7 (PASS)   +26.9      0       +4.7       0           0      6,849        e614e04
 38   ECO trial, csf_g11 hold       +20.6      0       +5.3       0           0      6,851        5eeeced
 39   ECO sign-off, csf_g11 (PASS)  +26.9      0       +4.7       0           0      6,851        0d2aab9
+40   release 1.8 (PASS)            +26.9      0       +4.7       0           0      6,851        edd39cb
+41   1.8 checks after release      +26.9      0       +4.7       0           0      6,851        4e35dca
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -169,4 +172,10 @@ The records are these:
 * ``39_g11_overrun_hold_signoff.rst``, the sign-off, release run with its
   faults, views and bench of the grade's overrun hold ECO on the working
   build;
+* ``40_release_1_8.rst``, the whole sign-off of the eight layouts, the
+  release run of version 1.8 of csf_g11 and the hand-off views on one clean
+  clone, with CI's wall time;
+* ``41_g11_hold_after_release.rst``, the held-wire check, the patched
+  copy's comparison and the gate-level ``fill_strobe`` run of the 1.8 ECO,
+  added after its release run;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

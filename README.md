@@ -24,37 +24,34 @@ block on the chip.
 
 The table gives the specification's targets against the current release of
 each product. Each column names its release run, which gave **SIGNOFF PASS**
-with every own check passing. Release 1.8 of `csf_g11`, the output hold after
-an overrun and its own `ID` as a functional ECO on the 1.7 layout
-([plan](eco/g11_overrun_hold/README.rst)), passed sign-off, its release
-faults and every own check on the working build (run 39, commit 0d2aab9).
-Its release run from one clean clone with all eight layouts is still to be
-made, so 1.7 stays the grade's released column.
+with every own check passing. Release 1.8 of `csf_g11` holds the output low
+after an input overrun and reads its own `ID`, as a functional ECO on the
+1.7 layout ([plan](eco/g11_overrun_hold/README.rst)).
 
-| Target | Limit | csf 1.5, run 31 | csf_c3 1.6, run 33 | csf_g11 1.7, run 36 | csf_g11 1.8, run 39 (working build) |
-|---|---|---|---|---|---|
-| Setup slack, SS, both modes | 0 ps or more | +14.3 ps | +14.4 ps | +26.9 ps | +26.9 ps |
-| Hold slack, SS, TT and FF | 0 ps or more | +24.5, +15.0, +7.8 ps (shift) | +22.4, +14.2, +7.7 ps | +17.1, +10.3, +4.7 ps | +17.1, +10.3, +4.7 ps |
-| Skew, SS and FF | 80 ps | 25.5 and 50.3 ps | 24.5 and 42.9 ps | 31.3 and 47.3 ps | 31.3 and 47.3 ps |
-| Insertion, clk_core and clk_reg | 350 and 420 ps | 286.1 and 284.0 ps | 275.6 and 270.1 ps | 292.6 and 289.5 ps | 292.6 and 289.6 ps |
-| Hold buffers, of cell area | under 10% | 1.44% | 1.49% | 0.75% | 0.75% |
-| Idle ratio, TT, SS and FF | 15% | 8.7, 10.9, 8.6% | 11.4, 13.8, 11.3% | 9.0, 11.9, 8.8% | 9.0, 11.9, 8.8% |
-| SLVT cells | 32% | 4.6% | 4.7% | 9.4% | 9.4% |
-| Static drop per rail, SS | 3% | 2.53% VDD | 2.49%, worst rail | 2.78% VDD, 2.44% VSS | 2.78%, worst rail |
-| Power at the workload, SS | none | 128.252 mW | 97.1741 mW | 141.1 mW (126.4 mW SRAMs) | 141.1 mW |
-| Cells | 78,000 (csf_c3 62,000, csf_g11 80,000) | 36,841 synthesized | 31,900 synthesized, 36,290 finished (run 29) | 38,919 synthesized, 42,804 placed | 39,182 synthesized, 42,817 placed |
-| Utilization at the start | 54% | 53.1% (run 14) | 53.7% (run 25) | 53.9% (run 35) | 53.9% |
-| Die area, um2 | 19,719 to 19,720 (csf_c3 15,845 to 15,846) | 19,719.2 | 15,845.5 | 19,719.2 | 19,719.2 |
-| Scan chains failing, of 8 | none | 0 | 0 | 0 | 0 |
-| Unknown control-output cycles after reset | none | 0 | 0 | 0 | 0 |
-| Gate-level runs | pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Equivalence of the layout | proved | 8,647 registers, 81 outputs | every register | 8,655 registers, 81 outputs | 8,656 registers |
-| Equivalence job, finished netlist | proved | proved (run 30) | proved (run 32) | proved (run 35) | proved (run 38) |
-| Cycles per output, 100 and 20 MHz | 8 and 32 | 8.0 and 32.0 | 8.0 and 32.0 | 8.0 and 32.0 | 8.0 and 32.0 |
-| Coverage, lines and branches | 90% | 100% and 98.5% | 100% and 98.6% | 100% and 98.5% | 100% and 98.5% |
-| Mutants caught, all and control | 85% and 70% | 100% and 90% | 100% and 100% | 100% and 90% | 100% and 90% |
-| Release faults caught | all | 4 of 4 | 5 of 5 | 16 of 16 | 19 of 19 |
-| Router, DRC and LVS | clean | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass |
+| Target | Limit | csf 1.5, run 31 | csf_c3 1.6, run 33 | csf_g11 1.8, run 40 |
+|---|---|---|---|---|
+| Setup slack, SS, both modes | 0 ps or more | +14.3 ps | +14.4 ps | +26.9 ps |
+| Hold slack, SS, TT and FF | 0 ps or more | +24.5, +15.0, +7.8 ps (shift) | +22.4, +14.2, +7.7 ps | +17.1, +10.3, +4.7 ps |
+| Skew, SS and FF | 80 ps | 25.5 and 50.3 ps | 24.5 and 42.9 ps | 31.3 and 47.3 ps |
+| Insertion, clk_core and clk_reg | 350 and 420 ps | 286.1 and 284.0 ps | 275.6 and 270.1 ps | 292.6 and 289.6 ps |
+| Hold buffers, of cell area | under 10% | 1.44% | 1.49% | 0.75% |
+| Idle ratio, TT, SS and FF | 15% | 8.7, 10.9, 8.6% | 11.4, 13.8, 11.3% | 9.0, 11.9, 8.8% |
+| SLVT cells | 32% | 4.6% | 4.7% | 9.4% |
+| Static drop per rail, SS | 3% | 2.53% VDD | 2.49%, worst rail | 2.78%, worst rail |
+| Power at the workload, SS | none | 128.252 mW | 97.1741 mW | 141.1 mW |
+| Cells | 78,000 (csf_c3 62,000, csf_g11 80,000) | 36,841 synthesized | 31,900 synthesized, 36,290 finished (run 29) | 39,182 synthesized, 42,817 placed |
+| Utilization at the start | 54% | 53.1% (run 14) | 53.7% (run 25) | 53.9% |
+| Die area, um2 | 19,719 to 19,720 (csf_c3 15,845 to 15,846) | 19,719.2 | 15,845.5 | 19,719.2 |
+| Scan chains failing, of 8 | none | 0 | 0 | 0 |
+| Unknown control-output cycles after reset | none | 0 | 0 | 0 |
+| Gate-level runs | pass | 24 of 24 | 24 of 24 | 24 of 24 |
+| Equivalence of the layout | proved | 8,647 registers, 81 outputs | every register | 8,656 registers |
+| Equivalence job, finished netlist | proved | proved (run 30) | proved (run 32) | proved (run 38) |
+| Cycles per output, 100 and 20 MHz | 8 and 32 | 8.0 and 32.0 | 8.0 and 32.0 | 8.0 and 32.0 |
+| Coverage, lines and branches | 90% | 100% and 98.5% | 100% and 98.6% | 100% and 98.5% |
+| Mutants caught, all and control | 85% and 70% | 100% and 90% | 100% and 100% | 100% and 90% |
+| Release faults caught | all | 4 of 4 | 5 of 5 | 19 of 19 |
+| Router, DRC and LVS | clean | 0 violations, pass | 0 violations, pass | 0 violations, pass |
 
 Timing is at 5% OCV and insertion at SS. The idle ratio is idle over
 full-load standard-cell power. Unknown cycles are counted on the RTL and
@@ -91,20 +88,17 @@ Each item names the release under whose section the release history gives the de
 - The equivalence job needs `EQUIV_NAMES` to prove the ECO netlist (1.6).
 
 ### csf_g11
-- `ID` reads the block's value (1.7), fixed in 1.8 (0x43534611).
-- Release 1.8 is signed off on the working build only; its release run from one clean clone with all eight layouts is open (1.8, run 39).
-- Sign-off's gate-level runs do not exercise the 1.8 hold and its mutants miss its lines; the hold runs pass on the routed netlist in an own run (1.8, run 39, design review H2).
-- The 1.8 layout target compares no held wires; sign-off bounds the rerouted nets at 41 (1.8, design review H5).
-- A fault left planted by an interrupted fault run is taken by jobs that read a patched copy (1.8, design review H6).
+- Sign-off's gate-level runs do not exercise the 1.8 hold and its mutants miss its lines; the hold runs and `fill_strobe` pass on the routed netlist in own runs, and the port reset case runs on the RTL only (1.8, runs 39 and 41).
 - The 1.8 scan link into `detector_value[76]` keeps 11.0 ps of hold at FF, down from 39.2 ps (1.8, run 39).
+- The 1.8 fill runs pin the fill's timing to the block's cycles, which the specification does not give (1.8).
 - The drop leaves 1.4 mV of VDD's share, and 3.43% with the bumps moved 25 um (1.7, run 35).
-- Hold at FF is +4.7 ps, against +7.8 ps in the block (1.7, run 36).
+- Hold at FF is +4.7 ps, against +7.8 ps in the block (1.7, run 40).
 - The block's read data step mutant survives (1.7, run 35).
-- The fill runs skip ratio 4, and a fill delay up to eight cycles short is masked at the ports (1.7); 1.8's runs take ratio 4 and pin the fill's timing to the block's unspecified cycles.
 - The idle annotation count is not independent of the load window's (1.7).
 
 ### Project
 - The mutation draws of 1.1, 1.5, 1.6, 1.7 and 1.8 put no mutant on the new lines, so planted faults stand in.
+- Five patched copies (1.1, 1.5, csf_c3 1.4 and 1.6, csf_g11 1.7) take a fault left planted in them by an interrupted run; 1.8's copy is compared before use (1.8, run 41).
 - The DRC deck runs on 44 of the die's 216 windows (1.0, run 14).
 - The drop needs the bumps on the analysed lattice, and 1.0 reads 3.11% with it moved 25 um (1.0).
 - The timing models carry no derate, and the slow and fast SPEF are equal (1.0).
