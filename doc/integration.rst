@@ -114,7 +114,8 @@ change is seen, and every second core edge from there.
 ========
 
 Each reset may be asserted alone, asynchronously, and must be held for at
-least one core cycle. A core reset stops the output at once, drops input
+least one core cycle. A core reset takes hold at the third clk_core rising
+edge after ``rst_core_n`` falls. It then stops the output, drops input
 samples and returns every coefficient set to the register port. A register
 reset alone leaves the filter running on its active set and clears
 ``CTRL.ENABLE``. The AXI port holds its ready outputs low until the block's

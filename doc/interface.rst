@@ -148,9 +148,10 @@ Their values are not specified then, and they are 0 after the core reset.
 Software that finds ``STATUS.OVERRUN`` set, or sees the output stop while
 samples are sent, corrects the sample rate and applies a core reset by
 ``rst_core_n``. A core reset alone keeps the register file, the coefficient
-sets and the register clock, so the block restarts as at its first start
-and needs no new settings. Clearing ``STATUS.OVERRUN`` alone does not restart
-the output.
+sets and the register clock, but returns every set to the register port.
+Software therefore releases the sets again by ``SET_RELEASE``, and the block
+then restarts as at its first start. Clearing ``STATUS.OVERRUN`` alone does
+not restart the output.
 
 3 Gain-loop ports
 =================
@@ -172,21 +173,32 @@ on clk_reg. It holds at most one write and one read at a time.
 
 * A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
   high. The port raises ``s_axi_awready`` and ``s_axi_wready`` together for
-  one cycle, one register clock cycle after it sees both valids. The master
-  may raise either valid first.
-* A read is accepted in the same way, with ``s_axi_arready`` high for one
-  cycle one register clock cycle after ``s_axi_arvalid``.
-* A register access responds one register clock cycle after it is accepted.
-  A write of ``SET_REQUEST``, ``SET_RELEASE`` or ``STATUS`` responds one cycle
-  later, once the core domain has taken it. A coefficient access responds
+  the register clock cycle after the first one in which both valids are high
+  and the port holds no write. The write is accepted at the register clock
+  edge that ends the ready cycle. The master may raise either valid first.
+* A read is accepted in the same way, with ``s_axi_arready`` high in the
+  register clock cycle after the first one in which ``s_axi_arvalid`` is
+  high and the port holds no read.
+* For a register access, ``s_axi_bvalid`` (``s_axi_rvalid`` for a read)
+  rises at the next register clock edge after the accepting one, and for a
+  write of ``SET_REQUEST``, ``SET_RELEASE`` or ``STATUS``, which the core
+  domain takes first, at the edge after that. A coefficient access responds
   once the macro access has been made (both copies for a write).
-* While the core reset lasts, no access is accepted, whatever its address.
+* A core reset takes hold at the third ``clk_core`` rising edge after
+  ``rst_core_n`` falls (specification, section 6.2). From then until the
+  core reset ends no ready output rises, whatever the address. An access
+  whose ready rose before that edge is still accepted at the next register
+  clock edge, then held and completed after the reset like one accepted
+  before it.
 * An address with bits 1:0 not zero, or outside the map, gets SLVERR. A read
   then returns 0, and a write changes nothing.
 * Byte strobes apply to the registers. A coefficient write needs all four
-  strobes, or it gets SLVERR and changes nothing.
+  strobes, or it gets SLVERR and changes nothing, whether or not the
+  register port owns the set.
 * A write to a read-only register is ignored and gets OKAY. A register
-  write with no byte strobe set changes nothing and gets OKAY.
+  write with no byte strobe set changes nothing and gets OKAY, except a
+  descriptor write to a set that the register port does not own, which gets
+  SLVERR.
 
 4.2 Register map
 ----------------
@@ -327,17 +339,17 @@ Interval                               Ready outputs                 Valid outpu
 =====================================  ============================  =============================
 Power-up, before ``rst_reg_n`` falls   start state                   start state
 ``rst_reg_n`` low, and up to E1        0                             0
-From E1, no core reset                 high for one register clock   high from the response until
-                                       cycle, one cycle after both   the master takes it
-                                       valids (write) or the
-                                       address valid (read) are
-                                       seen, so at E1 at the
+From E1, no core reset                 high for the register clock   high from the response until
+                                       cycle after the first one     the master takes it
+                                       with both valids (write) or
+                                       the address valid (read)
+                                       high, so from E1 at the
                                        earliest
 ``rst_core_n`` alone                   0 from the first register     a response raised before the
-                                       clock edge in the core        reset stays until the master
-                                       reset to the core reset's     takes it, and an accepted
-                                       end                           access responds after the
-                                                                     reset (section 5)
+                                       clock edge at or after the    reset stays until the master
+                                       third ``clk_core`` edge       takes it, and an accepted
+                                       after ``rst_core_n`` falls,   access responds after the
+                                       to the core reset's end       reset (section 5)
 =====================================  ============================  =============================
 
 In release 1.2 and earlier of csf the outputs go low only at the first
@@ -357,7 +369,7 @@ Reset released             First ready, core cycles after the release
 ``rst_reg_n`` alone        6, or 7 on the other register clock phase
 ``rst_core_n`` alone       6, or 5 on the other phase (the port was
                            not reset, and its ready outputs are low
-                           while the core reset lasts)
+                           at the end of the core reset)
 both together              10 on either phase
 =========================  =========================================
 
@@ -408,10 +420,14 @@ Access in the first cycle after a reset         Held off (ready low) until the b
                                                 ended, then accepted and completed normally.
 Strobe timeout and strobe in one cycle          The strobe is taken. A strobe is taken from the cycle in
                                                 which the acknowledge is seen up to ``STROBE_TIMEOUT``
-                                                cycles later. A value of 0 acts as 1. After a timeout
-                                                the incoming path stays loaded, and the request rises
-                                                again once ``gl_switch_ack`` is low if the target is
-                                                still eligible.
+                                                cycles later. A value of 0 acts as 1. The wait is
+                                                compared in every cycle with ``STROBE_TIMEOUT`` as it
+                                                stands, so a write of it, or a register reset that
+                                                restores its reset value, moves the end of the wait.
+                                                After a timeout the incoming path stays loaded, and the
+                                                request rises again once ``gl_switch_ack`` is low if
+                                                the target is still eligible. A new target is loaded
+                                                at once, also while ``gl_switch_ack`` is high.
 ``STATUS.TIMEOUT`` set and cleared together     The timeout wins and the bit stays set. A core reset
                                                 clears the bit, and a register reset does not.
 ``STATUS.OVERRUN`` set and cleared together     The overrun wins and the bit stays set. A core reset
@@ -481,6 +497,7 @@ values are not specified then, and they are 0 after the core reset.
 Software that finds ``STATUS.OVERRUN`` set, or sees the output stop while
 samples are sent, corrects the sample rate and applies a core reset by
 ``rst_core_n``. The core reset keeps the register file, the coefficient sets
-and the register clock, so the block restarts as at its first start and
-needs no new settings. Clearing ``STATUS.OVERRUN`` alone does not restart
-the output.
+and the register clock, but returns every set to the register port.
+Software therefore releases the sets again by ``SET_RELEASE``, and the block
+then restarts as at its first start. Clearing ``STATUS.OVERRUN`` alone does
+not restart the output.

@@ -288,11 +288,12 @@ following the shared-memory ownership rule of *Design and implementation of a
 heterogeneous dual-core microcontroller based on DSP and ARM*, section 2.3. Software requests a set, writes its
 coefficients and descriptor, and releases it to the datapath. A write of a
 coefficient or descriptor of a set that the register port does not own is
-refused with SLVERR and changes nothing. The datapath never selects a set
-owned by the register port. A request for a set that the datapath is using
-(the active set, or the set loaded into the incoming path) stays pending until
-the datapath stops using it, and is then granted. A request for any other set
-is granted at once. Only a core reset returns every set to the register port.
+refused with SLVERR and changes nothing, whatever its byte strobes. The
+datapath never selects a set owned by the register port. A request for a set
+that the datapath is using (the active set, or the set loaded into the
+incoming path) stays pending until the datapath stops using it, and is then
+granted. A request for any other set is granted at once. Only a core reset
+returns every set to the register port.
 
 5.2 Gain-loop handshake
 -----------------------
@@ -330,13 +331,15 @@ A switch runs in the following order.
    its samples from the target ratio's stream.
 2. It waits until the incoming path's history is full. Until the request is
    raised, a new target restarts the switch from step 1, and a target that
-   equals the active set or is no longer eligible ends it.
+   equals the active set or is no longer eligible, or a clear of
+   ``CTRL.ENABLE``, ends it.
 3. It raises ``gl_switch_req`` and waits for ``gl_switch_ack``. The target is
    fixed from here on.
 4. It waits for ``sym_strobe``. If the strobe does not come within
    ``STROBE_TIMEOUT`` cycles after the acknowledge, the request falls without
-   a switch, the active set stays, ``STATUS.TIMEOUT`` is set and the target is
-   evaluated again.
+   a switch, the active set stays and ``STATUS.TIMEOUT`` is set. The switch
+   then returns to step 2 with the incoming path loaded, so a new target is
+   loaded at once, also while ``gl_switch_ack`` is high.
 5. At a strobe with the active ratio kept, the crossfade starts at the next
    output of the two paths, which run in lockstep. With the ratio changed, the
    output cuts over to the incoming path at that path's first output after
@@ -354,7 +357,9 @@ symbol of the strobe.
 After a core reset there is no active set and ``out_valid`` stays low. The
 first target after the block is enabled is loaded in the same way and becomes
 active at the first strobe after its history is full, without a handshake or
-a ramp. Its first output is the first one after that strobe.
+a ramp. Its first output is the first one after that strobe. Until that
+strobe is taken, a new target restarts the first start, and an ineligible
+target or a clear of ``CTRL.ENABLE`` ends it, as in step 2 of section 5.4.
 
 5.6 Output rate and latency at a cut
 ------------------------------------
@@ -467,21 +472,28 @@ run on without a break. The table states what each reset does alone.
 ===================  =======================================================
 Reset                Effect
 ===================  =======================================================
-``rst_core_n``       Datapath, cascade, detectors and controller return to
-                     reset. The output stops at once and ``out_valid`` is
-                     low. Input samples are dropped. Every set returns to the
-                     register port. ``gl_switch_req`` and ``gl_gain_ack`` are
-                     low. The AXI port accepts no new address while the core
-                     reset lasts. An access already accepted is held and
-                     completed after the reset, a coefficient write being
-                     written again into both copies before its response.
-                     The register file keeps its contents.
+``rst_core_n``       A core reset takes hold at the third clk_core rising
+                     edge after ``rst_core_n`` falls. Until then the block
+                     runs on, and ``out_valid`` and ``gl_gain_ack`` can
+                     still rise at the first and second edge. From the third
+                     edge the datapath, cascade, detectors and controller are
+                     in reset, ``out_valid`` is low and input samples are
+                     dropped. Every set returns to the register port.
+                     ``gl_switch_req`` and ``gl_gain_ack`` are low. No AXI
+                     ready output rises while the core reset lasts. An
+                     access accepted before the third edge, or whose ready
+                     rose before that edge, is held and completed after the
+                     reset, a coefficient write being written again into
+                     both copies before its response. The register file
+                     keeps its contents.
 ``rst_reg_n``        The AXI port and the register file return to reset,
                      which clears ``CTRL.ENABLE``. The core keeps running:
                      the active set keeps filtering, a switch whose request
                      is raised completes, and no new switch starts until
-                     software sets ``CTRL.ENABLE`` again. The register clock
-                     and its phase run on.
+                     software sets ``CTRL.ENABLE`` again. A switch whose
+                     request is not yet raised, or a first start whose
+                     strobe is not yet taken, ends (section 5.4). The
+                     register clock and its phase run on.
 ===================  =======================================================
 
 6.3 Modes
