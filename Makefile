@@ -17,11 +17,13 @@ PRODUCT    := $(if $(filter 4,$(COLUMNS)),$(DESIGN),$(DESIGN)_c$(COLUMNS))
 export PRODUCT
 
 # A speed grade names its own functional constraints, which read the block's
-# with another period, the pins that it copies from the block's layout, and
-# the late margin of its synthesis.
+# with another period, and the late margin of its synthesis.
 FUNC_SDC     ?= flow/csf_func.sdc
-PIN_DEF      ?=
 SYNTH_DERATE ?=
+
+# Each product keeps the pins of its released layouts, shape for shape, since
+# the pin placer follows the netlist. The grade takes the block's.
+PIN_DEF      ?= $(if $(filter 4,$(COLUMNS)),flow/csf_pins.def,flow/csf_c3_pins.def)
 export FUNC_SDC PIN_DEF SYNTH_DERATE
 GRADE_SDC    := $(filter-out flow/csf_func.sdc,$(FUNC_SDC))
 FLOW_HOME  ?= /opt/orfs/flow
@@ -46,7 +48,7 @@ GDS_MERGE   = klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout
               -rd top=$(DESIGN)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts shift_hold route eco finish gds \
-        power-feeds check-floorplan picture layout-picture equiv early signoff function \
+        power-feeds check-floorplan picture layout-picture equiv early signoff function pins c3-pins \
         tools-present clean FORCE
 .DELETE_ON_ERROR:
 
@@ -191,6 +193,13 @@ equiv: $(EQUIV_NETLIST)
 early: $(BUILD)/4_place/csf.def
 	$(SIGNOFF_TOOL) run signoff/$(PRODUCT).toml --early $<
 
+# The pin files, written from a finished layout of each product
+pins: build/leakage/build/$(DESIGN)/7_finish/csf.def
+	python3 flow/pins.py $< flow/csf_pins.def "csf, as laid out from release 1.0"
+
+c3-pins: build/c3/leakage/build/$(DESIGN)/7_finish/csf.def
+	python3 flow/pins.py $< flow/csf_c3_pins.def "csf_c3, as laid out from release 1.4"
+
 # ------------------------------------------------------------------------------
 # Function
 # ------------------------------------------------------------------------------
@@ -222,17 +231,12 @@ signoff/$(PRODUCT).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl fl
 # either fails. SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/7_finish/csf.gds signoff/$(PRODUCT).power.toml
+signoff: leakage-layout signoff/$(PRODUCT).power.toml
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory overrun-signoff || status=1; \
-	$(MAKE) --no-print-directory leakage-signoff || status=1; \
-	$(MAKE) --no-print-directory port-reset-signoff || status=1; \
+	$(MAKE) --no-print-directory leakage-checks || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
-	$(MAKE) --no-print-directory c3-hold-signoff || status=1; \
 	$(MAKE) --no-print-directory g11-signoff || status=1; \
-	$(MAKE) --no-print-directory g11-hold-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -243,12 +247,9 @@ clean:
 # ------------------------------------------------------------------------------
 
 include checks/checks.mk
+include checks/bench.mk
 include flow/views.mk
-include eco/overrun/overrun.mk
 include eco/leakage/leakage.mk
-include eco/port_reset/port_reset.mk
 include derivative/c3/c3.mk
-include eco/c3_overrun_hold/c3_hold.mk
-# The copies of the earlier releases link no grade folder.
+# The derivative's and the stage's copies link no grade folder.
 include $(wildcard grade/g11/g11.mk)
-include eco/g11_overrun_hold/g11_hold.mk

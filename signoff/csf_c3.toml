@@ -76,6 +76,67 @@ figure = "nets_rerouted"
 max    = 0
 
 # ------------------------------------------------------------------------------
+# Faults of the derivative's RTL
+# ------------------------------------------------------------------------------
+
+# Each fault is planted in the copy's RTL, which the copy keeps while its
+# sources are unchanged, and must fail the derivative's directed runs.
+
+# The hold register is never set.
+[[fault]]
+name    = "c3_hold_never_set"
+patch   = "tests/faults/c3_hold_never_set.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The hold follows STATUS.OVERRUN, so a clear lifts it.
+[[fault]]
+name    = "c3_hold_lifted_by_clear"
+patch   = "tests/faults/c3_hold_lifted_by_clear.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The register reset clears the hold in place of the core reset.
+[[fault]]
+name    = "c3_hold_kept_by_core_reset"
+patch   = "tests/faults/c3_hold_kept_by_core_reset.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The hold starts one cycle late, so an output in cycle n+3 is marked valid.
+[[fault]]
+name    = "c3_hold_one_cycle_late"
+patch   = "tests/faults/c3_hold_one_cycle_late.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The path's history flag reads its previous set's value in the cycle of a load.
+[[fault]]
+name    = "c3_load_flag_stale"
+patch   = "tests/faults/c3_load_flag_stale.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# A ratio change leaves the detectors' pipeline and delay line as they were.
+[[fault]]
+name    = "c3_detector_streams_mixed"
+patch   = "tests/faults/c3_detector_streams_mixed.patch"
+command = "make c3-bench"
+says    = "BENCH FAIL"
+needs   = ["build/c3/design.json", "build/c3/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# ------------------------------------------------------------------------------
 # Faults of the own checks
 # ------------------------------------------------------------------------------
 

@@ -20,11 +20,11 @@ gds   = "build/g11/build/csf/7_finish/csf.gds"
 # ------------------------------------------------------------------------------
 
 # The grade replaces the block on the chip, so its die, pins and pin order
-# are those of the finished 1.5 layout.
+# are those of the block's finished layout.
 [frozen]
-start  = "build/port_reset/build/csf/7_finish/csf.def"
+start  = "build/leakage/build/csf/7_finish/csf.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "speed grade that replaces the block: same die, pins and pin order as release 1.5"
+reason = "speed grade that replaces the block: same die, pins and pin order as the block"
 
 # ------------------------------------------------------------------------------
 # Faults of the grade's RTL and testbench
@@ -39,7 +39,7 @@ name    = "g11_select_copy_late"
 patch   = "tests/faults/g11_select_copy_late.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
-needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
 release = true
 
 [[fault]]
@@ -47,7 +47,7 @@ name    = "g11_select_copy_early"
 patch   = "tests/faults/g11_select_copy_early.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
-needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
 release = true
 
 # The released runs do not look at the history fill or at the last output
@@ -58,7 +58,7 @@ name    = "g11_fill_delay_long"
 patch   = "tests/faults/g11_fill_delay_long.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
-needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
 release = true
 
 [[fault]]
@@ -66,7 +66,7 @@ name    = "g11_fill_delay_short"
 patch   = "tests/faults/g11_fill_delay_short.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
-needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
 release = true
 
 [[fault]]
@@ -74,7 +74,93 @@ name    = "g11_activity_span_short"
 patch   = "tests/faults/g11_activity_span_short.patch"
 command = "make g11-bench"
 says    = "BENCH FAIL"
-needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/g11/bench/cells.v"]
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The overrun hold, the grade's ID and the history fill, each planted in the
+# copy's RTL, fail the grade's runs.
+
+# The hold register is never set.
+[[fault]]
+name    = "g11_hold_never_set"
+patch   = "tests/faults/g11_hold_never_set.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The hold follows STATUS.OVERRUN, so a clear lifts it.
+[[fault]]
+name    = "g11_hold_lifted_by_clear"
+patch   = "tests/faults/g11_hold_lifted_by_clear.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The register reset clears the hold in place of the core reset.
+[[fault]]
+name    = "g11_hold_kept_by_core_reset"
+patch   = "tests/faults/g11_hold_kept_by_core_reset.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The hold starts one cycle late, so an output in cycle n+3 is marked valid.
+[[fault]]
+name    = "g11_hold_one_cycle_late"
+patch   = "tests/faults/g11_hold_one_cycle_late.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# ID reads the block's value.
+[[fault]]
+name    = "g11_hold_block_id"
+patch   = "tests/faults/g11_hold_block_id.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The history at ratio code 2 counts two samples short, so its flag rises
+# early.
+[[fault]]
+name    = "g11_fill_ratio4_early"
+patch   = "tests/faults/g11_fill_ratio4_early.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The fill delay is eight cycles short, so the flag rises ahead of the
+# output that fills the history.
+[[fault]]
+name    = "g11_fill_delay_eight_short"
+patch   = "tests/faults/g11_fill_delay_eight_short.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# The path's history flag reads its previous set's value in the cycle of a load.
+[[fault]]
+name    = "g11_load_flag_stale"
+patch   = "tests/faults/g11_load_flag_stale.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
+release = true
+
+# A ratio change leaves the detectors' pipeline and delay line as they were.
+[[fault]]
+name    = "g11_detector_streams_mixed"
+patch   = "tests/faults/g11_detector_streams_mixed.patch"
+command = "make g11-bench"
+says    = "BENCH FAIL"
+needs   = ["build/g11/design.json", "build/g11/copy.sha256", "build/bench/cells.v"]
 release = true
 
 # ------------------------------------------------------------------------------

@@ -4,10 +4,10 @@
 # ------------------------------------------------------------------------------
 
 # The derivative is built in a patched copy of the checkout under build/c3,
-# which holds the 1.1 RTL and testbench with the derivative's own patches and
-# links to the flow, checks and tests. The make run inside the copy sets
-# C3_COPY and the column count, so that the flow scripts of release 1.0 lay
-# it out in its own outline.
+# which holds the block's RTL and testbench with the derivative's own patches
+# and links to the flow, checks and tests. The make run inside the copy sets
+# C3_COPY, the column count and the derivative's pins, so that the block's
+# flow scripts lay it out in its own outline.
 ifndef C3_COPY
 ifndef OVERRUN_COPY
 ifndef LEAKAGE_COPY
@@ -16,7 +16,7 @@ C3             := build/c3
 C3_BUILD       := $(C3)/build/$(DESIGN)
 C3_PLAN        := derivative/c3
 C3_LINKS       := Makefile checks derivative eco flow model signoff tests tools
-C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3 SPARE_CELLS=1
+C3_VARS        := C3_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 COLUMNS=3 SPARE_CELLS=1 PIN_DEF=flow/csf_c3_pins.def
 C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 
 .PHONY: c3-copy c3-synth c3-place c3-base-layout c3-layout c3-function c3-bench c3-checks c3-signoff \
@@ -26,11 +26,11 @@ C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The released RTL and testbench take the 1.1 patches and then the
-# derivative's. The design description names the copy's files and the
-# derivative's vectors from the project's root, where sign-off runs.
+# The block's RTL and testbench take the derivative's patches. The design
+# description names the copy's files and the derivative's vectors from the
+# project's root, where sign-off runs.
 C3_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json \
-             eco/overrun/rtl.patch eco/overrun/tb.patch $(C3_PLAN)/rtl.patch $(C3_PLAN)/tb.patch
+             $(C3_PLAN)/rtl.patch $(C3_PLAN)/tb.patch
 
 $(C3)/copy.sha256: $(C3_SOURCES) FORCE
 	@mkdir -p $(@D)
@@ -44,8 +44,6 @@ $(C3)/design.json: $(C3)/copy.sha256
 	@mkdir -p $(C3)/tb
 	@cp -r rtl $(C3)/rtl
 	@cp tb/*.sv tb/bench.f $(C3)/tb/
-	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/overrun/rtl.patch
-	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/overrun/tb.patch
 	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(C3_PLAN)/rtl.patch
 	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(C3_PLAN)/tb.patch
 	@for link in $(C3_LINKS); do ln -sfn $(CURDIR)/$$link $(C3)/$$link; done

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
 # leakage.mk
-# Threshold-voltage swap on the finished 1.1 layout
+# Threshold-voltage swap on a finished layout
 # ------------------------------------------------------------------------------
 
 # The swapped layout is built in a copy under build/leakage that links to the
-# patched 1.1 RTL and synthesis and to the checkout's scripts, so that the
+# block's RTL and synthesis and to the checkout's scripts, so that the
 # checks and views run in it unchanged, on its own build folder. The make run
 # inside the copy sets LEAKAGE_COPY. The links into the build folder are
 # relative, so that a copy of the project with its build folder, as the
@@ -22,11 +22,12 @@ LEAKAGE_LINKS  := Makefile checks derivative eco flow model tests tools
 LEAKAGE_MAKE    = $(MAKE) --no-print-directory -C $(LEAKAGE) LEAKAGE_COPY=1 OVERRUN_COPY=1
 LEAKAGE_ROUNDS := 8
 
-# The 1.1 layout that the swap starts from, and the target that builds it.
-# The derivative runs the same stage on its own layout by naming others.
-START_COPY     := $(OVERRUN)
-START_BUILD    := $(OVERRUN_BUILD)
-START_LAYOUT   := overrun-layout
+# The block's finished layout that the swap starts from, and the target that
+# builds it. The derivative runs the same stage on its own layout by naming
+# others.
+START_COPY     := .
+START_BUILD    := $(BUILD)
+START_LAYOUT   := gds
 START_FINISH   := $(START_BUILD)/7_finish
 START_DB       := $(START_FINISH)/csf.odb
 START_SPEF     := $(START_FINISH)/csf.spef
@@ -40,7 +41,7 @@ LEAKAGE_SCRIPTS = $(addprefix $(LEAKAGE_ECO)/,common.tcl settings.tcl swap.tcl h
                   endpoints.tcl finish.tcl cell_table.py variants.py compare.py) flow/settings.tcl
 
 .PHONY: leakage-copy leakage-start leakage-swap leakage-layout leakage-survey leakage-timing \
-        leakage-checks leakage-check-swap leakage-check-slack leakage-signoff leakage-views \
+        leakage-checks leakage-check-swap leakage-check-slack leakage-views \
         leakage-paths leakage-picture
 
 # ------------------------------------------------------------------------------
@@ -61,7 +62,7 @@ $(LEAKAGE)/copy.done: | $(START_COPY)/design.json
 # Start tables
 # ------------------------------------------------------------------------------
 
-# The stage runs again when the content of the 1.1 layout or of a script
+# The stage runs again when the content of the start layout or of a script
 # changes. A new start clears the later stages.
 $(LEAKAGE_START)/inputs.sha256: $(START_LAYOUT) FORCE
 	@mkdir -p $(@D)
@@ -137,7 +138,7 @@ $(LEAKAGE_SWAP)/csf.odb: $(LEAKAGE_START)/done
 
 # No placement or routing command runs: the database is written out and its
 # GDS merged again, since the swapped cells draw other implant layers. The
-# stage fails where an endpoint misses its bound against 1.1.
+# stage fails where an endpoint misses its bound against the start.
 leakage-layout: $(LEAKAGE_FINISH)/csf.gds
 
 $(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
@@ -157,7 +158,7 @@ $(LEAKAGE_FINISH)/csf.gds: $(LEAKAGE_SWAP)/csf.odb
 # Figures
 # ------------------------------------------------------------------------------
 
-# Endpoint slack after the swap against the 1.1 tables, and leakage by
+# Endpoint slack after the swap against the start tables, and leakage by
 # flavour, class and slack band before and after
 leakage-timing: $(LEAKAGE_FINISH)/csf.gds
 	@cat $(LEAKAGE_FINISH)/compare.txt
@@ -177,10 +178,10 @@ leakage-survey: $(LEAKAGE_FINISH)/csf.gds
 # Checks, sign-off, views and reports
 # ------------------------------------------------------------------------------
 
-# The checks read the 1.0 placement for the starting utilization and the 1.1
+# The checks read the block's placement for the starting utilization and its
 # chain table. Two checks of the swap itself run on the project's root.
 LEAKAGE_CHECK_ARGS = PLACED_DEF=$(CURDIR)/$(BUILD)/4_place/csf.def OUTLINE=$(CURDIR)/$(BUILD)/2_floorplan/outline.txt \
-                     SCAN_CHAINS=$(CURDIR)/$(OVERRUN_BUILD)/6_edit/scan_chains.tsv
+                     SCAN_CHAINS=$(CURDIR)/$(BUILD)/3_scan_stitch/scan_chains.tsv
 
 leakage-checks: leakage-copy
 	@status=0; \
@@ -221,24 +222,18 @@ leakage-check-slack:
 leakage-check-%: leakage-copy
 	@$(LEAKAGE_MAKE) check-$* $(LEAKAGE_CHECK_ARGS)
 
-leakage-signoff: leakage-layout
-	@status=0; \
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_leakage.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory leakage-checks || status=1; \
-	exit $$status
-
 leakage-views: leakage-copy
 	@$(LEAKAGE_MAKE) views
 
 views: leakage-views
 
 # The worst endpoints of each class, read from the last whole sign-off run of
-# the swapped layout
+# the block
 leakage-paths:
 	@mkdir -p $(LEAKAGE_BUILD)/checks
-	python3 checks/worst_paths.py build/signoff/$(DESIGN)_leakage/timing $(LEAKAGE_BUILD)/checks/worst_paths.txt
+	python3 checks/worst_paths.py build/signoff/$(DESIGN)/timing $(LEAKAGE_BUILD)/checks/worst_paths.txt
 
-# The 1.1 and 1.2 layouts side by side, cells coloured by flavour
+# The layouts before and after the swap side by side, cells coloured by flavour
 leakage-picture: doc/leakage_flavours.png
 
 doc/leakage_flavours.png: $(LEAKAGE_FINISH)/csf.def $(LEAKAGE_ECO)/picture.tcl

@@ -3,8 +3,8 @@
 # Speed grade csf_g11 from synthesis to sign-off
 # ------------------------------------------------------------------------------
 
-# The grade is built in a patched copy under build/g11, which holds the 1.5
-# RTL and testbench with the grade's own RTL patch, and links to the flow,
+# The grade is built in a patched copy under build/g11, which holds the
+# block's RTL and testbench with the grade's own patches, and links to the flow,
 # checks and tests. The make run inside the copy names the grade's product,
 # constraints and pins, so that the block's flow scripts lay it out in the
 # block's outline.
@@ -20,21 +20,20 @@ G11_PLAN       := grade/g11
 G11_LINKS      := Makefile checks derivative eco flow grade model signoff tests tools
 G11_VARS       := G11_COPY=1 C3_COPY=1 C3_HOLD_COPY=1 OVERRUN_COPY=1 LEAKAGE_COPY=1 PORT_RESET_COPY=1 \
                   COLUMNS=4 PRODUCT=$(DESIGN)_g11 FUNC_SDC=$(G11_PLAN)/csf_g11_func.sdc \
-                  PIN_DEF=$(G11_PLAN)/pins.def SYNTH_DERATE=0.05 POWER_PLUSARGS=+period_ns=0.909
+                  PIN_DEF=flow/csf_pins.def SYNTH_DERATE=0.05 POWER_PLUSARGS=+period_ns=0.909
 G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 
 .PHONY: g11-copy g11-synth g11-place g11-layout g11-function g11-bench g11-checks g11-signoff g11-views \
-        g11-paths g11-picture g11-early g11-equiv g11-retime g11-trial g11-pins g11-drop-moved g11-place-base
+        g11-paths g11-picture g11-early g11-equiv g11-drop-moved
 
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The released RTL and testbench take the patches of releases 1.1 and 1.5 and
-# then the grade's. The grade's testbench patch only adds runs. The design description names the copy's files from the
-# project's root, where sign-off runs, and the grade's clock.
+# The block's RTL and testbench take the grade's patches. The design
+# description names the copy's files from the project's root, where sign-off
+# runs, and the grade's clock.
 G11_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) $(wildcard tb/proofs/*) tb/bench.f design.json \
-              eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch eco/port_reset/tb.patch \
               $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch
 
 $(G11)/copy.sha256: $(G11_SOURCES) FORCE
@@ -50,8 +49,7 @@ $(G11)/design.json: $(G11)/copy.sha256
 	@cp -r rtl $(G11)/rtl
 	@cp tb/*.sv tb/bench.f $(G11)/tb/
 	@cp -r tb/proofs $(G11)/tb/
-	cd $(G11) && for patch in eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch \
-	        eco/port_reset/tb.patch $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch; do \
+	cd $(G11) && for patch in $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch; do \
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11)/$$link; done
@@ -73,78 +71,11 @@ g11-place: $(G11)/design.json
 g11-layout: $(G11)/design.json
 	@$(G11_MAKE) gds
 
-# The block's pins, shape for shape, from its finished 1.5 layout. The file
-# is committed, so that the grade does not wait for the block's layouts.
-g11-pins: $(PORT_RESET_BUILD)/7_finish/csf.def
-	python3 $(G11_PLAN)/pins.py $< $(G11_PLAN)/pins.def
-
-# ------------------------------------------------------------------------------
-# Plan
-# ------------------------------------------------------------------------------
-
-# The finished 1.5 layout timed against the grade's constraints, and the
-# trial synthesis of the 1.5 RTL at the grade's clock, each counted by class
-G11_TRIAL := $(G11)/trial
-
-g11-retime: port-reset-copy
-	@mkdir -p $(G11_TRIAL)
-	FUNC_SDC=$(G11_PLAN)/csf_g11_func.sdc CHECK_DEF=$(PORT_RESET_BUILD)/7_finish/csf.def \
-	    CHECK_SPEF=$(PORT_RESET_BUILD)/checks/routed.spef RETIME_OUT=$(G11_TRIAL)/retime.tsv \
-	    $(CHECK_RUN) $(G11_PLAN)/retime.tcl > $(G11_TRIAL)/retime.log 2>&1 || { tail -20 $(G11_TRIAL)/retime.log; exit 1; }
-	@grep '^wns\|^tns' $(G11_TRIAL)/retime.log
-	python3 $(G11_PLAN)/classes.py $(G11_TRIAL)/retime.tsv 0 > $(G11_TRIAL)/retime_classes.txt
-	@head -30 $(G11_TRIAL)/retime_classes.txt
-
-g11-trial: port-reset-copy
-	@mkdir -p $(G11_TRIAL)/synth
-	cd $(PORT_RESET) && FUNC_SDC=$(CURDIR)/$(G11_PLAN)/csf_g11_func.sdc $(SYNTH_RUN) $(CURDIR)/$(G11_TRIAL)/synth $(COLUMNS) $(THREADS) \
-	    > $(CURDIR)/$(G11_TRIAL)/synth.log 2>&1 || { tail -20 $(CURDIR)/$(G11_TRIAL)/synth.log; exit 1; }
-	@cat $(G11_TRIAL)/synth/summary.txt
-	python3 $(G11_PLAN)/classes.py $(G11_TRIAL)/synth/endpoints.rpt 0 > $(G11_TRIAL)/synth_classes.txt
-	@head -30 $(G11_TRIAL)/synth_classes.txt
-
-# The 1.5 RTL placed with the grade's flow, against which the RTL patch is
-# judged at placement
-G11_BASE := $(G11_TRIAL)/base
-
-g11-place-base: port-reset-copy
-	@rm -rf $(G11_BASE)/rtl && mkdir -p $(G11_BASE)
-	@cp -r $(PORT_RESET)/rtl $(G11_BASE)/rtl
-	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11_BASE)/$$link; done
-	@$(MAKE) --no-print-directory -C $(G11_BASE) $(G11_VARS) place
-
 # ------------------------------------------------------------------------------
 # Function, checks, sign-off and views
 # ------------------------------------------------------------------------------
 
-# Every run of the released testbench and the grade's two runs on the history
-# fill and the last output before a pause, on the copy's RTL, each with its
-# own log.
-# The release faults of the grade plant their faults in the copy and must make
-# this target fail.
-G11_BENCH_DIR  := $(G11)/bench
-G11_CELLS      := $(G11_BENCH_DIR)/cells.v
-G11_RUNS       := workload bw20 crossfade cut timeout ownership core_reset reg_reset phase registers \
-                  detectors gainloop fill_edges fill_strobe
-
-$(G11_CELLS): checks/cell_models.py
-	@mkdir -p $(@D)
-	python3 checks/cell_models.py $(KIT_VERILOG) $@
-
-g11-bench: $(G11)/design.json $(G11_CELLS)
-	@failed=""; \
-	for run in $(G11_RUNS); do \
-	    log=$(G11_BENCH_DIR)/$$run.log; \
-	    if ! { $(SIM_RUN) --top csf_tb $(G11_CELLS) $(MACRO_MODELS) $(sort $(wildcard $(G11)/rtl/*.sv)) \
-	               $(G11)/tb/csf_tb_pkg.sv $(G11)/tb/csf_tb.sv +test=$$run > $$log 2>&1 && \
-	           grep -q '^BENCH PASS' $$log; }; then \
-	        failed="$$failed $$run"; grep -m1 '^ERROR' $$log || tail -3 $$log; \
-	    fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "BENCH FAIL:$$failed ($(G11)/rtl)"; exit 1; fi; \
-	grep -h 'latency at ratio' $(G11_BENCH_DIR)/*.log | sort -u; \
-	echo "BENCH PASS $(G11_RUNS) ($(G11)/rtl)"
-
+# The grade's directed runs are in checks/bench.mk.
 g11-function: $(G11)/design.json
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/g11_function
@@ -164,7 +95,7 @@ g11-checks: $(G11)/design.json
 g11-check-%: $(G11)/design.json
 	@$(G11_MAKE) check-$*
 
-g11-signoff: g11-layout signoff/$(DESIGN)_g11.power.toml
+g11-signoff: g11-layout leakage-layout signoff/$(DESIGN)_g11.power.toml
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory g11-checks || status=1; \
@@ -188,6 +119,7 @@ g11-equiv: $(G11)/design.json
 # The static drop with the bump lattice moved 25 um north and south, a study
 # of the chip's bump placement that the sign-off configuration does not carry
 G11_SHIFTS := 25 -25
+G11_TRIAL  := $(G11)/trial
 
 g11-drop-moved: g11-layout
 	@for shift in $(G11_SHIFTS); do \

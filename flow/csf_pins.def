@@ -1,4 +1,4 @@
-# Signal pins of the block's finished 1.5 layout, written by grade/g11/pins.py.
+# Signal pins of csf, as laid out from release 1.0, written by flow/pins.py.
 # The floorplan copies them when PIN_DEF names this file.
 UNITS DISTANCE MICRONS 1000 ;
 PINS 201 ;

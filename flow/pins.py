@@ -3,18 +3,18 @@
 # pins.py
 # Signal pins of a finished layout as a DEF pin section
 # ------------------------------------------------------------------------------
-"""Usage: pins.py LAYOUT_DEF OUT_DEF
+"""Usage: pins.py LAYOUT_DEF OUT_DEF TITLE
 
 Writes the signal pins of LAYOUT_DEF, shape and place, as the PINS section
 that the floorplan copies when PIN_DEF names it. Supply pins are left out,
 since the grid draws them. A pin without exactly one shape and one place
-stops the run."""
+stops the run. TITLE names the layouts in the file's first line."""
 import re
 import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
     with open(sys.argv[1]) as source:
         text = source.read()
@@ -33,7 +33,7 @@ def main():
             sys.exit(f"pins: {entry.splitlines()[0]} has {len(shapes)} shapes and {len(places)} places")
         pins.append(entry)
     with open(sys.argv[2], "w") as out:
-        out.write("# Signal pins of the block's finished 1.5 layout, written by grade/g11/pins.py.\n")
+        out.write(f"# Signal pins of {sys.argv[3]}, written by flow/pins.py.\n")
         out.write("# The floorplan copies them when PIN_DEF names this file.\n")
         out.write(f"UNITS DISTANCE MICRONS {units} ;\n")
         out.write(f"PINS {len(pins)} ;\n")
