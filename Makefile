@@ -247,9 +247,11 @@ clean:
 # ------------------------------------------------------------------------------
 
 include checks/checks.mk
-include checks/bench.mk
 include flow/views.mk
 include eco/leakage/leakage.mk
 include derivative/c3/c3.mk
 # The derivative's and the stage's copies link no grade folder.
 include $(wildcard grade/g11/g11.mk)
+
+# The products' directed runs name the copies above.
+include checks/bench.mk

@@ -38,6 +38,8 @@
       "+test=phase",
       "+test=registers",
       "+test=detectors",
+      "+test=load_flag",
+      "+test=detector_ratio",
       "+test=gainloop"
     ]
   },

@@ -53,9 +53,10 @@ endef
 # csf
 # ------------------------------------------------------------------------------
 
-# The runs that bear on overruns and resets, and the directed case of the
+# The runs of the history flag at a load and of the detectors at a ratio
+# change, those that bear on overruns and resets, and the directed case of the
 # register port reset
-CSF_BENCH_RUNS := registers core_reset reg_reset phase
+CSF_BENCH_RUNS := load_flag detector_ratio registers core_reset reg_reset phase
 
 bench: $(BENCH_CELLS)
 	@rm -rf $(BENCH_DIR)/csf && mkdir -p $(BENCH_DIR)/csf
@@ -70,8 +71,9 @@ bench: $(BENCH_CELLS)
 # csf_c3
 # ------------------------------------------------------------------------------
 
-# The overrun hold runs, and the runs that bear on overruns and resets
-C3_BENCH_RUNS := $(HOLD_RUNS) registers core_reset reg_reset phase
+# The overrun hold runs, the runs of the history flag and the detectors, and
+# those that bear on overruns and resets
+C3_BENCH_RUNS := $(HOLD_RUNS) load_flag detector_ratio registers core_reset reg_reset phase
 
 c3-bench: $(C3)/design.json $(BENCH_CELLS)
 	@rm -rf $(BENCH_DIR)/c3 && mkdir -p $(BENCH_DIR)/c3
@@ -90,7 +92,7 @@ c3-bench: $(C3)/design.json $(BENCH_CELLS)
 # Every run of the grade's testbench, its fill runs and overrun hold runs, and
 # the directed case of the register port reset
 G11_BENCH_RUNS := workload bw20 crossfade cut timeout ownership core_reset reg_reset phase registers \
-                  detectors gainloop fill_edges fill_strobe $(HOLD_RUNS)
+                  detectors gainloop load_flag detector_ratio fill_edges fill_strobe $(HOLD_RUNS)
 
 g11-bench: $(G11)/design.json $(BENCH_CELLS)
 	@rm -rf $(BENCH_DIR)/g11 && mkdir -p $(BENCH_DIR)/g11
