@@ -17,13 +17,12 @@ PRODUCT    := $(if $(filter 4,$(COLUMNS)),$(DESIGN),$(DESIGN)_c$(COLUMNS))
 export PRODUCT
 
 # A speed grade names its own functional constraints, which read the block's
-# with another period, and the late margin of its synthesis.
+# with another period, and the late margin of its synthesis. A product's copy
+# names the pins of its released layouts, which a new netlist keeps shape for
+# shape, since the pin placer follows the netlist.
 FUNC_SDC     ?= flow/csf_func.sdc
+PIN_DEF      ?=
 SYNTH_DERATE ?=
-
-# Each product keeps the pins of its released layouts, shape for shape, since
-# the pin placer follows the netlist. The grade takes the block's.
-PIN_DEF      ?= $(if $(filter 4,$(COLUMNS)),flow/csf_pins.def,flow/csf_c3_pins.def)
 export FUNC_SDC PIN_DEF SYNTH_DERATE
 GRADE_SDC    := $(filter-out flow/csf_func.sdc,$(FUNC_SDC))
 FLOW_HOME  ?= /opt/orfs/flow
@@ -204,10 +203,8 @@ c3-pins: build/c3/leakage/build/$(DESIGN)/7_finish/csf.def
 # Function
 # ------------------------------------------------------------------------------
 
-# Testbench, coverage and mutants on the RTL
-function:
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/function
+# Testbench, coverage and mutants of the block, on its patched copy
+function: block-function
 
 tools-present:
 	@for tool in $(TOOL_PROGRAMS); do \
@@ -231,9 +228,10 @@ signoff/$(PRODUCT).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl fl
 # either fails. SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 
-signoff: leakage-layout signoff/$(PRODUCT).power.toml
+signoff: leakage-layout block-power-feeds
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory block-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory leakage-checks || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
 	$(MAKE) --no-print-directory g11-signoff || status=1; \
@@ -248,6 +246,7 @@ clean:
 
 include checks/checks.mk
 include flow/views.mk
+include flow/block.mk
 include eco/leakage/leakage.mk
 include derivative/c3/c3.mk
 # The derivative's and the stage's copies link no grade folder.

@@ -38,8 +38,6 @@
       "+test=phase",
       "+test=registers",
       "+test=detectors",
-      "+test=load_flag",
-      "+test=detector_ratio",
       "+test=gainloop"
     ]
   },

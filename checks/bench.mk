@@ -6,6 +6,7 @@
 ifndef LEAKAGE_COPY
 ifndef C3_COPY
 ifndef G11_COPY
+ifndef BLOCK_COPY
 
 .PHONY: bench c3-bench g11-bench
 
@@ -58,14 +59,14 @@ endef
 # register port reset
 CSF_BENCH_RUNS := load_flag detector_ratio registers core_reset reg_reset phase
 
-bench: $(BENCH_CELLS)
+bench: $(BLOCK)/design.json $(BENCH_CELLS)
 	@rm -rf $(BENCH_DIR)/csf && mkdir -p $(BENCH_DIR)/csf
 	@failed=""; \
-	$(call BENCH_RUNS,.,$(CSF_BENCH_RUNS),,$(BENCH_DIR)/csf); \
-	$(call PORT_RESET_RUN,.,$(BENCH_DIR)/csf); \
-	if [ -n "$$failed" ]; then echo "BENCH FAIL:$$failed (rtl)"; exit 1; fi; \
+	$(call BENCH_RUNS,$(BLOCK),$(CSF_BENCH_RUNS),,$(BENCH_DIR)/csf); \
+	$(call PORT_RESET_RUN,$(BLOCK),$(BENCH_DIR)/csf); \
+	if [ -n "$$failed" ]; then echo "BENCH FAIL:$$failed ($(BLOCK)/rtl)"; exit 1; fi; \
 	grep -h 'first ready' $(BENCH_DIR)/csf/port_reset.log; \
-	echo "BENCH PASS $(CSF_BENCH_RUNS) port_reset (rtl)"
+	echo "BENCH PASS $(CSF_BENCH_RUNS) port_reset ($(BLOCK)/rtl)"
 
 # ------------------------------------------------------------------------------
 # csf_c3
@@ -107,6 +108,7 @@ g11-bench: $(G11)/design.json $(BENCH_CELLS)
 	cat $(BENCH_DIR)/g11/reach.log; \
 	echo "BENCH PASS $(G11_BENCH_RUNS) port_reset ($(G11)/rtl)"
 
+endif
 endif
 endif
 endif

@@ -63,12 +63,6 @@ module csf #(
   logic             clk_crossfade;
   logic             core_reset;
   logic             reg_reset;
-  logic             port_open;
-  logic             regs_awready;
-  logic             regs_wready;
-  logic             regs_bvalid;
-  logic             regs_arready;
-  logic             regs_rvalid;
   logic             reg_edge;
 
   logic             sample_valid;
@@ -135,8 +129,7 @@ module csf #(
     .core_reset     (core_reset),
     .reg_reset      (reg_reset),
     .reg_edge       (reg_edge),
-    .reg_clk_phase  (reg_clk_phase),
-    .port_open      (port_open)
+    .reg_clk_phase  (reg_clk_phase)
   );
 
   // ------------------------------------------------------------------------------
@@ -154,33 +147,6 @@ module csf #(
         sample_i <= in_i;
         sample_q <= in_q;
       end
-    end
-  end
-
-  // ------------------------------------------------------------------------------
-  // Input overrun
-  // ------------------------------------------------------------------------------
-
-  logic [1:0]       taken_history;
-  logic             overrun_set;
-  logic             overrun_clear;
-  logic             overrun_flag;
-
-  // sample_valid is low after every cycle in reset, so the history needs no
-  // reset of its own and counts cycles in reset as cycles without a sample.
-  always_ff @(posedge clk_core) begin
-    taken_history <= {taken_history[0], sample_valid};
-  end
-
-  assign overrun_set = in_valid & ~core_reset & (sample_valid | (|taken_history));
-
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      overrun_flag <= 1'b0;
-    end else if (overrun_set) begin
-      overrun_flag <= 1'b1;
-    end else if (overrun_clear) begin
-      overrun_flag <= 1'b0;
     end
   end
 
@@ -264,7 +230,6 @@ module csf #(
   logic [15:0]      set_owner;
   logic [15:0]      set_pending;
   logic [31:0]      status;
-  logic [31:0]      status_word;
 
   csf_controller u_controller (
     .clk            (clk_core),
@@ -301,8 +266,6 @@ module csf #(
     .switch_done    (switch_done),
     .status         (status)
   );
-
-  assign status_word = {status[31:18], overrun_flag, status[16:0]};
 
   // ------------------------------------------------------------------------------
   // Filter paths
@@ -396,14 +359,6 @@ module csf #(
   // Register port
   // ------------------------------------------------------------------------------
 
-  // The handshake outputs are held low through the register reset
-  // (csf_clock_reset, port_open).
-  assign s_axi_awready = regs_awready & port_open;
-  assign s_axi_wready  = regs_wready  & port_open;
-  assign s_axi_bvalid  = regs_bvalid  & port_open;
-  assign s_axi_arready = regs_arready & port_open;
-  assign s_axi_rvalid  = regs_rvalid  & port_open;
-
   csf_regs #(
     .COLUMNS (COLUMNS)
   ) u_regs (
@@ -414,19 +369,19 @@ module csf #(
     .core_reset       (core_reset),
     .reg_edge         (reg_edge),
     .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (regs_awready),
+    .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (regs_wready),
+    .s_axi_wready     (s_axi_wready),
     .s_axi_wdata      (s_axi_wdata),
     .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_bvalid     (regs_bvalid),
+    .s_axi_bvalid     (s_axi_bvalid),
     .s_axi_bready     (s_axi_bready),
     .s_axi_bresp      (s_axi_bresp),
     .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (regs_arready),
+    .s_axi_arready    (s_axi_arready),
     .s_axi_araddr     (s_axi_araddr),
-    .s_axi_rvalid     (regs_rvalid),
+    .s_axi_rvalid     (s_axi_rvalid),
     .s_axi_rready     (s_axi_rready),
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
@@ -446,13 +401,12 @@ module csf #(
     .class_map        (class_map),
     .desc_ratio       (desc_ratio),
     .desc_valid       (desc_valid),
-    .status           (status_word),
+    .status           (status),
     .set_owner        (set_owner),
     .set_pending      (set_pending),
     .owner_request    (owner_request),
     .owner_release    (owner_release),
     .timeout_clear    (timeout_clear),
-    .overrun_clear    (overrun_clear),
     .coef_req         (coef_req),
     .coef_write       (coef_write),
     .coef_column      (coef_column),
@@ -467,23 +421,9 @@ module csf #(
   // ------------------------------------------------------------------------------
 
   // Two full paths at one ratio run one schedule, so their outputs come in the
-  // same cycle. The check starts after the first core reset: before it, the
-  // paths' history, ratio and output registers hold their power-up values,
-  // which no schedule has set, while the core reset register may still hold
-  // its own power-up 0. The flag serves simulation alone and is not
-  // synthesized.
-`ifndef SYNTHESIS
-  logic core_reset_seen = 1'b0;
-
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      core_reset_seen <= 1'b1;
-    end
-  end
-
-  assert property (@(posedge clk_core) disable iff (core_reset || !core_reset_seen)
+  // same cycle.
+  assert property (@(posedge clk_core) disable iff (core_reset)
     (history_full == 2'b11 && path0_ratio == path1_ratio) |-> (y_valid[0] == y_valid[1]));
-`endif
 
   // An output of the active path reaches the port within seven cycles. The
   // check looks back from the seventh cycle, and a core reset in between

@@ -28,26 +28,22 @@ module csf_band_detector #(
   // ------------------------------------------------------------------------------
 
   // A new ratio or window restarts the window count at the next output, and a
-  // power that arrives in the cycle of the change is dropped. A new ratio also
-  // empties the pipeline, since every sample in it belongs to the old stream.
+  // power that arrives in the cycle of the change is dropped.
   logic [1:0] ratio_q;
   logic [3:0] window_q;
-  logic       ratio_change;
   logic       restart;
 
-  // The ratio is followed during the core reset too, so that a ratio kept
-  // over the reset is no change.
   always_ff @(posedge clk) begin
-    ratio_q <= ratio;
     if (rst) begin
+      ratio_q  <= 2'd0;
       window_q <= 4'd8;
     end else begin
+      ratio_q  <= ratio;
       window_q <= window;
     end
   end
 
-  assign ratio_change = (ratio != ratio_q);
-  assign restart      = rst | ratio_change | (window != window_q);
+  assign restart = rst | (ratio != ratio_q) | (window != window_q);
 
   // ------------------------------------------------------------------------------
   // Stream selection
@@ -109,7 +105,7 @@ module csf_band_detector #(
       shift_i     <= 15'sd0;
       shift_q     <= 15'sd0;
     end else begin
-      shift_valid <= select_valid & ~ratio_change;
+      shift_valid <= select_valid;
       if (select_valid) begin
         shift_odd <= select_phase[0];
         case (turn)
@@ -144,25 +140,11 @@ module csf_band_detector #(
   logic signed [14:0] delay2_q;
   logic signed [14:0] delay3_i;
   logic signed [14:0] delay3_q;
-  logic [1:0]         fresh;
   logic               pair_valid;
   logic signed [15:0] outer_i;
   logic signed [15:0] outer_q;
   logic signed [15:0] inner_i;
   logic signed [15:0] inner_q;
-
-  // Samples of the present stream in the delay line. An output is taken only
-  // when all three delayed samples belong to it. The zeros of the reset stand
-  // for the samples before the first.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh <= 2'd3;
-    end else if (ratio_change) begin
-      fresh <= 2'd0;
-    end else if (shift_valid && (fresh != 2'd3)) begin
-      fresh <= fresh + 2'd1;
-    end
-  end
 
   // Pair sums, taken when an odd sample completes u[2m+1] .. u[2m-2]
   always_ff @(posedge clk) begin
@@ -179,7 +161,7 @@ module csf_band_detector #(
       inner_i    <= 16'sd0;
       inner_q    <= 16'sd0;
     end else begin
-      pair_valid <= shift_valid & shift_odd & (fresh == 2'd3) & ~ratio_change;
+      pair_valid <= shift_valid & shift_odd;
       if (shift_valid) begin
         delay1_i <= shift_i;
         delay1_q <= shift_q;
@@ -213,7 +195,7 @@ module csf_band_detector #(
       filter_i     <= 15'sd0;
       filter_q     <= 15'sd0;
     end else begin
-      filter_valid <= pair_valid & ~ratio_change;
+      filter_valid <= pair_valid;
       if (pair_valid) begin
         filter_i <= 15'(total_i >>> 3);
         filter_q <= 15'(total_q >>> 3);
@@ -235,7 +217,7 @@ module csf_band_detector #(
       magnitude_i     <= 14'd0;
       magnitude_q     <= 14'd0;
     end else begin
-      magnitude_valid <= filter_valid & ~ratio_change;
+      magnitude_valid <= filter_valid;
       if (filter_valid) begin
         magnitude_i <= 14'(filter_i[14] ? -filter_i : filter_i);
         magnitude_q <= 14'(filter_q[14] ? -filter_q : filter_q);
@@ -273,7 +255,7 @@ module csf_band_detector #(
       low_low_i     <= 14'd0;
       low_low_q     <= 14'd0;
     end else begin
-      partial_valid <= magnitude_valid & ~ratio_change;
+      partial_valid <= magnitude_valid;
       if (magnitude_valid) begin
         high_high_i <= high_i * high_i;
         high_high_q <= high_q * high_q;
@@ -299,12 +281,12 @@ module csf_band_detector #(
       power_valid  <= 1'b0;
       power        <= 29'd0;
     end else begin
-      square_valid <= partial_valid & ~ratio_change;
+      square_valid <= partial_valid;
       if (partial_valid) begin
         square_i <= {1'b0, high_high_i, low_low_i} + {7'd0, high_low_i, 8'd0};
         square_q <= {1'b0, high_high_q, low_low_q} + {7'd0, high_low_q, 8'd0};
       end
-      power_valid <= square_valid & ~ratio_change;
+      power_valid <= square_valid;
       if (square_valid) begin
         power <= square_i + square_q;
       end

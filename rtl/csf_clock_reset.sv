@@ -29,8 +29,7 @@ module csf_clock_reset (
   output logic       core_reset,
   output logic       reg_reset,
   output logic       reg_edge,
-  output logic       reg_clk_phase,
-  output logic       port_open
+  output logic       reg_clk_phase
 );
 
   // ------------------------------------------------------------------------------
@@ -182,27 +181,6 @@ module csf_clock_reset (
       reg_clk_phase <= 1'b0;
     end else begin
       reg_clk_phase <= ~reg_clk_phase;
-    end
-  end
-
-  // ------------------------------------------------------------------------------
-  // Register port outputs
-  // ------------------------------------------------------------------------------
-
-  // The port's handshake outputs pass only while this register is set. The
-  // register reset's synchronizer clears it asynchronously as rst_reg_n
-  // falls, and it is set again at the first register clock edge after the
-  // register reset has ended, the edge at which the port leaves its reset.
-  // The handshake outputs are thus low for the whole register reset, also
-  // when the register clock stops before the port has taken a clock edge in
-  // reset, as it can from an unknown start: the three-cycle history of the
-  // combined reset has no reset of its own and may read full at once. When
-  // the clear is released, D is 0, since reg_reset is still set.
-  always_ff @(posedge clk_reg or negedge reg_sync_n) begin
-    if (!reg_sync_n) begin
-      port_open <= 1'b0;
-    end else begin
-      port_open <= ~reg_reset;
     end
   end
 

@@ -165,31 +165,27 @@ module csf_filter_path #(
 
     // History fill
     // The flag rises with the first output whose taps all lie after the load,
-    // so that no output started earlier is taken for a valid one. It reads 0
-    // in the cycle of a load too, before its register is cleared.
+    // so that no output started earlier is taken for a valid one.
     logic [8:0] taken;
     logic       fill_armed;
     logic [5:0] fill_count;
-    logic       fill_done;
-
-    assign history_full = fill_done & ~load;
 
     always_ff @(posedge clk)
         if (rst || load) begin
             taken        <= 9'd0;
             fill_armed   <= 1'b0;
             fill_count   <= 6'd0;
-            fill_done    <= 1'b0;
+            history_full <= 1'b0;
         end else begin
             if (selected_valid && (taken != window_size)) begin
                 taken <= taken + 9'd1;
             end
-            if (start && !fill_armed && !fill_done && (taken >= window_size - 9'd1)) begin
+            if (start && !fill_armed && !history_full && (taken >= window_size - 9'd1)) begin
                 fill_armed <= 1'b1;
                 fill_count <= fill_delay;
             end else if (fill_armed && (fill_count == 6'd0)) begin
                 fill_armed   <= 1'b0;
-                fill_done    <= 1'b1;
+                history_full <= 1'b1;
             end else if (fill_armed) begin
                 fill_count <= fill_count - 6'd1;
             end

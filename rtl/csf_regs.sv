@@ -54,7 +54,6 @@ module csf_regs #(
   output logic [15:0]      owner_request,
   output logic [15:0]      owner_release,
   output logic             timeout_clear,
-  output logic             overrun_clear,
 
   output logic [1:0]       coef_req,
   output logic             coef_write,
@@ -563,10 +562,5 @@ module csf_regs #(
   assign owner_request = request_bits & {16{reg_edge}};
   assign owner_release = release_bits & {16{reg_edge}};
   assign timeout_clear = clear_bit & reg_edge;
-
-  // The overrun clear is decoded from the event state, which lasts one register
-  // clock cycle like clear_bit, so that it needs no register of its own.
-  assign overrun_clear = (write_state == W_EVENT) & (write_select == SEL_STATUS) & write_strobe[2]
-                       & write_data[17] & reg_edge;
 
 endmodule

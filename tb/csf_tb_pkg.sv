@@ -43,9 +43,8 @@ package csf_tb_pkg;
   localparam int          CTRL_CLASS_LSB      = 4;
   localparam int          CTRL_XFADE_LSB      = 8;
 
-  // STATUS fields
+  // STATUS field
   localparam int          ST_TIMEOUT          = 16;
-  localparam int          ST_OVERRUN          = 17;
 
   // Responses, with two codes of the testbench's own
   localparam int          RESP_OKAY           = 0;
@@ -76,7 +75,7 @@ package csf_tb_pkg;
     case (index)
       0:       return '{ADDR_ID,             32'h4353_4601, 32'hFFFF_FFFF, ACCESS_RO};
       1:       return '{ADDR_CTRL,           32'h0000_0400, 32'h0000_0FF3, ACCESS_RW};
-      2:       return '{ADDR_STATUS,         32'h0000_0000, 32'h0003_0000, ACCESS_W1C};
+      2:       return '{ADDR_STATUS,         32'h0000_0000, 32'h0001_0000, ACCESS_W1C};
       3:       return '{ADDR_STROBE_TIMEOUT, 32'h0001_86A0, 32'h00FF_FFFF, ACCESS_RW};
       4:       return '{ADDR_DET_CFG,        32'h0000_0008, 32'h0000_003F, ACCESS_RW};
       5:       return '{ADDR_SET_OWNER,      32'h0000_FFFF, 32'h0000_FFFF, ACCESS_RO};

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The derivative is built in a patched copy of the checkout under build/c3,
-# which holds the block's RTL and testbench with the derivative's own patches
+# which holds the released RTL and testbench with the derivative's patches
 # and links to the flow, checks and tests. The make run inside the copy sets
 # C3_COPY, the column count and the derivative's pins, so that the block's
 # flow scripts lay it out in its own outline.
@@ -26,11 +26,13 @@ C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The block's RTL and testbench take the derivative's patches. The design
-# description names the copy's files and the derivative's vectors from the
-# project's root, where sign-off runs.
-C3_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json \
-             $(C3_PLAN)/rtl.patch $(C3_PLAN)/tb.patch
+# The released RTL and testbench take the 1.1 patches, the derivative's, its
+# overrun hold of release 1.6 and the fixes of release 1.9. The design
+# description names the copy's files, the derivative's vectors and the runs
+# of the fixes from the project's root, where sign-off runs.
+C3_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch $(C3_PLAN)/rtl.patch $(C3_PLAN)/tb.patch \
+             eco/c3_overrun_hold/rtl.patch eco/c3_overrun_hold/tb.patch $(FIX)/rtl.patch $(FIX)/tb.patch
+C3_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json $(C3_PATCHES)
 
 $(C3)/copy.sha256: $(C3_SOURCES) FORCE
 	@mkdir -p $(@D)
@@ -44,10 +46,13 @@ $(C3)/design.json: $(C3)/copy.sha256
 	@mkdir -p $(C3)/tb
 	@cp -r rtl $(C3)/rtl
 	@cp tb/*.sv tb/bench.f $(C3)/tb/
-	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(C3_PLAN)/rtl.patch
-	cd $(C3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(C3_PLAN)/tb.patch
+	cd $(C3) && for patch in $(C3_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
 	@for link in $(C3_LINKS); do ln -sfn $(CURDIR)/$$link $(C3)/$$link; done
-	@sed -e 's#"rtl/#"$(C3)/rtl/#g' -e 's#"tb/#"$(C3)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' design.json > $@
+	@sed -e 's#"rtl/#"$(C3)/rtl/#g' -e 's#"tb/#"$(C3)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' \
+	    $(FIX_RUNS_SED) design.json > $@
+	@grep -q '"+test=load_flag"' $@ || { echo "$@: runs not added"; rm $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Synthesis and layout

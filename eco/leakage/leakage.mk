@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The swapped layout is built in a copy under build/leakage that links to the
-# block's RTL and synthesis and to the checkout's scripts, so that the
+# start's RTL and synthesis and to the checkout's scripts, so that the
 # checks and views run in it unchanged, on its own build folder. The make run
 # inside the copy sets LEAKAGE_COPY. The links into the build folder are
 # relative, so that a copy of the project with its build folder, as the
@@ -25,9 +25,9 @@ LEAKAGE_ROUNDS := 8
 # The block's finished layout that the swap starts from, and the target that
 # builds it. The derivative runs the same stage on its own layout by naming
 # others.
-START_COPY     := .
-START_BUILD    := $(BUILD)
-START_LAYOUT   := gds
+START_COPY     := $(BLOCK)
+START_BUILD    := $(BLOCK_BUILD)
+START_LAYOUT   := block-layout
 START_FINISH   := $(START_BUILD)/7_finish
 START_DB       := $(START_FINISH)/csf.odb
 START_SPEF     := $(START_FINISH)/csf.spef
@@ -178,10 +178,11 @@ leakage-survey: $(LEAKAGE_FINISH)/csf.gds
 # Checks, sign-off, views and reports
 # ------------------------------------------------------------------------------
 
-# The checks read the block's placement for the starting utilization and its
+# The checks read the start's placement for the starting utilization and its
 # chain table. Two checks of the swap itself run on the project's root.
-LEAKAGE_CHECK_ARGS = PLACED_DEF=$(CURDIR)/$(BUILD)/4_place/csf.def OUTLINE=$(CURDIR)/$(BUILD)/2_floorplan/outline.txt \
-                     SCAN_CHAINS=$(CURDIR)/$(BUILD)/3_scan_stitch/scan_chains.tsv
+LEAKAGE_CHECK_ARGS = PLACED_DEF=$(CURDIR)/$(START_BUILD)/4_place/csf.def \
+                     OUTLINE=$(CURDIR)/$(START_BUILD)/2_floorplan/outline.txt \
+                     SCAN_CHAINS=$(CURDIR)/$(START_BUILD)/3_scan_stitch/scan_chains.tsv
 
 leakage-checks: leakage-copy
 	@status=0; \

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # The grade is built in a patched copy under build/g11, which holds the
-# block's RTL and testbench with the grade's own patches, and links to the flow,
+# released RTL and testbench with the grade's patches, and links to the flow,
 # checks and tests. The make run inside the copy names the grade's product,
 # constraints and pins, so that the block's flow scripts lay it out in the
 # block's outline.
@@ -30,11 +30,16 @@ G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The block's RTL and testbench take the grade's patches. The design
-# description names the copy's files from the project's root, where sign-off
-# runs, and the grade's clock.
+# The released RTL and testbench take the patches of releases 1.1 and 1.5,
+# the grade's, its overrun hold and ID of release 1.8 and the fixes of
+# release 1.9. The design description names the copy's files from the
+# project's root, where sign-off runs, the grade's clock and the runs of the
+# fixes.
+G11_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch eco/port_reset/tb.patch \
+              $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch eco/g11_overrun_hold/rtl.patch \
+              eco/g11_overrun_hold/tb.patch $(FIX)/rtl.patch $(FIX)/tb.patch
 G11_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) $(wildcard tb/proofs/*) tb/bench.f design.json \
-              $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch
+              $(G11_PATCHES)
 
 $(G11)/copy.sha256: $(G11_SOURCES) FORCE
 	@mkdir -p $(@D)
@@ -49,13 +54,14 @@ $(G11)/design.json: $(G11)/copy.sha256
 	@cp -r rtl $(G11)/rtl
 	@cp tb/*.sv tb/bench.f $(G11)/tb/
 	@cp -r tb/proofs $(G11)/tb/
-	cd $(G11) && for patch in $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch; do \
+	cd $(G11) && for patch in $(G11_PATCHES); do \
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11)/$$link; done
 	@sed -e 's#"rtl/#"$(G11)/rtl/#g' -e 's#"tb/#"$(G11)/tb/#g' \
 	    -e 's#"period_ns": 1.0, "target_ns": 1.0#"period_ns": 0.909, "target_ns": 0.909#' \
-	    -e 's#"flow/csf_func.sdc"#"$(G11_PLAN)/csf_g11_func.sdc"#' design.json > $@
+	    -e 's#"flow/csf_func.sdc"#"$(G11_PLAN)/csf_g11_func.sdc"#' $(FIX_RUNS_SED) design.json > $@
+	@grep -q '"+test=load_flag"' $@ || { echo "$@: runs not added"; rm $@; exit 1; }
 	@grep -q '"period_ns": 0.909' $@ || { echo "$@: clock period not set"; rm $@; exit 1; }
 
 # ------------------------------------------------------------------------------
