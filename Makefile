@@ -80,7 +80,6 @@ $(eval $(call stamp,6_eco,$(BUILD)/6_route/inputs.sha256 flow/eco.tcl flow/eco_f
 $(eval $(call stamp,7_finish,$(BUILD)/6_eco/inputs.sha256 flow/finish.tcl flow/merge_gds.py \
     flow/csf_shift.sdc $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call stamp,picture,$(BUILD)/4_place/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
-$(eval $(call stamp,layout_picture,$(BUILD)/7_finish/inputs.sha256 flow/picture.tcl flow/settings.tcl Makefile,))
 
 # Runs a stage into its log and keeps its time
 define run_stage
@@ -178,10 +177,15 @@ doc/layout_placed.png: $(BUILD)/picture/inputs.sha256 | $(BUILD)/4_place/csf.def
 
 layout-picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/layout_picture/inputs.sha256 | $(BUILD)/7_finish/csf.def
-	PICTURE_DEF=$(BUILD)/7_finish/csf.def PICTURE_PNG=$(BUILD)/layout_picture/full.png PICTURE_WIDTH=1400 \
-	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/layout_picture/run.log 2>&1
-	convert $(BUILD)/layout_picture/full.png -resize 700x -colors 16 $@
+# The README's picture is the block's finished layout, after the leakage
+# stage in build/leakage.
+PICTURE_FINAL := build/leakage/build/$(DESIGN)/7_finish/csf.def
+
+doc/layout.png: $(PICTURE_FINAL) flow/picture.tcl
+	@mkdir -p build/leakage/build/$(DESIGN)/picture
+	PICTURE_DEF=$(PICTURE_FINAL) PICTURE_PNG=build/leakage/build/$(DESIGN)/picture/full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) flow/picture.tcl > build/leakage/build/$(DESIGN)/picture/run.log 2>&1
+	convert build/leakage/build/$(DESIGN)/picture/full.png -resize 700x -colors 16 $@
 
 # The placed netlist, or the finished netlist that an ECO names
 EQUIV_NETLIST ?= $(BUILD)/4_place/csf.v
@@ -228,7 +232,7 @@ signoff/$(PRODUCT).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl fl
 # either fails. SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 
-signoff: leakage-layout block-power-feeds
+signoff: leakage-layout block-power-feeds floorplan
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory block-check-floorplan || status=1; \

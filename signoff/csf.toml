@@ -164,10 +164,11 @@ release = true
 # which it was first seen to fail.
 [[fault]]
 name    = "start_utilization_60"
-build   = "sed -i 's/^utilization .*/utilization             0.600/' build/block/build/csf/2_floorplan/outline.txt"
+build   = "sed -i 's/^utilization .*/utilization             0.600/' build/csf/2_floorplan/outline.txt"
 command = "make leakage-check-utilization"
 says    = "FAIL"
-needs   = ["build/block/build/csf/4_place/csf.def", "build/leakage/build/csf/7_finish/csf.def"]
+needs   = ["build/csf/2_floorplan/outline.txt", "build/block/build/csf/4_place/csf.def",
+           "build/leakage/build/csf/7_finish/csf.def"]
 release = true
 
 [[fault]]

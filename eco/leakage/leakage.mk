@@ -178,10 +178,12 @@ leakage-survey: $(LEAKAGE_FINISH)/csf.gds
 # Checks, sign-off, views and reports
 # ------------------------------------------------------------------------------
 
-# The checks read the start's placement for the starting utilization and its
-# chain table. Two checks of the swap itself run on the project's root.
+# The checks read the start's placement and chain table. The block's outline
+# was sized at RTL freeze from the first synthesis, which the project's root
+# still makes, so the starting utilization is read from the root's
+# floorplan. Two checks of the swap itself run on the project's root.
 LEAKAGE_CHECK_ARGS = PLACED_DEF=$(CURDIR)/$(START_BUILD)/4_place/csf.def \
-                     OUTLINE=$(CURDIR)/$(START_BUILD)/2_floorplan/outline.txt \
+                     OUTLINE=$(CURDIR)/$(BUILD)/2_floorplan/outline.txt \
                      SCAN_CHAINS=$(CURDIR)/$(START_BUILD)/3_scan_stitch/scan_chains.tsv
 
 leakage-checks: leakage-copy
