@@ -21,10 +21,10 @@ BLOCK_VARS     := BLOCK_COPY=1 C3_COPY=1 G11_COPY=1 LEAKAGE_COPY=1 OVERRUN_COPY=
                   PIN_DEF=flow/csf_pins.def
 BLOCK_MAKE      = $(MAKE) --no-print-directory -C $(BLOCK) $(BLOCK_VARS)
 
-# The fixes of release 1.9, which every product's copy takes last, and the
-# design description's two runs of them
+# The fixes of release 1.9, which every product's copy takes last. Their runs
+# follow the cut and detectors runs of the design description, which allows
+# no more runs.
 FIX            := eco/load_flag_detector
-FIX_RUNS_SED   := -e 's|"+test=gainloop"|"+test=load_flag", "+test=detector_ratio", "+test=gainloop"|'
 
 .PHONY: block-copy block-synth block-place block-layout block-function block-early block-equiv \
         block-check-floorplan block-power-feeds
@@ -55,8 +55,7 @@ $(BLOCK)/design.json: $(BLOCK)/copy.sha256
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(BLOCK_LINKS); do ln -sfn $(CURDIR)/$$link $(BLOCK)/$$link; done
-	@sed -e 's#"rtl/#"$(BLOCK)/rtl/#g' -e 's#"tb/#"$(BLOCK)/tb/#g' $(FIX_RUNS_SED) design.json > $@
-	@grep -q '"+test=load_flag"' $@ || { echo "$@: runs not added"; rm $@; exit 1; }
+	@sed -e 's#"rtl/#"$(BLOCK)/rtl/#g' -e 's#"tb/#"$(BLOCK)/tb/#g' design.json > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis and layout

@@ -28,8 +28,8 @@ C3_MAKE         = $(MAKE) --no-print-directory -C $(C3) $(C3_VARS)
 
 # The released RTL and testbench take the 1.1 patches, the derivative's, its
 # overrun hold of release 1.6 and the fixes of release 1.9. The design
-# description names the copy's files, the derivative's vectors and the runs
-# of the fixes from the project's root, where sign-off runs.
+# description names the copy's files and the derivative's vectors from the
+# project's root, where sign-off runs.
 C3_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch $(C3_PLAN)/rtl.patch $(C3_PLAN)/tb.patch \
              eco/c3_overrun_hold/rtl.patch eco/c3_overrun_hold/tb.patch $(FIX)/rtl.patch $(FIX)/tb.patch
 C3_SOURCES = $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) tb/bench.f design.json $(C3_PATCHES)
@@ -50,9 +50,7 @@ $(C3)/design.json: $(C3)/copy.sha256
 	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 	@for link in $(C3_LINKS); do ln -sfn $(CURDIR)/$$link $(C3)/$$link; done
-	@sed -e 's#"rtl/#"$(C3)/rtl/#g' -e 's#"tb/#"$(C3)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' \
-	    $(FIX_RUNS_SED) design.json > $@
-	@grep -q '"+test=load_flag"' $@ || { echo "$@: runs not added"; rm $@; exit 1; }
+	@sed -e 's#"rtl/#"$(C3)/rtl/#g' -e 's#"tb/#"$(C3)/tb/#g' -e 's#"tests/cases"#"tests/cases/c3"#' design.json > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis and layout

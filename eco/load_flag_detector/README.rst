@@ -43,8 +43,10 @@ and the first output after the reset would be dropped.
 =======
 
 The runs are described in the testbench's notes (*csf top-level testbench*,
-section 13). Both are in every product's design description, so sign-off's
-bench and mutants run them, and in the products' directed runs
-(``make bench``, ``make c3-bench``, ``make g11-bench``). The release faults
+section 13). The design description allows no more runs, so the ``cut``
+run goes on with ``load_flag`` and the ``detectors`` run with
+``detector_ratio``, and sign-off's bench, gate-level runs and mutants run
+them that way. The products' directed runs (``make bench``,
+``make c3-bench``, ``make g11-bench``) run both alone. The release faults
 ``load_flag_stale`` and ``detector_streams_mixed`` and their ``c3_`` and
 ``g11_`` twins take each fix out of a product's copy again.

@@ -1,10 +1,9 @@
 --- a/tb/csf_tb.sv
 +++ b/tb/csf_tb.sv
-@@ -3027,6 +3027,465 @@ module csf_tb;
-     detector_tracking = 1'b0;
+@@ -3028,6 +3028,465 @@
    endtask
  
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
 +  // History flag at a load
 +  // ---------------------------------------------------------------------------
 +
@@ -109,7 +108,7 @@
 +    int delay;
 +    int offset;
 +
-+    watchdog_cycles  = 200000;
++    watchdog_cycles  = cycle + 200000;
 +    load_reads_first = -1;
 +    load_reads_last  = 0;
 +    load_seen_first  = -1;
@@ -410,7 +409,7 @@
 +  endtask
 +
 +  task automatic run_detector_ratio();
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    reset_block(20, -1);
 +
 +    // Change in a pause, thresholds one above the energies, then at them
@@ -463,13 +462,27 @@
 +    end_epoch();
 +  endtask
 +
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
    // Gain-loop handshake races
    // ---------------------------------------------------------------------------
-@@ -3208,6 +3667,22 @@ module csf_tb;
+ 
+@@ -3148,6 +3607,7 @@
+     wait (run_go);
+     if (test_name == "cut") begin
+       run_cut();
++      run_load_flag();
+       run_done = 1'b1;
      end
    end
- 
+@@ -3204,6 +3664,23 @@
+     wait (run_go);
+     if (test_name == "detectors") begin
+       run_detectors();
++      run_detector_ratio();
++      run_done = 1'b1;
++    end
++  end
++
 +  initial begin
 +    wait (run_go);
 +    if (test_name == "load_flag") begin
@@ -482,14 +495,10 @@
 +    wait (run_go);
 +    if (test_name == "detector_ratio") begin
 +      run_detector_ratio();
-+      run_done = 1'b1;
-+    end
-+  end
-+
-   initial begin
-     wait (run_go);
-     if (test_name == "gainloop") begin
-@@ -3295,6 +3770,19 @@ module csf_tb;
+       run_done = 1'b1;
+     end
+   end
+@@ -3295,6 +3772,19 @@
        test_name = "workload";
      void'($value$plusargs("seed=%d", random_state));
      load_sets();

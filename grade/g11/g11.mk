@@ -33,8 +33,7 @@ G11_MAKE        = $(MAKE) --no-print-directory -C $(G11) $(G11_VARS)
 # The released RTL and testbench take the patches of releases 1.1 and 1.5,
 # the grade's, its overrun hold and ID of release 1.8 and the fixes of
 # release 1.9. The design description names the copy's files from the
-# project's root, where sign-off runs, the grade's clock and the runs of the
-# fixes.
+# project's root, where sign-off runs, and the grade's clock.
 G11_PATCHES = eco/overrun/rtl.patch eco/overrun/tb.patch eco/port_reset/rtl.patch eco/port_reset/tb.patch \
               $(G11_PLAN)/rtl.patch $(G11_PLAN)/tb.patch eco/g11_overrun_hold/rtl.patch \
               eco/g11_overrun_hold/tb.patch $(FIX)/rtl.patch $(FIX)/tb.patch
@@ -60,8 +59,7 @@ $(G11)/design.json: $(G11)/copy.sha256
 	@for link in $(G11_LINKS); do ln -sfn $(CURDIR)/$$link $(G11)/$$link; done
 	@sed -e 's#"rtl/#"$(G11)/rtl/#g' -e 's#"tb/#"$(G11)/tb/#g' \
 	    -e 's#"period_ns": 1.0, "target_ns": 1.0#"period_ns": 0.909, "target_ns": 0.909#' \
-	    -e 's#"flow/csf_func.sdc"#"$(G11_PLAN)/csf_g11_func.sdc"#' $(FIX_RUNS_SED) design.json > $@
-	@grep -q '"+test=load_flag"' $@ || { echo "$@: runs not added"; rm $@; exit 1; }
+	    -e 's#"flow/csf_func.sdc"#"$(G11_PLAN)/csf_g11_func.sdc"#' design.json > $@
 	@grep -q '"period_ns": 0.909' $@ || { echo "$@: clock period not set"; rm $@; exit 1; }
 
 # ------------------------------------------------------------------------------
