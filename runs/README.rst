@@ -34,7 +34,10 @@ as 20301a8 to 7fd1cfa. From run 34 on, they are those of the speed grade
 csf_g11 at 909 ps, whose changes were committed as 41d3b0b to 8556e7d. Run 38
 gives the flow's figures of the grade's overrun hold ECO for release 1.8,
 run 39 its sign-off figures, run 40 its release run and run 41 the checks
-added after it.
+added after it. From run 42 on, the figures are those of the block's layout
+of release 1.9, laid out again from synthesis in its copy: run 42 gives the
+layouts of the three products and their sign-off on the working build, and
+run 43 the release run of all three on a clean clone.
 
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC    Area (um2)   Commit
@@ -80,6 +83,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 39   ECO sign-off, csf_g11 (PASS)  +26.9      0       +4.7       0           0      6,851        0d2aab9
 40   release 1.8 (PASS)            +26.9      0       +4.7       0           0      6,851        edd39cb
 41   1.8 checks after release      +26.9      0       +4.7       0           0      6,851        4e35dca
+42   layouts of 1.9 (PASS)         +13.4      0       +7.7       0           0      6,712        638418b+
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -178,4 +182,8 @@ The records are these:
 * ``41_g11_hold_after_release.rst``, the held-wire check, the patched
   copy's comparison and the gate-level ``fill_strobe`` run of the 1.8 ECO,
   added after its release run;
+* ``42_release_1_9_layouts.rst``, the layouts of release 1.9 from synthesis:
+  the pins that a new netlist moved, the lock on the released files, the
+  goals of the leakage stage, the starting utilization and the runs that
+  the design description could not take;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.

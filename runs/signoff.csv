@@ -5,39 +5,40 @@ csf,bench_idle_end_ns,7040
 csf,bench_idle_start_ns,4439
 csf,bench_load_end_ns,4239
 csf,bench_load_start_ns,1615
-csf,cell_area_um2,6724.63
+csf,cell_area_um2,6712.31
+csf,cell_leakage_power_mw,0.283791
 csf,core_area_um2,19105.6
 csf,die_area_um2,19719.2
 csf,excepted_endpoints,28
 csf,exceptions,8
-csf,hold_slack_ns,0.008302
+csf,hold_slack_ns,0.00773
 csf,max_delays_ns,11
 csf,period_ns,1
-csf,power_mw,128.476
-csf,setup_slack_ns,0.027161
-csf,synth_cells,36823
-csf,timed_endpoints,37122
-csf,wire_length_um,224871
+csf,power_mw,128.205
+csf,setup_slack_ns,0.013403
+csf,synth_cells,36404
+csf,timed_endpoints,37154
+csf,wire_length_um,223818
 csf_c3,bench_cycles_per_output_bw100,8
 csf_c3,bench_cycles_per_output_bw20,32
 csf_c3,bench_idle_end_ns,6720
 csf_c3,bench_idle_start_ns,4119
 csf_c3,bench_load_end_ns,3919
 csf_c3,bench_load_start_ns,1294
-csf_c3,cell_area_um2,5879.94
-csf_c3,cell_leakage_power_mw,0.252479
+csf_c3,cell_area_um2,5844.51
+csf_c3,cell_leakage_power_mw,0.244162
 csf_c3,core_area_um2,15295
 csf_c3,die_area_um2,15845.5
 csf_c3,excepted_endpoints,28
 csf_c3,exceptions,8
-csf_c3,hold_slack_ns,0.007666
+csf_c3,hold_slack_ns,0.005921
 csf_c3,max_delays_ns,11
 csf_c3,period_ns,1
-csf_c3,power_mw,97.1737
-csf_c3,setup_slack_ns,0.014369
-csf_c3,synth_cells,31820
-csf_c3,timed_endpoints,32370
-csf_c3,wire_length_um,182304
+csf_c3,power_mw,97.2557
+csf_c3,setup_slack_ns,0.014006
+csf_c3,synth_cells,31866
+csf_c3,timed_endpoints,32390
+csf_c3,wire_length_um,183889
 csf_c3_overrun_hold,bench_cycles_per_output_bw100,8
 csf_c3_overrun_hold,bench_cycles_per_output_bw20,32
 csf_c3_overrun_hold,bench_idle_end_ns,6720
@@ -64,19 +65,19 @@ csf_g11,bench_idle_end_ns,6876
 csf_g11,bench_idle_start_ns,4272.4
 csf_g11,bench_load_end_ns,4090.4
 csf_g11,bench_load_start_ns,1469.7
-csf_g11,cell_area_um2,6849.23
+csf_g11,cell_area_um2,6949.69
 csf_g11,core_area_um2,19105.6
 csf_g11,die_area_um2,19719.2
 csf_g11,excepted_endpoints,28
 csf_g11,exceptions,8
-csf_g11,hold_slack_ns,0.004719
+csf_g11,hold_slack_ns,0.007014
 csf_g11,max_delays_ns,10.909
 csf_g11,period_ns,0.909
-csf_g11,power_mw,141.127
-csf_g11,setup_slack_ns,0.026866
-csf_g11,synth_cells,38919
-csf_g11,timed_endpoints,37170
-csf_g11,wire_length_um,235296
+csf_g11,power_mw,142.207
+csf_g11,setup_slack_ns,0.014635
+csf_g11,synth_cells,38971
+csf_g11,timed_endpoints,37190
+csf_g11,wire_length_um,236201
 csf_g11_overrun_hold,bench_cycles_per_output_bw100,8
 csf_g11_overrun_hold,bench_cycles_per_output_bw20,32
 csf_g11_overrun_hold,bench_idle_end_ns,6876
