@@ -370,3 +370,30 @@ Target                     Figure                          Limit       Input    
 On the 1.8 layout of run 39 it passes with 41 nets changed: the edit's 38,
 of which 13 are new, and the three neighbours. ``signoff/csf_g11_overrun_hold.toml``
 replays the bad input as the release fault ``g11_hold_held_wire_moved``.
+
+15 Release 1.9
+==============
+
+From release 1.9 the own checks of the block run on its finished layout
+after the leakage stage, with ``make block-check-floorplan`` on its placed
+layout in ``build/block`` and ``make leakage-checks`` on the swapped layout
+in ``build/leakage``. Those of the derivative and the grade run by
+``make c3-checks`` and ``make g11-checks`` on their new layouts, as in
+section 13. The checks of sections 11 and 14, which belong to the ECOs of
+releases 1.1 and 1.8, run at commit f125c49.
+
+The block's outline was sized at RTL freeze from the first synthesis of the
+released RTL, and ``check-utilization`` reads the starting utilization from
+that synthesis's floorplan, which the project's root still makes
+(``make floorplan``, 53.1%). The block's 1.9 netlist fills 52.9% of the
+same outline, because synthesis of the patched RTL gives 5,660 um2 of cells
+against 5,695 um2 for the released RTL. The derivative and the grade read
+their own synthesis, which starts at 53.9% in both.
+
+``make bench``, ``make c3-bench`` and ``make g11-bench`` run each product's
+directed runs (*csf top-level testbench*, section 13). Each passes only with
+``BENCH PASS`` from every run and, where the product has the overrun hold,
+``REACH PASS`` from the reach check, and each was seen to fail: the new runs
+on the RTL before the fixes of release 1.9, and the hold runs and reach
+check on the derivative's and the grade's RTL before their holds (sections
+13 and 14).

@@ -606,3 +606,37 @@ finish stage then fills the layout and writes the GDS in the copy. The
 placement check reads the ECO's finished DEF, wires included, and the other
 own checks take the grade's placed DEF for the starting utilization and the
 ECO's chain table.
+
+19 Layouts of release 1.9
+=========================
+
+From release 1.9 every product is laid out from synthesis in a patched copy
+of the checkout, and no ECO script runs. The released RTL and testbench
+stay as frozen, and the project's root still builds the 1.0 layout from
+them. Each copy takes the released files, the patches of its earlier
+releases and the two patches of release 1.9 (``eco/load_flag_detector``),
+and names its pin file, as the table gives.
+
+===========  ==================  ==========================================  =========================
+Product      Copy                Patches, in order                           Pins
+===========  ==================  ==========================================  =========================
+csf          ``build/block``     ``eco/overrun``, ``eco/port_reset``,        ``flow/csf_pins.def``
+                                 ``eco/load_flag_detector``
+csf_c3       ``build/c3``        ``eco/overrun``, ``derivative/c3``,         ``flow/csf_c3_pins.def``
+                                 ``eco/c3_overrun_hold``,
+                                 ``eco/load_flag_detector``
+csf_g11      ``build/g11``       ``eco/overrun``, ``eco/port_reset``,        ``flow/csf_pins.def``
+                                 ``grade/g11``, ``eco/g11_overrun_hold``,
+                                 ``eco/load_flag_detector``
+===========  ==================  ==========================================  =========================
+
+The pin placer follows the netlist, so the new netlists moved 160 of the
+block's pins, in place and order, and some of the derivative's. The chip
+takes the pins of the released layouts, so each copy copies its pins shape
+for shape from a file that ``flow/pins.py`` writes from a finished layout
+(``make pins`` and ``make c3-pins``). The block's file holds the pins that
+every block layout has had since release 1.0, which the grade shares, and
+the derivative's those of its 1.4 layout, rebuilt at commit f125c49. The
+block and the derivative then run the leakage stage of section 13 on their
+finished layouts, the block in ``build/leakage`` and the derivative in
+``build/c3/leakage``.

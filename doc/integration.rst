@@ -655,3 +655,19 @@ from 38.3 to 53.1 ps. The hold register's D input has 592.2 ps of setup at
 SS and 36.5 ps of hold at FF. The drop, the feed points and the bump lattice
 are those of 1.7 (section 15). The views of release 1.8 are built by
 ``make views`` under ``build/g11_hold/build/csf/handoff/``.
+
+17 Release 1.9
+==============
+
+Release 1.9 lays out csf, csf_c3 and csf_g11 again from synthesis with two
+fixes. ``STATUS.HISTORY_FULL`` reads 0 from the cycle in which a set is
+loaded (interface, section 4.3), and the band detectors drop every output of
+the old stream at a change of ``DET_CFG.RATIO`` (specification, section
+3.5), so the first window after a ratio change holds the new stream's
+outputs alone and ends later than the old code did by up to two outputs. Each product keeps the ports, pins, pin order
+and die of its earlier releases, and the grade still shares the block's.
+The views are built by ``make views`` under ``build/leakage/build/csf/handoff/``
+for csf, ``build/c3/leakage/build/csf/handoff/`` for csf_c3 and
+``build/g11/build/csf/handoff/`` for csf_g11. The views under
+``build/csf/handoff/`` are those of the 1.0 layout, which the project's
+root still builds.

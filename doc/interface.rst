@@ -252,7 +252,8 @@ Bits     Name             Meaning
 11:8     INCOMING_SET     set loaded into the incoming path
 12       INCOMING_LOADED  a switch or the first start is in progress
 13       HISTORY_FULL     the incoming path's history is full (0 when no
-                          switch is in progress)
+                          switch is in progress, and from the cycle in
+                          which a set is loaded until its history is full)
 14       SWITCH_REQ       level of ``gl_switch_req``
 15       GAIN_FROZEN      level of ``gl_gain_ack``
 16       TIMEOUT          a strobe timeout has occurred; write 1 to clear

@@ -164,9 +164,41 @@ its hysteresis H::
     L    = up if up > L, else down if down < L, else L
 
 The sum E + H is formed at full width. The levels are 0 after a core
-reset. ``DET_CFG`` is meant to be written before samples arrive after a core
-reset. If it changes while samples arrive, the window count starts again at
-the next detector output and the levels keep their values.
+reset, and the samples of a stream before its first count as 0.
+
+A detector takes sample m of the stream at ratio code R 2 + 5R core cycles
+after the input sample that completes it, input sample 2^R (m+1) - 1. With
+u[2m+1] taken at core edge c, output m enters its window at edge c+8, and
+the level update of a window that it ends is made at edge c+11, so 13 + 5R
+cycles after the input sample. That update compares with the thresholds as
+they stand in the cycle before edge c+11, and adds the hysteresis as it
+stands in the cycle before edge c+10.
+
+``DET_CFG`` is meant to be written before samples arrive after a core
+reset. A write of ``DET_CFG``, of a threshold or of a hysteresis takes effect
+at core edge t, the third clk_core rising edge after the register clock edge
+that accepts it, one core cycle after ``s_axi_bvalid`` rises. At a change of
+``DET_CFG`` the levels keep their values and a new window starts. The table
+gives what becomes of an output by the edge c at which its u[2m+1] is
+taken.
+
+==========================  ====================================================
+Output taken at             Effect
+==========================  ====================================================
+c <= t-10                   counted in the old window, whose level update
+                            follows
+c = t-9                     counted in the old window, but a window that it
+                            ends updates no level
+c = t-8                     dropped
+t-7 <= c <= t-1             after a change of ``WINDOW`` alone, counted in the
+                            new window; after a change of ``RATIO``, dropped
+c >= t                      counted in the new window. After a change of
+                            ``RATIO`` the window starts with the first output
+                            whose samples u[2m-2] to u[2m+1] are all taken at
+                            edge t or later, so no output mixes the two streams.
+==========================  ====================================================
+
+An old window that has not ended is dropped.
 
 The class is ``4 * L_upper + L_lower``. ``CTRL.CLASS_OVERRIDE`` replaces it
 with ``CTRL.CLASS_VALUE``.
@@ -237,7 +269,8 @@ its macro.
 
 Both paths take every sample of their own stream, so a loaded path fills its
 history while the other path runs. A path's history is full once it has
-taken N samples at its present ratio since its set was loaded.
+taken N samples at its present ratio since its set was loaded, and its flag
+reads 0 from the cycle in which the set is loaded.
 
 4.3 Coefficients
 ----------------
