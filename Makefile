@@ -228,15 +228,16 @@ signoff/$(PRODUCT).power.toml: $(BUILD)/7_finish/inputs.sha256 flow/bumps.tcl fl
 	$(LAYOUT_RUN) flow/bumps.tcl > $(BUILD)/7_finish/bumps.log 2>&1 || { tail -20 $(BUILD)/7_finish/bumps.log; exit 1; }
 	@tail -1 $(BUILD)/7_finish/bumps.log
 
-# The own checks run after the sign-off command, and the target fails if
-# either fails. SIGNOFF_ARGS passes options such as --record to the command.
+# The own checks run ahead of the sign-off command, whose release faults
+# read their outputs, and the target fails if either fails. SIGNOFF_ARGS
+# passes options such as --record or --release to the command.
 SIGNOFF_ARGS ?=
 
 signoff: leakage-layout block-power-feeds floorplan
 	@status=0; \
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory block-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory leakage-checks || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory c3-signoff || status=1; \
 	$(MAKE) --no-print-directory g11-signoff || status=1; \
 	exit $$status

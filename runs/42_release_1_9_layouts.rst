@@ -133,3 +133,12 @@ routed database.
 The directed runs passed on all three copies (``make bench``, ``make
 c3-bench`` and ``make g11-bench``), each with its ``BENCH PASS`` line, and
 the derivative's and the grade's reach checks passed with 17 overruns each.
+
+The project's equivalence job proved the grade's finished netlist against
+its RTL (``make g11-equiv``) in under a minute::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+The jobs on the block's and the derivative's placed netlists ran in CI
+(``block-equiv`` and ``c3-equiv``) and proved. No job ran on their finished
+netlists, which sign-off's ``equiv`` check proves against their synthesis.

@@ -184,7 +184,8 @@ name    = "skew_without_tree"
 build   = "cp build/block/build/csf/4_place/csf.def build/leakage/build/csf/7_finish/csf.def"
 command = "make leakage-check-skew"
 says    = "FAIL"
-needs   = ["build/block/build/csf/4_place/csf.def", "build/leakage/build/csf/7_finish/csf.def"]
+needs   = ["build/block/build/csf/4_place/csf.def", "build/leakage/build/csf/7_finish/csf.def",
+           "build/leakage/build/csf/checks/routed.spef"]
 release = true
 
 [[fault]]
@@ -192,7 +193,8 @@ name    = "insertion_without_tree"
 build   = "cp build/block/build/csf/4_place/csf.def build/leakage/build/csf/7_finish/csf.def"
 command = "make leakage-check-insertion"
 says    = "FAIL"
-needs   = ["build/block/build/csf/4_place/csf.def", "build/leakage/build/csf/7_finish/csf.def"]
+needs   = ["build/block/build/csf/4_place/csf.def", "build/leakage/build/csf/7_finish/csf.def",
+           "build/leakage/build/csf/checks/routed.spef"]
 release = true
 
 [[fault]]

@@ -187,7 +187,8 @@ name    = "c3_skew_without_tree"
 build   = "cp build/c3/build/csf/4_place/csf.def build/c3/leakage/build/csf/7_finish/csf.def"
 command = "make c3-check-skew"
 says    = "FAIL"
-needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def",
+           "build/c3/leakage/build/csf/checks/routed.spef"]
 release = true
 
 [[fault]]
@@ -195,7 +196,8 @@ name    = "c3_insertion_without_tree"
 build   = "cp build/c3/build/csf/4_place/csf.def build/c3/leakage/build/csf/7_finish/csf.def"
 command = "make c3-check-insertion"
 says    = "FAIL"
-needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def"]
+needs   = ["build/c3/build/csf/4_place/csf.def", "build/c3/leakage/build/csf/7_finish/csf.def",
+           "build/c3/leakage/build/csf/checks/routed.spef"]
 release = true
 
 [[fault]]

@@ -139,8 +139,8 @@ c3-check-%: $(C3)/design.json
 
 c3-signoff: c3-layout signoff/$(DESIGN)_c3.power.toml
 	@status=0; \
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory c3-checks || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_c3.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # The feed points come from the straps of the layout before the swap, which

@@ -101,8 +101,8 @@ g11-check-%: $(G11)/design.json
 
 g11-signoff: g11-layout leakage-layout signoff/$(DESIGN)_g11.power.toml
 	@status=0; \
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory g11-checks || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN)_g11.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff/$(DESIGN)_g11.power.toml: g11-layout
