@@ -666,8 +666,9 @@ the old stream at a change of ``DET_CFG.RATIO`` (specification, section
 3.5), so the first window after a ratio change holds the new stream's
 outputs alone and ends later than the old code did by up to two outputs. Each product keeps the ports, pins, pin order
 and die of its earlier releases, and the grade still shares the block's.
-The views are built by ``make views`` under ``build/leakage/build/csf/handoff/``
-for csf, ``build/c3/leakage/build/csf/handoff/`` for csf_c3 and
-``build/g11/build/csf/handoff/`` for csf_g11. The views under
-``build/csf/handoff/`` are those of the 1.0 layout, which the project's
-root still builds.
+The views are built by ``make leakage-views c3-views g11-views`` under
+``build/leakage/build/csf/handoff/`` for csf,
+``build/c3/leakage/build/csf/handoff/`` for csf_c3 and
+``build/g11/build/csf/handoff/`` for csf_g11. ``make views`` also builds
+those of the 1.0 layout, which the project's root still builds with
+``make gds``, under ``build/csf/handoff/``.

@@ -84,6 +84,7 @@ Run  Stage reached                 WNS (ps)   TNS     Hold (ps)  Overflow    DRC
 40   release 1.8 (PASS)            +26.9      0       +4.7       0           0      6,851        edd39cb
 41   1.8 checks after release      +26.9      0       +4.7       0           0      6,851        4e35dca
 42   layouts of 1.9 (PASS)         +13.4      0       +7.7       0           0      6,712        638418b+
+43   release 1.9 (PASS)            +13.4      0       +7.7       0           0      6,712        5fe757f
 ===  ============================  =========  ======  =========  ==========  =====  ===========  ==========
 
 The records are these:
@@ -186,4 +187,7 @@ The records are these:
   the pins that a new netlist moved, the lock on the released files, the
   goals of the leakage stage, the starting utilization and the runs that
   the design description could not take;
+* ``43_release_1_9.rst``, the release run of version 1.9 of the three
+  products on one clean clone, the first try that ran the sign-off command
+  ahead of the own checks, and CI's wall time;
 * ``rtl_freeze.rst``, the RTL freeze and the state of verification at it.
