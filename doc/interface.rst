@@ -158,9 +158,13 @@ not restart the output.
 
 The two handshakes are four-phase, and each side holds its level until the
 other side answers. The sequences are given in the specification, section 5.
-``gl_gain_ack`` follows ``gl_gain_req`` one cycle later, in every state. A
-rising edge of ``sym_strobe`` is a symbol boundary. A strobe that comes when no
-switch waits for one changes nothing.
+``gl_gain_ack`` follows ``gl_gain_req`` one cycle later in every state of the
+switch sequence. From the third ``clk_core`` rising edge after ``rst_core_n``
+falls to the end of the core reset it is low. After the reset it stays low
+until the cycle in which the first sample can be taken (section 2). A request
+that is high in that cycle is answered in the next one, and every later
+request one cycle later. A rising edge of ``sym_strobe`` is a symbol
+boundary. A strobe that comes when no switch waits for one changes nothing.
 
 4 Register port
 ===============
@@ -259,7 +263,11 @@ Bits     Name             Meaning
 16       TIMEOUT          a strobe timeout has occurred; write 1 to clear
 17       OVERRUN          two input samples were taken less than four cycles
                           apart; write 1 to clear
-23:20    CLASS            class in use
+23:20    CLASS            class in use: the class of the levels, or
+                          ``CTRL.CLASS_VALUE``, one core cycle earlier,
+                          held while ``gl_gain_ack`` is high. It therefore
+                          follows ``UPPER_LEVEL`` and ``LOWER_LEVEL`` one
+                          cycle later.
 25:24    UPPER_LEVEL      upper detector level
 27:26    LOWER_LEVEL      lower detector level
 =======  ===============  ==================================================

@@ -557,7 +557,9 @@ Leakage of the derivative's cells      0.267 mW         0.24416 mW
   but is held low during a core reset, a switch whose request is raised is
   said to complete through a register reset (specification, section 6.2)
   but can also time out, and ``STATUS.CLASS`` follows the levels one core
-  cycle later, so one read can show new levels with the old class.
+  cycle later, so one read can show new levels with the old class. The
+  interface (sections 3 and 4.3) and the specification (sections 5.2 and
+  6.2) state all three after the release, with no change to the design.
 
 2 Release 1.4, spare cells in csf_c3
 =====================================

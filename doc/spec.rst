@@ -166,13 +166,13 @@ its hysteresis H::
 The sum E + H is formed at full width. The levels are 0 after a core
 reset, and the samples of a stream before its first count as 0.
 
-A detector takes sample m of the stream at ratio code R 2 + 5R core cycles
-after the input sample that completes it, input sample 2^R (m+1) - 1. With
-u[2m+1] taken at core edge c, output m enters its window at edge c+8, and
-the level update of a window that it ends is made at edge c+11, so 13 + 5R
-cycles after the input sample. That update compares with the thresholds as
-they stand in the cycle before edge c+11, and adds the hysteresis as it
-stands in the cycle before edge c+10.
+A detector takes sample n of the stream at ratio code R at core edge
+k + 3 + 5R, where k is the edge that starts the cycle in which its completing
+input sample, input sample 2^R (n+1) - 1, is taken. With u[2m+1] taken at
+edge c, output m enters its window at edge c+8, and the level update of a
+window that it ends is made at edge c+11. That update compares with the
+thresholds as they stand in the cycle before edge c+11, and adds the
+hysteresis as it stands in the cycle before edge c+10.
 
 ``DET_CFG`` is meant to be written before samples arrive after a core
 reset. A write of ``DET_CFG``, of a threshold or of a hysteresis takes effect
@@ -341,8 +341,9 @@ the other side answers.
   until ``gl_switch_ack`` is low.
 * The gain loop raises ``gl_gain_req`` before a gain step. The block freezes
   its class and answers with ``gl_gain_ack`` in the next cycle, in every
-  state, so the two pairs never wait on each other. The class stays frozen
-  while ``gl_gain_req`` is high, and ``gl_gain_ack`` falls in the cycle after
+  state of the switch sequence (a core reset holds it low, section 6.2), so
+  the two pairs never wait on each other. The class stays frozen while
+  ``gl_gain_req`` is high, and ``gl_gain_ack`` falls in the cycle after
   ``gl_gain_req`` falls.
 
 5.3 Target and switch start
@@ -412,13 +413,13 @@ R        Cascade delay     Path delay        Total
 =======  ================  ================  ===========
 
 The pipeline adds its own cycles, which grow with the schedule length P.
-From the input sample that completes an output to ``out_valid`` they are 27,
-40, 61 and 66 core cycles at ratios 1, 2, 4 and 8 (as simulated at
-``COLUMNS`` = 4). The latency step of a cut from ratio Ra to Rb is the total
-of Rb less the total of Ra, plus the difference of the pipeline cycles. From
-ratio 1 to 8 it is +1023.5 sample periods and 39 core cycles, or 4.20 us.
-Both paths at one ratio have the same pipeline, so a crossfade sees no
-step.
+From edge k of the input sample that completes an output (section 3.5) to
+the edge from which ``out_valid`` is high for it they are 27, 40, 61 and 66
+core cycles at ratios 1, 2, 4 and 8 (as simulated at ``COLUMNS`` = 4). The
+latency step of a cut from ratio Ra to Rb is the total of Rb less the total
+of Ra, plus the difference of the pipeline cycles. From ratio 1 to 8 it is
++1023.5 sample periods and 39 core cycles, or 4.20 us. Both paths at one
+ratio have the same pipeline, so a crossfade sees no step.
 
 6 Clocks, resets and modes
 ==========================
@@ -521,8 +522,11 @@ Reset                Effect
                      keeps its contents.
 ``rst_reg_n``        The AXI port and the register file return to reset,
                      which clears ``CTRL.ENABLE``. The core keeps running:
-                     the active set keeps filtering, a switch whose request
-                     is raised completes, and no new switch starts until
+                     the active set keeps filtering, and a switch whose
+                     request is raised completes at its strobe or ends at
+                     its strobe timeout (section 5.4), which compares with
+                     ``STROBE_TIMEOUT`` as it stands, its reset value until
+                     software writes it. No new switch starts until
                      software sets ``CTRL.ENABLE`` again. A switch whose
                      request is not yet raised, or a first start whose
                      strobe is not yet taken, ends (section 5.4). The

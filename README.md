@@ -97,7 +97,6 @@ Each item names the release under whose section the release history gives the de
 - The mutation draws of 1.1, 1.5, 1.6, 1.7 and 1.8 put no mutant on their new lines, so planted faults stand in; the 1.9 draws put four on the lines of the fixes and caught them.
 - The three patched copies (`build/block`, `build/c3`, `build/g11`) keep a fault left planted in them by an interrupted run until their sources change (1.8).
 - The runs of the fixes follow `cut` and `detectors`, `load_flag` catches the load cycle in 8 of its 64 rounds, and a run in which only the top's assertion fires shows `BENCH PASS` in its log and fails by the simulator's exit status (1.9).
-- The interface says that `gl_gain_ack` answers in every state, which a core reset holds low; the specification says that a raised switch completes through a register reset, which can also time out; and `STATUS.CLASS` follows the levels one cycle later, which no document states (1.9).
 - The DRC deck runs on 44 of the die's 216 windows (1.0, run 14).
 - The drop needs the bumps on the analysed lattice, and 1.0 reads 3.11% with it moved 25 um (1.0).
 - The timing models carry no derate, and the slow and fast SPEF are equal (1.0).
